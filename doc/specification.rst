@@ -59,9 +59,14 @@ The event number is the regional layer's bunch-crossing count modulo 256. We add
 the first word of an event, so a reset or framing fault on one link can otherwise leave the four links one event
 apart with no visible error (see "Link alignment").
 
-A candidate takes part only if its slot is occupied. It is a *neighbour* (it contributes to the alpha of others) if it
-sits in a charged slot (words 0 to 7 of its region) and is occupied, charged, not pileup and has pT above zero. It is a
-*charged pileup* candidate for the region statistics if it is occupied, charged and pileup, and its alpha is not zero.
+A candidate takes part only if its slot is occupied. The charged flag must agree with the slot (set in slots 0 to 7,
+clear in slots 8 to 15). Ingest clears the occupied bit of a candidate whose flag disagrees, so such a candidate is
+ignored, because the back end weights the charged slots without waiting for the region's statistics. The pileup flag
+has a meaning only for charged candidates and is ignored on neutral ones.
+
+A candidate is a *neighbour* (it contributes to the alpha of others) if it is occupied, charged, not pileup and has pT
+above zero. It is a *charged pileup* candidate for the region statistics if it is occupied, charged and pileup, and its
+alpha is not zero. Both kinds sit in slots 0 to 7 only.
 
 Bank word
 ~~~~~~~~~
@@ -99,8 +104,8 @@ Bits   Field
 Arithmetic
 ----------
 
-These definitions are bit-exact. The model (model/sawfly_model.py) implements each of them as a function of the same
-name, and the RTL must give the same integers. ``>>`` is an arithmetic shift (floor division by a power of two).
+These definitions are bit-exact. The model (model/sawfly_model.py) implements each of them (LOG2 as ``log2_fixed`` and
+EXP2 as ``exp2_fixed``), and the RTL must give the same integers. ``>>`` is an arithmetic shift (floor division by a power of two).
 
 log2
 ~~~~
@@ -112,7 +117,7 @@ below the leading one, truncated: ``f = ((x << 10) >> e) & 1023``. Then::
 
     LOG_CORRECTION[i] = floor(1024 * (log2(1 + m) - m) + 0.5),  m = (i + 0.5) / 64,  i = 0..63
 
-The correction is a 64-entry table of values from 0 to 88. LOG2 is used in three places: log2 pT at ingest (x = pT,
+The correction is a 64-entry table of values from 2 to 88. LOG2 is used in three places: log2 pT at ingest (x = pT,
 and log2 pT is stored as 0 for pT = 0), log2 d in the lanes, and alpha from the lane sum. For a 16-bit x the result
 fits 15 bits, and for a 44-bit x it fits 16 bits.
 
@@ -145,12 +150,18 @@ contributing neighbour adds::
     term = EXP2(t)
 
 where LOGPT_n is the neighbour's stored log2 pT. The offset 16384 is the factor 2^16 that stands in for the
-conversion to rad^2. The lane sums its terms in a 44-bit accumulator, which cannot overflow (24 terms below 2^40).
+conversion to rad^2. The lane sums its terms in a 44-bit accumulator, which cannot overflow (the largest term is below 2^39, and 24 of them
+stay below 2^44).
 Then::
 
     alpha = LOG2(sum)  if sum > 0,  else 0
 
-Alpha 0 is reserved for an empty sum. A nonzero sum gives alpha from about 2.9 to 43.6.
+Alpha 0 is reserved for an empty sum. A nonzero sum gives alpha from 2873 (2.81, one neighbour of pT 1 at d = 8402) to
+44580 (43.54, 24 neighbours of the largest pT at d = 529).
+
+The bounds 525, 526, 8403 and 8404 are not sums of two squares, so no pair of candidates sits exactly there. The
+nearest distances that occur are 522 (outside), 529 (inside), 8402 (inside) and 8405 (outside), and the tests use
+them.
 
 Region statistics
 ~~~~~~~~~~~~~~~~~
@@ -222,7 +233,7 @@ Vectoring (magnitude and angle of X, Y, signed 21-bit)::
         if y < 0:   x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
         else:       x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
     magnitude = min(65535, (x * 9949 + 8192) >> 14)
-    angle     = (z + 128) >> 8,  then 720 becomes -720
+    angle     = (z + 128) >> 8,  wrapped into -720..719 by adding or subtracting 1440
     angle     = 0 when X = 0 and Y = 0
 
 The constant 9949/16384 is the inverse of the twelve-stage CORDIC gain, 1.646760, and is applied by shift-and-add
