@@ -190,13 +190,13 @@ def edge_events():
 
     # Across the phi seam between regions 7 and 0
     regions = empty_event()
-    regions[7][0] = Candidate(300, 50, 717, True, False, True)
-    regions[7][1] = Candidate(40, 300, 719, True, True, True)
-    regions[7][8] = Candidate(220, 60, 700, False, False, True)
-    regions[0][0] = Candidate(250, 55, -720, True, False, True)
-    regions[0][1] = Candidate(35, 305, -718, True, True, True)
-    regions[0][8] = Candidate(180, 45, -712, False, False, True)
-    regions[0][9] = Candidate(90, 300, -715, False, False, True)
+    regions[7][0] = Candidate(300, 50, 715, True, False, True)
+    regions[0][8] = Candidate(180, 70, -705, False, False, True)
+    regions[0][0] = Candidate(250, 250, -718, True, False, True)
+    regions[7][8] = Candidate(220, 230, 700, False, False, True)
+    regions[7][1] = Candidate(40, 280, 710, True, True, True)
+    regions[0][1] = Candidate(260, -300, -720, True, False, True)
+    regions[7][9] = Candidate(90, -275, 719, False, False, True)
     regions[3][0] = Candidate(100, -1024, region_phi(3, 10), True, False, True)
     regions[3][8] = Candidate(100, 1023, region_phi(3, 10), False, False, True)
     events.append((regions, "neighbours across the phi seam, eta at both ends"))
@@ -209,10 +209,6 @@ def edge_events():
         for slot in range(8):
             regions[r][slot] = Candidate(65535, 0, region_phi(1, 100), True, False, True)
     regions[1][8] = Candidate(1000, 0, region_phi(1, 100) + 23, False, False, True)
-    for r in (0, 1, 2):
-        for slot in range(4):
-            regions[r][slot] = Candidate(65535, 0, region_phi(1, 100) - 720 if r != 1 else region_phi(1, 100),
-                                         True, False, True)
     events.append((regions, "smallest and largest nonzero alpha"))
 
     # Random fill in every slot type including unoccupied slots with stale fields
@@ -226,6 +222,41 @@ def edge_events():
                 charged=slot < 8, pileup=slot < 8 and rng.random() < 0.3, occupied=occupied)
     events.append((regions, "unoccupied slots with nonzero fields"))
     return events
+
+
+def check_edges(events):
+    """Stop if an edge case no longer shows what its title claims."""
+    by_title = {title: regions for regions, title in events}
+
+    regions = by_title["neighbours at the window bounds, neutral with alpha 0"]
+    alpha_table = model.alphas(regions)
+    bounds = []
+    for index in range(8):
+        r = 2 + index // 4
+        probe = regions[r][8 + index % 4]
+        neighbour = regions[r][index % 4]
+        bounds.append((model.distance(neighbour, probe), alpha_table[r][8 + index % 4] != 0))
+    assert bounds == [(520, False), (521, False), (522, False), (529, True), (530, True), (8402, True),
+                      (8405, False), (8464, False)], bounds
+    assert alpha_table[6][8] == 0
+
+    regions = by_title["neighbours across the phi seam, eta at both ends"]
+    alpha_table = model.alphas(regions)
+    assert alpha_table[0][8] and alpha_table[7][8] and alpha_table[7][1] and alpha_table[7][9], alpha_table
+    assert alpha_table[3][8] == 0
+
+    regions = by_title["no, one and several charged pileup candidates, equal alphas"]
+    alpha_table = model.alphas(regions)
+    counts = [sum(1 for slot in range(8) if model.is_charged_pileup(regions[r][slot], slot, alpha_table[r][slot]))
+              for r in range(8)]
+    assert counts == [0, 1, 0, 2, 3, 6, 2, 3], counts
+    assert alpha_table[6][2] == alpha_table[6][3] and alpha_table[7][2] == alpha_table[7][14]
+    median, rms_eff = model.region_stats(alpha_table[7], regions[7], DEFAULT)
+    assert median == alpha_table[7][14] and rms_eff == DEFAULT.floor
+
+    regions = by_title["smallest and largest nonzero alpha"]
+    alpha_table = model.alphas(regions)
+    assert alpha_table[4][8] < 3 * 1024 and alpha_table[1][8] > 43 * 1024, (alpha_table[4][8], alpha_table[1][8])
 
 
 EDGE_CONFIGS = [DEFAULT, Config(0x5000, 0x0000, 0x0000), Config(0x0000, 0x0100, 0x0000)]
@@ -245,10 +276,9 @@ def saturation_events():
     for r in range(4):
         for slot in range(8):
             regions[r][slot] = Candidate(65535, 20 * slot, 0, True, False, True)
-    for r in range(4, 8):
-        for slot in range(8):
-            regions[r][slot] = Candidate(60000, 20 * slot, -720, True, False, True)
-    events.append((regions, "sum saturates then returns"))
+    for slot in range(8):
+        regions[4][slot] = Candidate(64286, 20 * slot, -720, True, False, True)
+    events.append((regions, "sum saturates then returns below the clip"))
 
     regions = empty_event()
     for r in range(8):
@@ -314,7 +344,9 @@ def build_files():
                             f"{len(events)} events from seed 2024 ({tries} drawn), configurations indexed "
                             f"median*4 + rms*2 + floor"))
 
-    numbered = [(regions, 0x40 + e, title) for e, (regions, title) in enumerate(edge_events())]
+    edges = edge_events()
+    check_edges(edges)
+    numbered = [(regions, 0x40 + e, title) for e, (regions, title) in enumerate(edges)]
     files.append(write_file(CASES / "edges.hex", numbered, EDGE_CONFIGS,
                             "edge cases, configurations: default, rms and floor 0, median 0"))
 

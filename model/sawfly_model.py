@@ -281,14 +281,17 @@ def cordic_vector(X, Y):
             x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
     full = (x * INVERSE_GAIN + 8192) >> 14
     magnitude = min(MAGNITUDE_MAX, full)
+    return magnitude, full > MAGNITUDE_MAX, wrap_angle((z + 128) >> 8)
+
+
+def wrap_angle(angle):
     # Below about 450 counts the unscaled vectoring pass can end a little past
     # pi (up to 759), so every angle from 720 up is wrapped, not only 720.
-    angle = (z + 128) >> 8
     if angle >= 720:
         angle -= 1440
     if angle < -720:
         angle += 1440
-    return magnitude, full > MAGNITUDE_MAX, angle
+    return angle
 
 
 # MET

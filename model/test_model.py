@@ -7,9 +7,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from sawfly_model import (ATAN, EXP_CORRECTION, LOG_CORRECTION, SUM_MAX, SUM_MIN, WEIGHT, Candidate, Config,
-                          alpha_term, alphas, bank_word, cordic_rotate, cordic_vector, delta_phi, event_met,
-                          exp2_fixed, in_window, isqrt, link_words, log2_fixed, met_sums, met_word, region_stats,
-                          unpack_met, weight_index, weight_of, weighted_pt)
+                          alpha_term, alphas, bank_word, cordic_rotate, cordic_vector, delta_phi,
+                          effective_regions, event_met, exp2_fixed, in_window, isqrt, link_words, log2_fixed,
+                          met_sums, met_word, region_stats, unpack_met, weight_index, weight_of, weighted_pt,
+                          wrap_angle)
 
 # Accuracy the twelve-stage CORDIC reaches. The residual angle after the last
 # micro-rotation is up to atan(2^-11), so a projection can be off by about
@@ -157,6 +158,94 @@ def test_phi_seam():
     assert alphas(regions)[0][8] == 0
 
 
+# FLAG FILTER
+def flag_event():
+    regions = empty_event()
+    regions[3][0] = leading(2000, 0, 0)
+    regions[3][1] = pileup(400, 23, 0)
+    regions[3][2] = pileup(400, 0, -40)
+    regions[3][8] = neutral(500, 30, 30)
+    return regions
+
+
+def misflagged(regions):
+    regions = [row[:] for row in regions]
+    regions[3][9] = Candidate(3000, 10, 0, charged=True, pileup=False, occupied=True)
+    regions[3][12] = Candidate(400, -23, 0, charged=True, pileup=True, occupied=True)
+    regions[3][4] = Candidate(3000, 0, 23, charged=False, pileup=False, occupied=True)
+    regions[3][5] = Candidate(1000, 40, 0, charged=False, pileup=True, occupied=True)
+    regions[4][6] = Candidate(5000, 23, 0, charged=False, pileup=False, occupied=True)
+    return regions
+
+
+def test_flag_filter_effective_regions():
+    regions = misflagged(flag_event())
+    effective = effective_regions(regions)
+    for r, slot in ((3, 9), (3, 12), (3, 4), (3, 5), (4, 6)):
+        assert regions[r][slot].occupied and not effective[r][slot].occupied, (r, slot)
+    for r, slot in ((3, 0), (3, 1), (3, 2), (3, 8)):
+        assert effective[r][slot] == regions[r][slot], (r, slot)
+
+
+def test_flag_filter_neighbours():
+    clean = flag_event()
+    dirty = misflagged(clean)
+    clean_alphas = alphas(clean)
+    dirty_alphas = alphas(dirty)
+    assert clean_alphas[3][1] != 0 and clean_alphas[3][8] != 0
+    for r, slot in ((3, 9), (3, 12), (3, 4), (3, 5), (4, 6)):
+        assert dirty_alphas[r][slot] == 0, (r, slot)
+        dirty_alphas[r][slot] = clean_alphas[r][slot]
+    assert dirty_alphas == clean_alphas
+
+    # Alone beside a probe, neither kind gives it an alpha.
+    for slot, candidate in ((9, Candidate(3000, 23, 0, charged=True, pileup=False, occupied=True)),
+                            (4, Candidate(3000, 23, 0, charged=False, pileup=False, occupied=True))):
+        regions = empty_event()
+        regions[3][8] = neutral(500, 0, 0)
+        regions[3][slot] = candidate
+        assert alphas(regions)[3][8] == 0, slot
+
+
+def test_flag_filter_statistics():
+    clean = flag_event()
+    dirty = misflagged(clean)
+    clean_alphas = alphas(clean)
+    assert region_stats(clean_alphas[3], clean[3], Config()) == region_stats(alphas(dirty)[3], dirty[3], Config())
+
+    # A charged pileup candidate moved to a neutral slot leaves the statistics.
+    moved = flag_event()
+    moved[3][10] = moved[3][2]
+    moved[3][2] = Candidate()
+    assert region_stats(alphas(moved)[3], moved[3], Config()) == (Config().median, Config().rms)
+
+    # Even with an alpha handed in, neither misflagged kind joins the statistics.
+    extra = [(12, Candidate(400, 0, 0, charged=True, pileup=True, occupied=True), 9000),
+             (5, Candidate(400, 0, 0, charged=False, pileup=True, occupied=True), 9000)]
+    assert stats_of([1000, 3000], Config(), extra) == (2000, 1000)
+
+
+def test_flag_filter_sums():
+    clean = flag_event()
+    dirty = misflagged(clean)
+    assert met_sums(dirty, Config()) == met_sums(clean, Config())
+    assert event_met(dirty, Config(), 6) == event_met(clean, Config(), 6)
+
+    # The same candidates in slots that agree with their flags do count.
+    relabelled = [row[:] for row in clean]
+    relabelled[3][6] = dirty[3][9]
+    relabelled[3][10] = dirty[3][4]
+    sum_x, _, _ = met_sums(relabelled, Config())
+    assert sum_x > met_sums(clean, Config())[0] + 3000
+
+    regions = empty_event()
+    for r in (0, 1):
+        for slot in range(8, 16):
+            regions[r][slot] = Candidate(65535, 0, 0, charged=True, pileup=False, occupied=True)
+    assert met_sums(regions, Config()) == (0, 0, False)
+    assert event_met(regions, Config(), 2) == event_met(empty_event(), Config(), 2)
+
+
 # REGION STATISTICS
 def stats_of(values, config=Config(), flags=None):
     candidates = [Candidate() for _ in range(16)]
@@ -293,6 +382,31 @@ def test_cordic_vector_edges():
     assert cordic_vector(-524287, -524288) == (65535, True, -540)
     assert cordic_vector(-6, 0)[2] == -702
     assert cordic_vector(-2, 1)[2] == -681
+
+
+def test_cordic_vector_angle_wrap():
+    assert wrap_angle(719) == 719
+    assert wrap_angle(720) == -720
+    assert wrap_angle(759) == -681
+    assert wrap_angle(-720) == -720
+    assert wrap_angle(-721) == 719
+    assert wrap_angle(-759) == 681
+
+    # Just above and on the negative x axis the pass ends at +720 and wraps.
+    assert cordic_vector(-1000, 0) == (1001, False, -720)
+    assert cordic_vector(-1000, 1) == (1000, False, -720)
+    assert cordic_vector(-1000, 5) == (1001, False, 719)
+    assert cordic_vector(-1000, -1) == (1002, False, -720)
+    assert cordic_vector(-1000, -5) == (1002, False, -719)
+    assert cordic_vector(-524287, 0) == (65535, True, -720)
+    assert cordic_vector(-524287, -1) == (65535, True, -720)
+    assert cordic_vector(-2, 1) == (2, False, -681)
+
+    # No vector ends below -720 before the wrap (the lowest z found is
+    # -184338), so the lower branch is checked on wrap_angle alone.
+    for x in range(-64, 0):
+        for y in range(-64, 0):
+            assert cordic_vector(x, y)[2] <= 0, (x, y)
 
 
 # MET SUMS AND WORD

@@ -1,0 +1,147 @@
+Sawfly-MET design review
+========================
+
+The first architecture of Sawfly-MET was reviewed from the requirements and the plan alone, before any design work.
+Each finding was shown with a worked failing case, and the plan was changed to the fix given. These are R1 to R8.
+
+R9 to R13 came up later, while the specification was written, and each changed the architecture again. We worked
+each case through the design as it stood before its fix, using the figures of the specification. The column "Held"
+says whether the case fails there. The fix of every row is in the specification.
+
+Tests named ``+test=NAME`` are runs of the top-level testbench. Model tests are functions in model/test_model.py.
+The floorplan check is scripts/check_floorplan.py, and the other checks named are those of the ``signoff`` command.
+This table says which check covers each finding. Whether the check passes is recorded by the run itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 5 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Held
+     - Fix
+     - Covered by
+   * - R1
+     - With ``LANES`` = 8 and the sub-passes in region order, region 7's charged sub-pass ends at cycle 396 and its
+       median is ready at 444, after its neutral sub-pass. The MET word comes at 501. Every ``LANES`` from 8 to 15
+       behaves the same.
+     - high
+     - yes
+     - Sub-pass order C0 C1 N0 C2 N1 ... C7 N6 N7, charged entries weighted without waiting for the median, and
+       statistics that accept a region every 24 cycles. The budget is now 333 cycles at 16 lanes and 487 at 8.
+     - ``+test=system_rate`` (``FIGURE latency_cycles``, limit 500), built at ``LANES`` = 8 and 16 by the
+       ``latency-lanes`` make target
+   * - R2
+     - One neighbour of 2 GeV (8 counts) at deta 0 and dphi 57 (d = 3249) gives 2 log2 P - log2 d = -5.67, which
+       unsigned 6.10 cannot hold. A probe with no neighbour has no alpha. A dphi of -715 against 715 is 1430 unless
+       wrapped.
+     - high
+     - yes
+     - Alpha is log2 of 2^16 times the sum, from 2.81 to 43.54 (2873 to 44580), in a 44-bit accumulator. Alpha 0 is
+       kept for an empty sum. dphi is taken modulo 1440, and the window is 526 <= d <= 8403 on the integer d.
+     - model tests ``test_alpha_range_ends``, ``test_empty_sum``, ``test_window_bounds``, ``test_phi_seam``.
+       ``+test=edges`` with neighbours at d = 522, 529, 8402 and 8405 and across the seam between regions 7 and 0
+   * - R3
+     - Two ring writes 70 ns apart flip an update toggle twice, so both are lost. A write within the 1 ns crossing
+       bound before the core's copy edge tears the copy. With events overlapping, a copy at the next event's start
+       changes the previous event's median, RMS and floor, and an event number taken at ingest puts event N+1's
+       number in event N's MET word.
+     - high
+     - yes
+     - Four-phase request and acknowledge, with the ring holding the values until acknowledged. Each event slot has
+       its own configuration snapshot, taken at the event's first pass, and its own event number, taken from the
+       first words at the start gate.
+     - ``+test=config_traffic`` (writes 70 ns apart during back-to-back traffic, each MET word checked with its own
+       configuration and number), ``signoff`` crossings check
+   * - R4
+     - Two writes leave the ring's toggle at 0. After ``rst_core_n`` alone the core holds the defaults and never
+       reloads, while ring reads return the written values. Three writes give the other outcome.
+     - high
+     - yes
+     - The core requests a transfer when it leaves its reset, and the ring starts one when it leaves its own.
+     - ``+test=core_reset`` and ``+test=ring_reset``, each after an even and an odd number of writes, with the next
+       events checked against the registers read back
+   * - R5
+     - ``rst_core_n`` falls between edges E0 and E1. A two-flop synchronous reset acts at E3, and the registered
+       ready completes handshakes at E1 to E3 that are then wiped. ``met_valid`` and ``ring_out_valid`` can pulse
+       likewise. A clock gate closed by control that the reset clears keeps its unit out of reset.
+     - high
+     - yes
+     - ``reset_sync`` asserts asynchronously and releases after two edges. The synchronized reset forces the ready
+       and valid outputs low after their registers and forces every clock gate open. No ring packet may start within
+       three ring cycles after ``rst_ring_n`` rises.
+     - ``+test=core_reset`` and ``+test=ring_reset`` (no handshake from the falling edge, an access in the first
+       cycle after each reset), ``signoff`` gatesim check from random starts
+   * - R6
+     - The event counter goes from 0x00FFFFFF to 0x01000000 between data bytes 2 and 3 of a read, and the reader
+       gets 0x0100FFFF.
+     - medium
+     - yes
+     - The addressed register is copied into a read buffer when the address byte arrives.
+     - ``+test=config_traffic`` (status reads during traffic, each value one that the counter held)
+   * - R7
+     - The outline is sized from a netlist of ``DFFHQNx1`` (0.2916 um2). Swapping 5,000 to 8,000 flops to
+       ``SDFHx1`` (0.3645 um2) adds 365 to 583 um2 to a core of about 14,800 um2, so placement starts near 57 to 60%
+       instead of 54%.
+     - medium
+     - yes
+     - The outline is sized with every flop at its scan flop's area.
+     - floorplan check (utilization after the scan swap)
+   * - R8
+     - On a 150 by 100 um core the keep-out spans x 44 to 56 um. The bank rows end at x 51.44 um, so the keep-out
+       sits in the gather zone, where a broadcast head at mid-height cannot be placed.
+     - medium
+     - yes
+     - The gather and the broadcast head are placed west of the keep-out. The lane columns start beside it and pass
+       it on the skipped rows.
+     - floorplan check (nothing placed in the keep-out, no metal in it, column sites skip its rows), layout picture
+       in the README
+   * - R9
+     - Events offered back to back (one every 32 cycles) queue in the four bank slots. At 16 lanes an event 64
+       cycles behind the first of such a run waits for two alpha passes and gives its MET word 644 cycles after its
+       first word on the plan's first-cut budget (653 on the specification's).
+     - high
+     - yes
+     - Port hold-off. The first word of an event is accepted no sooner than 450 cycles after the previous event's
+       first word on any link, so the lanes of two events never overlap and the throughput is one event in 450
+       cycles.
+     - ``+test=workload`` (``FIGURE event_interval_cycles``), ``+test=system_rate`` (``FIGURE latency_cycles``),
+       ``+test=stalls`` (four events offered waiting)
+   * - R10
+     - A core reset ends after link 0 has delivered the first word of event N, which the reset lost, but before
+       links 1 to 3 have. Link 0 then drops the rest of N and offers N+1 while links 1 to 3 offer N. A gate that
+       sees only the first-word bit joins them, and every later event is made of two crossings.
+     - high
+     - yes
+     - The event number, the same on all four links, is carried in link word bits 49:42. At the start gate a link
+       whose number is behind drops its event, which realigns the links.
+     - ``+test=framing`` (links with mismatched event numbers), ``+test=core_reset`` (reset in mid-traffic)
+   * - R11
+     - Without a hold-off the next event's passes start while the previous event is still weighted. Its rotations
+       and the previous event's vectoring operation then meet at the one CORDIC input and in the one pair of sums.
+     - high
+     - yes
+     - The first pass of an event waits until the previous event's vectoring operation has entered the CORDIC. With
+       the hold-off this never binds. At 8 lanes the previous event's last projection is summed at cycle 469, and
+       the next event's first broadcast comes at 488 or later.
+     - ``+test=workload`` and ``+test=system_rate`` (every MET word checked against the model), both ``LANES``
+       through the ``latency-lanes`` make target
+   * - R12
+     - Alpha 0 stands for a probe with no neighbour in reach, and the first architecture left its place in the
+       median, RMS and weight open. Counted as a value, two isolated pileup candidates and one at 20.0 give median 0
+       and RMS 11.55, and a pileup-like neutral at 15.0 then weighs 206 (0.80) instead of 0.
+     - high
+     - yes
+     - Alpha 0 is left out of the region statistics, and a neutral with alpha 0 weighs 0.
+     - model tests ``test_region_stats``, ``test_region_stats_membership``, ``test_weight_edges``.
+       ``+test=edges`` (regions with no and one charged pileup candidate, a neutral with alpha 0)
+   * - R13
+     - After ``rst_core_n`` alone, a first word taken at once reaches its snapshot by about cycle 38. The
+       configuration transfer (two ring edges to synchronize and one to answer, about 40 ns) comes later, so the
+       event runs with the reset values while the ring holds others.
+     - medium
+     - yes
+     - Every link ready is held low after a core reset until the configuration transfer has been captured.
+     - ``+test=core_reset`` (a link word offered in the first cycle after the reset, the next event checked against
+       the registers read back)
