@@ -429,7 +429,7 @@ returns to the register defaults.
 
 When the reset ends, the core requests a configuration transfer and keeps every ``link*_ready`` low until the transfer
 has been captured. Without this, a first word accepted at once would reach its snapshot by about cycle 38, before a
-transfer (two ring edges to synchronize, one to answer, about 40 ns) could arrive, and the event would run with the
+transfer (about 60 ns: two ring cycles of hold, two ring edges to synchronize, one to answer) could arrive, and the event would run with the
 defaults. The links then resume at their next first words, and the start gate realigns them by event number.
 
 Reset of the ring alone
@@ -457,8 +457,10 @@ Status transfer
 
 The core repeats a second four-phase handshake without pause: it copies its four 32-bit status counters into a holding
 register, raises ``status_req``, and waits for ``status_ack`` to rise and fall. The ring captures the holding register
-into its status copies when it sees the request. A status read therefore returns a value that the counter held at most
-about 60 ns before.
+into its status copies when it sees the request. One round trip takes about 60 ns and the held data are already up to
+30 ns old when captured, so a status read returns a value that the counter held at most about 90 ns before. After a
+core reset the core waits 64 cycles before its first status request, so that a request raised before the reset is
+never answered with data reloaded after it.
 
 Crossing signals
 ~~~~~~~~~~~~~~~~
