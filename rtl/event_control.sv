@@ -1,0 +1,235 @@
+// Event slots, port hold-off, pass start, per-event snapshots and status counters.
+module event_control #(
+  parameter int LANES = 16
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [3:0]        first_accepted,
+  input  logic              event_start,
+  input  logic [1:0]        event_start_slot,
+  input  logic [7:0]        event_start_number,
+  input  logic              region0_written,
+  input  logic              event_done,
+  input  logic              event_cut,
+  input  logic [3:0]        framing_error,
+  input  logic [3:0]        cut_error,
+  input  logic [3:0]        gate_drop,
+  input  logic              gather_busy,
+  input  logic              gather_done,
+  input  logic              vector_issued,
+  input  logic              met_sent,
+  input  logic [1:0]        met_sent_slot,
+  input  logic              met_sent_saturated,
+  input  logic [15:0]       cfg_median,
+  input  logic [15:0]       cfg_rms,
+  input  logic [15:0]       cfg_floor,
+  output logic              first_allowed,
+  output logic              slot_free,
+  output logic [1:0]        slot_next,
+  output logic              preload_go,
+  output logic              event_go,
+  output logic [1:0]        go_slot,
+  output logic [3:0][15:0]  snap_median,
+  output logic [3:0][15:0]  snap_rms,
+  output logic [3:0][15:0]  snap_floor,
+  output logic [3:0][7:0]   slot_number,
+  output logic [127:0]      status_counts
+);
+
+  // HOLD-OFF TIMER
+  // The timer is loaded two cycles after the port accepts a first word, and the link sees first_allowed one cycle
+  // before its ready rises, so a load of HOLD_OFF - 3 gives exactly HOLD_OFF cycles between first words.
+  localparam int HOLD_OFF = 450;
+  localparam logic [8:0] HOLD_OFF_LOAD = 9'(HOLD_OFF - 3);
+
+  logic [8:0] holdoff_q;
+  logic [8:0] holdoff_next;
+  logic       first_allowed_q;
+
+  always_comb begin
+    if (holdoff_q == 9'd0) begin
+      holdoff_next = (first_accepted != 4'b0000) ? HOLD_OFF_LOAD : 9'd0;
+    end else begin
+      holdoff_next = holdoff_q - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff_q <= 9'd0;
+      first_allowed_q <= 1'b1;
+    end else begin
+      holdoff_q <= holdoff_next;
+      first_allowed_q <= holdoff_next == 9'd0;
+    end
+  end
+
+  assign first_allowed = first_allowed_q;
+
+  // SLOTS
+  // A slot is taken at the start gate and released when its MET word leaves or when ingest drops its event.
+  logic [3:0] taken_q;
+  logic [3:0] complete_q;
+  logic [3:0] region0_q;
+  logic [1:0] next_slot_q;
+  logic [1:0] ingest_slot_q;
+  logic [1:0] go_pointer_q;
+
+  logic release_drop;
+
+  assign release_drop = event_done & event_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 4'b0000;
+      complete_q <= 4'b0000;
+      region0_q <= 4'b0000;
+      next_slot_q <= 2'd0;
+      ingest_slot_q <= 2'd0;
+    end else begin
+      if (event_start) begin
+        next_slot_q <= event_start_slot + 2'd1;
+        ingest_slot_q <= event_start_slot;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (event_start && event_start_slot == 2'(s)) begin
+          taken_q[s] <= 1'b1;
+          complete_q[s] <= 1'b0;
+          region0_q[s] <= 1'b0;
+        end else if (release_drop && ingest_slot_q == 2'(s)) begin
+          taken_q[s] <= 1'b0;
+        end else if (met_sent && met_sent_slot == 2'(s)) begin
+          taken_q[s] <= 1'b0;
+        end else begin
+          if (event_done && ingest_slot_q == 2'(s)) begin
+            complete_q[s] <= 1'b1;
+          end
+          if (region0_written && ingest_slot_q == 2'(s)) begin
+            region0_q[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign slot_free = ~taken_q[next_slot_q];
+  assign slot_next = next_slot_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (event_start && event_start_slot == 2'(s)) begin
+        slot_number[s] <= event_start_number;
+      end
+    end
+  end
+
+  // PASS START
+  // Events start their passes in slot order. A slot that ingest dropped before its first pass is stepped over.
+  logic       preload_issued_q;
+  logic       preload_seen_busy_q;
+  logic       cordic_owned_q;      // an event has passes or sums in flight up to its vectoring issue
+  logic       preload_go_q;
+  logic       event_go_q;
+  logic       head_taken;
+  logic       head_complete;
+  logic       head_skip;
+  logic       preload_done;
+  logic       preload_start;
+  logic       go_start;
+
+  assign head_taken = taken_q[go_pointer_q];
+  assign head_complete = complete_q[go_pointer_q] | (event_done & ~event_cut & (ingest_slot_q == go_pointer_q));
+  assign head_skip = ~head_taken & (go_pointer_q != next_slot_q);
+  assign preload_done = preload_issued_q & preload_seen_busy_q & ~gather_busy;
+  assign preload_start = head_taken & region0_q[go_pointer_q] & ~preload_issued_q & ~gather_busy & ~event_go_q;
+  assign go_start = head_taken & head_complete & preload_done & ~cordic_owned_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_pointer_q <= 2'd0;
+      preload_issued_q <= 1'b0;
+      preload_seen_busy_q <= 1'b0;
+      cordic_owned_q <= 1'b0;
+      preload_go_q <= 1'b0;
+      event_go_q <= 1'b0;
+    end else begin
+      preload_go_q <= preload_start;
+      event_go_q <= go_start;
+      if (go_start || head_skip) begin
+        go_pointer_q <= go_pointer_q + 2'd1;
+        preload_issued_q <= 1'b0;
+        preload_seen_busy_q <= 1'b0;
+      end else if (preload_start) begin
+        preload_issued_q <= 1'b1;
+      end else if (preload_issued_q && gather_busy) begin
+        preload_seen_busy_q <= 1'b1;
+      end
+      if (go_start) begin
+        cordic_owned_q <= 1'b1;
+      end else if (vector_issued) begin
+        cordic_owned_q <= 1'b0;
+      end
+    end
+  end
+
+  // go_slot names the event of both pulses
+  always_ff @(posedge clk) begin
+    if (preload_start || go_start) begin
+      go_slot <= go_pointer_q;
+    end
+  end
+
+  assign preload_go = preload_go_q;
+  assign event_go = event_go_q;
+
+  // SNAPSHOTS
+  // Taken in the cycle in which the pass starts. A transfer captured on the same edge is seen by the next event.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (go_start && go_pointer_q == 2'(s)) begin
+        snap_median[s] <= cfg_median;
+        snap_rms[s] <= cfg_rms;
+        snap_floor[s] <= cfg_floor;
+      end
+    end
+  end
+
+  // STATUS COUNTERS
+  logic        sent_step_q;
+  logic        saturated_step_q;
+  logic [3:0]  error_step_q;
+  logic [2:0]  dropped_step_q;
+  logic [31:0] event_count_q;
+  logic [31:0] link_errors_q;
+  logic [31:0] dropped_q;
+  logic [31:0] saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_step_q <= 1'b0;
+      saturated_step_q <= 1'b0;
+      error_step_q <= 4'd0;
+      dropped_step_q <= 3'd0;
+      event_count_q <= 32'd0;
+      link_errors_q <= 32'd0;
+      dropped_q <= 32'd0;
+      saturated_q <= 32'd0;
+    end else begin
+      sent_step_q <= met_sent;
+      saturated_step_q <= met_sent & met_sent_saturated;
+      error_step_q <= count_ones(framing_error) + count_ones(cut_error);
+      dropped_step_q <= 3'(count_ones(gate_drop)) + {2'b00, release_drop};
+      event_count_q <= event_count_q + {31'd0, sent_step_q};
+      saturated_q <= saturated_q + {31'd0, saturated_step_q};
+      link_errors_q <= link_errors_q + {28'd0, error_step_q};
+      dropped_q <= dropped_q + {29'd0, dropped_step_q};
+    end
+  end
+
+  assign status_counts = {saturated_q, dropped_q, link_errors_q, event_count_q};
+
+  function automatic logic [3:0] count_ones(input logic [3:0] bits);
+    return {3'd0, bits[0]} + {3'd0, bits[1]} + {3'd0, bits[2]} + {3'd0, bits[3]};
+  endfunction
+
+endmodule
