@@ -1,6 +1,6 @@
 // Pileup-weighted missing transverse energy unit, top level.
 module sawfly_met #(
-  parameter int         LANES = 16,
+  parameter int         LANES = 8,
   parameter logic [6:0] RING_NODE = 7'h01
 ) (
   input  logic        clk_core,

@@ -1,0 +1,38 @@
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports met_*]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register-file macro has a typical view only, so its own delays carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# PORT REFERENCE
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk_core]
+set ring_reference [at_mean_arrival clk_ring]
+
+# RING TO CORE AND BACK
+# clk_ring and clk_core are asynchronous. Every path between them is a handshake request or acknowledge into a
+# bit_sync, or data that the sender holds still until the acknowledge returns, so one core period bounds the skew
+# between the bits of a transfer and hold is meaningless.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# RESETS
+# Both reset ports are asynchronous. They assert the reset_sync flops directly and force the ready and valid outputs
+# low, and release through two synchronizer stages, so their paths are bounded by one core period and have no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
