@@ -44,7 +44,7 @@ Port                    Dir   Width Clock      Function
 ========== ======= ===========================================================
 Parameter  Default Effect at the ports
 ========== ======= ===========================================================
-LANES      16      latency only (8 to 16 lanes)
+LANES      8       latency only (8 to 16 lanes)
 RING_NODE  7'h01   node number that this block answers on the ring
 ========== ======= ===========================================================
 
@@ -236,7 +236,7 @@ uses the core copy as it stood at the event's first pass (about 38 cycles after 
 idle), and keeps it until its MET word.
 
 Status registers are copies that the core refreshes continuously. A status read returns a value that the counter held
-at most about 60 ns before, and its four data bytes always come from one value.
+at most about 90 ns before, and its four data bytes always come from one value.
 
 Resets
 ------
@@ -296,7 +296,7 @@ Concurrent requests
    * - ring write and ring read of the same register
      - Packets pass the node one after another, so a read returns the value of the last write that passed before it.
    * - status read while the counter changes
-     - The read buffer is loaded at byte 1, so the read gives one value, at most about 60 ns old.
+     - The read buffer is loaded at byte 1, so the read gives one value, at most about 90 ns old.
    * - ring write during a configuration transfer
      - The write goes with the next transfer.
    * - ring read of a configuration register before its transfer is captured
@@ -307,7 +307,7 @@ Concurrent requests
      - Events past their first pass keep their values. Later events take the new ones.
    * - bank slot written while it is read
      - Never happens, because the control does not read a bank word in the cycle in which it is written.
-   * - all four event slots held
+   * - no event slot free
      - The start gate holds, the first words wait at the links and every ready falls. No word is lost.
    * - first word in the middle of an event
      - The event is cut short on that link and dropped, and the first word starts the next event.
@@ -321,8 +321,9 @@ Concurrent requests
      - Not sent, and the event is lost.
 
 When the links deliver every event without gaps, at most two events hold slots at a time, because an event holds its
-slot for at most 500 cycles and the next event starts at least 450 cycles after it. All four slots can only be held
-when senders stall within events.
+slot for at most 500 cycles and the next event starts at least 450 cycles after it. A link that stalls within an event
+also delays the next start, because the start gate needs a first word on every link. The four slots are a margin, and
+no test has reached a state in which all four are held.
 
 Scan
 ----

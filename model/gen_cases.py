@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's event files in tests/cases/ from the reference model."""
 import argparse
-import math
 import pathlib
 import random
 import sys
@@ -211,6 +209,9 @@ def edge_events():
     regions[1][8] = Candidate(1000, 0, region_phi(1, 100) + 23, False, False, True)
     events.append((regions, "smallest and largest nonzero alpha"))
 
+    # Weight table indices near the top, through neutrals each with one neighbour of its own
+    events.append((weight_index_event(list(range(200, 256))), "weight table indices 200 to 255"))
+
     # Random fill in every slot type including unoccupied slots with stale fields
     rng = random.Random(307)
     regions = empty_event()
@@ -222,6 +223,49 @@ def edge_events():
                 charged=slot < 8, pileup=slot < 8 and rng.random() < 0.3, occupied=occupied)
     events.append((regions, "unoccupied slots with nonzero fields"))
     return events
+
+
+def reachable_distances():
+    """Distances in the window with one (deta, dphi) that gives each, both below the lane clip."""
+    found = {}
+    for deta in range(0, 92):
+        for dphi in range(deta, 92):
+            d = deta * deta + dphi * dphi
+            if model.WINDOW_MIN <= d <= model.WINDOW_MAX and d not in found:
+                found[d] = (deta, dphi)
+    return found
+
+
+def weight_index_event(targets):
+    """Neutrals whose fallback chi-square index takes each target value under the default configuration.
+
+    Every neutral sits near its own leading-vertex neighbour, at least 139 eta units from every other one, so its
+    alpha is log2 of one term, and regions hold no pileup, so the fallback median and RMS apply.
+    """
+    distances = reachable_distances()
+    median, rms_eff = DEFAULT.median, max(DEFAULT.rms, DEFAULT.floor, 1)
+    choices = {}
+    for pt in range(1, 65536, 7):
+        for d, offset in distances.items():
+            alpha = model.alpha_of_sum(model.alpha_term(pt, d))
+            deviation = alpha - median
+            if deviation > 0:
+                index = min(255, (16 * deviation * deviation) // (rms_eff * rms_eff))
+                if index in targets and index not in choices:
+                    choices[index] = (pt, offset)
+        if len(choices) == len(targets):
+            break
+    assert len(choices) == len(targets), sorted(set(targets) - set(choices))
+
+    regions = empty_event()
+    for n, index in enumerate(sorted(choices)):
+        r, pair = n // 8, n % 8
+        pt, (deta, dphi) = choices[index]
+        eta = -900 + 230 * pair
+        phi = region_phi(r, 40)
+        regions[r][pair] = Candidate(pt, eta, phi, True, False, True)
+        regions[r][8 + pair] = Candidate(100, eta + deta, phi + dphi, False, False, True)
+    return regions
 
 
 def check_edges(events):
@@ -253,6 +297,16 @@ def check_edges(events):
     assert alpha_table[6][2] == alpha_table[6][3] and alpha_table[7][2] == alpha_table[7][14]
     median, rms_eff = model.region_stats(alpha_table[7], regions[7], DEFAULT)
     assert median == alpha_table[7][14] and rms_eff == DEFAULT.floor
+
+    regions = by_title["weight table indices 200 to 255"]
+    alpha_table = model.alphas(regions)
+    indices = set()
+    for r in range(8):
+        median, rms_eff = model.region_stats(alpha_table[r], regions[r], DEFAULT)
+        for slot in range(8, 16):
+            if regions[r][slot].occupied:
+                indices.add(model.weight_index(alpha_table[r][slot], median, rms_eff))
+    assert indices == set(range(200, 256)), sorted(set(range(200, 256)) - indices)
 
     regions = by_title["smallest and largest nonzero alpha"]
     alpha_table = model.alphas(regions)
@@ -303,6 +357,53 @@ def saturation_events():
     for r in range(8):
         regions[r][0] = Candidate(65535, 0, region_phi(r, 0), True, False, True)
     events.append((regions, "balanced event at full pT"))
+
+    events += order_events()
+    return events
+
+
+def swapped(regions, r, mask):
+    """The event with slot s of region r moved to slot s ^ mask, which only changes the order of the sums."""
+    moved = [list(region) for region in regions]
+    moved[r] = [regions[r][slot ^ mask] for slot in range(16)]
+    return moved
+
+
+def order_events():
+    """Events whose MET word changes when region r's charged slots are summed in another order, for r = 1 to 6.
+
+    Region 0 fills Sx to 524280 with full-pT candidates at phi 0. Region r mixes candidates at phi 0 and -720, so
+    Sx clips at a point that depends on the order, and region r + 1 brings Sx back below the magnitude clip so that
+    the difference shows. Exchanging slots s and s ^ 1, s ^ 2 or s ^ 4 inside region r must change the word. The
+    order inside regions 0 and 7 cannot show: eight full-pT candidates stay below the clip, and after region 7 no
+    region is left to undo a clipped magnitude.
+    """
+    rng = random.Random(401)
+    events = []
+    for target in range(1, 7):
+        for _ in range(20000):
+            regions = empty_event()
+            for slot in range(8):
+                regions[0][slot] = Candidate(65535, 20 * slot, 0, True, False, True)
+                regions[target][slot] = Candidate(rng.choice((65535, rng.randint(20000, 65535))), 20 * slot,
+                                                  rng.choice((0, -720)), True, False, True)
+            sum_x = model.met_sums(regions, DEFAULT)[0]
+            if not 60000 < sum_x <= 524287:
+                continue
+            remaining = sum_x - rng.randint(0, 30000)
+            for slot in range(8):
+                share = min(65535, remaining)
+                if share > 0:
+                    regions[target + 1][slot] = Candidate(share, 20 * slot, -720, True, False, True)
+                    remaining -= share
+            word = model.event_met(regions, DEFAULT, 0)
+            if word & 0xFFFF == 0xFFFF:
+                continue
+            if all(model.event_met(swapped(regions, target, mask), DEFAULT, 0) != word for mask in (1, 2, 4)):
+                break
+        else:
+            raise AssertionError(f"no order-sensitive event found for region {target}")
+        events.append((regions, f"summing order inside region {target}"))
     return events
 
 

@@ -1,0 +1,149 @@
+Sawfly-MET verification
+=======================
+
+The top-level testbench, ``sawfly_met_tb`` in tb/sawfly_met_tb.sv, drives the four links and the configuration ring of
+one ``sawfly_met`` instance with its default parameters, and checks every MET word, every ring byte and every status
+register it reads. It was written from the specification and the interface note, not from the RTL. Every expected
+MET word comes from the reference model through the case files in tests/cases/, which model/gen_cases.py writes with
+fixed seeds. The bench itself only compares.
+
+Testbench
+---------
+
+``clk_core`` takes its period from ``+period_ns`` (1 ns in sign-off). ``clk_ring`` runs at 10 ns with its first edge
+at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
+
+* Link drivers. Each link has a queue of words, each word with a number of idle cycles before it and an earliest
+  cycle for first words. A word stays valid until it is taken. While a link is idle its data carries a first bit,
+  an event number and every flag, so that a port that reads data without valid is caught.
+* MET checker. MET words are matched to the offered events in order and by the event number in bits 31:28. An event
+  marked as lost (cut short, dropped at the start gate, or in flight at a core reset) must give no word. Each word
+  must equal the model's word for a configuration that the ring held from 200 ns before the event's first taken
+  word to 60 ns after its last, and never one older than the configuration the previous event used. After a core
+  reset the window starts at the release, because the core loads the ring's registers before it takes a word.
+  While the ring is in reset no configuration can reach the core, so that stretch matches none.
+* Ring driver and monitor. Bytes are driven on the falling edge of ``clk_ring``. Every byte on ``ring_out`` is
+  compared with the byte that entered one cycle before, except the data bytes of a read from this node, which are
+  captured as the read value.
+* Status checks. A read during traffic must return a value that its counter held in the 200 ns before byte 1 of the
+  read. At quiet times, 200 ns after the last change, all four counters must equal the bench's own count.
+* Reset checks. From the edge on which ``rst_core_n`` falls until two edges after it rises, no link handshake may
+  complete and ``met_valid`` must be low. ``ring_out_valid`` must be low from the edge on which ``rst_ring_n`` falls
+  and must follow ``ring_in_valid`` again only for bytes taken three edges after it rises.
+* Hold-off check. In every run except ``framing`` and across core resets, the first word of an event must be taken
+  at least 450 cycles after the first word of the previous event. In ``workload`` and ``system_rate``, where every
+  word is offered as soon as it may be taken, the interval must be exactly 450 cycles.
+
+A mismatch prints ``BENCH FAIL`` with the time, the event and the expected and seen values. The run stops after
+twelve mismatches, or at a 60 us watchdog, and ends with ``$error``. A run that passes ends with ``BENCH PASS``.
+
+Case files
+----------
+
+================= ====== ============== ==========================================================================
+File              Events Configurations Content
+================= ====== ============== ==========================================================================
+traffic.hex       24     8              jets of leading-vertex charged candidates with pileup and neutrals,
+                                        numbers 0xF6 to 0x0D across the wrap at 256
+edges.hex         9      3              the edge cases of the ``edges`` run
+saturation.hex    12     1              the saturation cases and the summing order
+================= ====== ============== ==========================================================================
+
+The eight traffic configurations take two values for each register (median 20.0 or 15.0, RMS 2.0 or 5.0, floor 0.25
+or 3.0). A write changes one register, so every configuration the ring holds during a run has expected words. The
+generator keeps only traffic events whose MET word changes with the fallback median, and it asserts that each edge
+case still shows what its title says.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - ``workload``
+     - Twelve traffic events back to back with the links always valid, and status reads during traffic. Prints
+       ``FIGURE event_interval_cycles``, the largest interval between MET words from the third word on.
+     - R9, R11
+   * - ``system_rate``, seeds 1 and 2
+     - Six events, one every 450 cycles. Prints ``FIGURE latency_cycles``, the worst number of cycles from an event's
+       first taken word to ``met_valid``.
+     - R1, R9, R11
+   * - ``core_reset``
+     - Two writes, then ``rst_core_n`` alone 15 cycles into an event. One more write, then a second reset three
+       cycles before a MET word is due. The links stay valid through each reset. The configuration is read back and
+       later events are checked with it. LINK_ERRORS must count one for each link that was inside an event. Last,
+       both resets with the core released 1.5 us before the ring: no word may be taken in that time, and later events
+       must use the reset values.
+     - R4, R5, R10, R13
+   * - ``ring_reset``
+     - Two writes, then ``rst_ring_n`` alone during traffic, cutting one write packet and swallowing a whole one, and
+       a read in the first cycle allowed after the reset. Three writes and a second reset follow. Later events must
+       use the reset values, and events in flight their own.
+     - R4, R5
+   * - ``config_traffic``
+     - Twelve events back to back while pairs of writes 70 ns apart and status reads repeat. Each MET word is checked
+       under the window rule above, and at least eight events must run with a written configuration.
+     - R3, R6
+   * - ``edges``
+     - Empty event, every slot full, pT 0 and 65535, regions with 0, 1, 2, 3 and 6 charged pileup candidates, equal
+       alphas, a neutral at the median, neighbours at d = 520, 521, 522, 529, 530, 8402, 8405 and 8464, both ways
+       across the phi seam, eta at -1024 and 1023, a neutral with alpha 0, the smallest and the largest alpha, weight
+       table indices 200 to 255. Repeated with RMS and floor 0 (``rms_eff`` = 1) and with median 0.
+     - R2, R12
+   * - ``saturation``
+     - Every sum saturated, a sum that saturates and comes back below the clip, negative saturation, magnitude
+       clipped without a saturated sum, magnitude just below the clip, a balanced event at full pT. For each region
+       from 1 to 6, an event whose MET word changes if slots s and s ^ 1, s ^ 2 or s ^ 4 of that region are summed in
+       the other order. SATURATED_EVENTS is checked.
+     -
+   * - ``framing``
+     - Stray words after reset and between events, events cut short at word 20 and at word 31, an event repeated on
+       one link and on two, an event missing on link 0, on link 2 and on link 3 (across the wrap from 0xFF to 0x00),
+       and a link two events ahead. LINK_ERRORS (11), DROPPED_EVENTS (20) and the events that give MET words are
+       checked.
+     - R10
+   * - ``stalls``
+     - Eight events queued at once, so that four or more always wait at the ports. Each link starts an event up to 11
+       cycles after the others, and valid drops within events for up to 40 cycles. Link 0 pauses for 150 cycles
+       inside region 0 of an event that reuses a slot, while the other links finish it.
+     - R9
+   * - ``ring_protocol``
+     - Every register after reset, reads and writes for three other nodes, writes of all ones to addresses 0 to 15, a
+       read one idle cycle after a write, packets cut after 1 to 5 bytes, a twelve-byte write and a nine-byte read,
+       then two events and the status registers.
+     - R6
+
+The R7 and R8 findings are covered by the floorplan check, not by the bench.
+
+Choices where the documents are silent
+--------------------------------------
+
+* The window bounds 525, 526, 8403 and 8404 are not sums of two squares, so no pair of candidates reaches them. The
+  bench uses the nearest distances on both sides. A change of the RTL bounds anywhere from 523 to 529, or from 8403
+  to 8404, is invisible at the ports.
+* All four event slots can never be held with a 450-cycle hold-off and a latency under 500 cycles. The start gate
+  needs a first word on every link, so a stalled link also stops the next event. We read "four events waiting" as
+  four or more events queued at the ports, and the slot-full path of the start gate stays unreached.
+* The specification forbids a ring packet within three ``clk_ring`` cycles after ``rst_ring_n`` rises. The first
+  packet after a ring reset starts exactly then, with its first byte taken on the fourth edge.
+* The core can learn the reset values only from the transfer after ``rst_ring_n`` rises, so in the bench's timeline
+  the reset values start at the rise. Until then an event may still use the configuration from before the reset.
+* Stray words count in LINK_ERRORS only after an event that ended normally on that link. Words that follow a drop
+  at the start gate belong to that drop and are not counted.
+* The summing order inside regions 0 and 7 cannot show at the ports. Eight full-pT candidates stay below the clip,
+  and after region 7 no region is left to bring a clipped sum back below the magnitude clip.
+* R6 (a torn status read) needs a carry across a byte boundary between data bytes. Our runs count fewer than 256
+  events, so the status checks show only that each value read is one the counter held.
+
+Running
+-------
+
+``make -f tb/tb.mk tb`` builds the bench with Verilator in build/tb/ and runs every run. It first checks that the
+case files match the generator (``make -f tb/tb.mk tb-cases``). ``make -f tb/tb.mk latency-lanes`` builds the bench
+against copies of rtl/ with the default ``LANES`` set to 8 and to 16 and prints the ``system_rate`` latency of each.
+tb/kit_cells.svh holds behavioural models of the two kit cells in the RTL for these local builds. The sign-off
+bench uses its own cell models.
