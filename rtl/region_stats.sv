@@ -24,7 +24,7 @@ module region_stats (
   output logic [15:0]      st_rms
 );
 
-  localparam int SUM_WIDTH = 37;
+  localparam int SUM_WIDTH = 36;
   localparam int ROOT_BITS = 36;
   localparam int ROOT_STEPS = ROOT_BITS / 2;
 
@@ -266,7 +266,7 @@ module region_stats (
   logic [15:0]          root_median_q;
   logic [1:0]           root_slot_q;
   logic [2:0]           root_region_q;
-  logic [SUM_WIDTH-1:0] spread;
+  logic [ROOT_BITS-1:0] spread;
   logic [23:0]          shifted_e;
   logic [23:0]          trial_e;
 
@@ -276,7 +276,7 @@ module region_stats (
 
   always_ff @(posedge gclk) begin
     if (root_load) begin
-      root_x_q <= spread[ROOT_BITS-1:0];
+      root_x_q <= spread;
       root_e_q <= '0;
       root_b_q <= '0;
       root_r_q <= '0;
