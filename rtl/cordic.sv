@@ -300,4 +300,12 @@ module cordic (
 
   assign out_valid = stage_valid_q[DEPTH-1];
 
+  // ASSERTIONS
+  // The first pass of an event waits for the previous vectoring request, so the two inputs never meet.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rot_valid && vec_valid)) else $error("rotation and vectoring requests collide");
+    end
+  end
+
 endmodule

@@ -139,4 +139,13 @@ module met_sum (
   assign met_sent_slot = met_slot_q;
   assign met_sent_saturated = met_data_q[27];
 
+  // ASSERTIONS
+  // A projection in the cycle that clears the sums would be lost, so the next event must not reach the
+  // CORDIC before the previous event's vectoring request has left.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(projection && issue_q)) else $error("projection arrived as the sums were cleared");
+    end
+  end
+
 endmodule
