@@ -31,5 +31,13 @@ set_output_delay {*}$ring_reference -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_reference -min 0 [get_ports ring_out_*]
 
 # SCAN
-# The chain ends are read only while shifting, at 100 MHz, and are timed in shift mode.
+# Scan data is captured only while shifting, which shift mode times. scan_en is held at 0 above, but SDFH keeps an
+# unconditional setup arc on SI, so scan_in is held at 0 as well and no path starts from it.
+set_case_analysis 0 [get_ports scan_in*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_reference -max 4000 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_output_delay {*}$ring_reference -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[8]}]
+# Each chain end is also the output of a functional register, and the port is read only while shifting.
 set_false_path -to [get_ports scan_out*]

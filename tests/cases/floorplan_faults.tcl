@@ -19,6 +19,12 @@ place_pin -pin_name clk_ring -layer M4 -location {0 40} -pin_size {0.048 0.048}
 set flop [$block findInst {g_lane\[3\].u_lane.acc_q\[7\]_reg}]
 [$flop findITerm SI] disconnect
 
+# COLUMN REGISTER OFF ITS SITE
+set moved [$block findInst {g_lane\[0\].u_lane.acc_q\[0\]_reg}]
+lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {$x + 2000}] $y
+
 # UNCONNECTED SUPPLY
 [$flop findITerm VDD] disconnect
 

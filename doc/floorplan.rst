@@ -1,0 +1,231 @@
+Sawfly-MET floorplan
+====================
+
+Data flows west to east across the block. The four links enter at the west edge, where ingest writes the eight
+region banks. The banks stand in two rows along the north and south edges of the western third, with the neighbour
+gather and the broadcast head between them. The eight alpha lanes fill the middle of the die, each one a column of
+registers fed by the broadcast bus, which runs east-west. East of the lanes are the queue macro, the collector,
+region statistics and weighting, then the thirteen CORDIC stage columns, ``met_sum`` and the MET pins at the east
+edge. The ring node sits near the ring pins on the north edge.
+
+Every number below is computed by the flow scripts from the synthesized netlist, so it moves with the RTL until RTL
+freeze. The figures quoted are those of the latest run, on a netlist synthesized with ``LANES`` = 8 (63,131 cells,
+8,445 flops).
+
+Outline
+-------
+
+The core is sized for 54% utilization of cells and macros, with every flop counted at the area of the scan flop that
+replaces it (``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), because the scan swap comes after the
+outline is drawn. The four reset synchronizer flops have no scan twin and keep their own area.
+
+* Cells and macros with scan flops: 10,462 um2, of which the nine macros are 2,107 um2 (8.36 x 28 um each) and the
+  8,441 swapped flops 3,077 um2.
+* Core area for 54%: 10,462 / 0.54 = 19,373 um2.
+* Height for a 1.5:1 rectangle: sqrt(19,373 / 1.5) = 113.65 um, rounded to 421 rows of 0.27 um = 113.67 um.
+* Width: 1.5 x 113.67 = 170.51 um, rounded to a multiple of 0.432 um (sites and the M1, M3 and M5 tracks) =
+  170.640 um.
+* The core is 170.640 x 113.670 um (19,397 um2, aspect 1.501) and starts at 53.9% utilization.
+* The die adds a margin of 2.16 um (8 rows) on every side for the pins, so it is 174.960 x 117.990 um.
+
+After the swap, taps, tie cells, port buffers and placement repair, cells, taps and macros fill 53.8% of the core.
+Global placement removes about as much buffering as the later steps add.
+
+Keep-out
+--------
+
+The 12 x 12 um keep-out for the die's thermal sensor and process monitor is centred a third of the die width from
+the west edge at mid-height, at (58.320, 58.995) um, so it spans x 52.320 to 64.320 um and y 52.995 to 64.995 um. It
+is a hard placement blockage and a routing obstruction on M1 to M9, and the power grid is drawn around it. The 45
+rows that cross it are split at its edges, so that tapcell closes each half with an end cap.
+
+The bank rows end at x 49.724 um, 2.60 um west of the keep-out, and lie 22.8 um above and below it (north row from
+y 87.792 um, south row up to y 30.168 um). The keep-out therefore sits in the open middle of the western third, just
+east of the banks, where the gather and the broadcast head would otherwise go. The head column stands 3 um west of
+it, and the first lane column starts 3 um east of it. The lane columns and the bus rows pass it above and below,
+because every column skips its rows.
+
+Macros
+------
+
+Macros are placed by query: the eight instances under ``g_bank[r]`` and the one under ``u_queue``. Their origins lie
+on the 0.054 um site grid in x and on the 0.048 um M4 track grid in y, so that every pin of the macro (all on M4, on
+one vertical edge) lands on a track. Only R0, MY, MX and R180 are used, which keep the pins on a vertical edge.
+
+====== ====== ================= ================ ======================================
+Macro  Orient x (um)            y (um)           Pins face
+====== ====== ================= ================ ======================================
+bank 0 R0     8.208 - 16.568    87.792 - 115.792 west channel, 6.05 um to the core edge
+bank 1 MY     16.578 - 24.938   87.792 - 115.792 shared channel, 8.06 um
+bank 2 R0     32.994 - 41.354   87.792 - 115.792 shared channel, 8.06 um
+bank 3 MY     41.364 - 49.724   87.792 - 115.792 open area west of the keep-out
+bank 7 MX     8.208 - 16.568    2.168 - 30.168   west channel, 6.05 um
+bank 6 R180   16.578 - 24.938   2.168 - 30.168   shared channel, 8.06 um
+bank 5 MX     32.994 - 41.354   2.168 - 30.168   shared channel, 8.06 um
+bank 4 R180   41.364 - 49.724   2.168 - 30.168   open area west of the keep-out
+queue  R0     112.320 - 120.680 45.024 - 73.024  west, towards the lanes and collector
+====== ====== ================= ================ ======================================
+
+Banks 0 to 3 run west to east along the north edge and banks 7 to 4 along the south edge, so the three banks that
+the gather reads for one region (r-1, r and r+1) are always neighbours, the 7 to 0 wrap included. Link k writes
+banks 2k and 2k+1, so links 0 and 1 serve the north row and links 2 and 3 the south row, matching the pin order.
+
+Each row is two back-to-back pairs. A macro is 155 sites wide (8.37 um), so the backs of a pair are 0.01 um apart.
+The west channel (112 sites, 6.05 um) serves the pins of one macro. The channel between the pairs (149 sites,
+8.06 um) serves the pins of two macros, about 260 signal and clock pins and 144 tie cells, and has about 500
+vertical tracks on M3, M5 and M7 for them. Rows are cut 0.5 um clear of every macro. The north row is rounded down
+to the track grid and ends 0.038 um below the core edge.
+
+The queue sits east of the eight lane columns (48 um east of the keep-out) at mid-height, with its pins facing west
+to the collector that writes it and to the weighting that reads it.
+
+Column placement
+----------------
+
+The lane probe and accumulator registers, the broadcast head and distribution registers and the CORDIC stage
+registers are placed by ``flow/place_columns.tcl`` before global placement, then fixed. A column is one register
+wide and its registers stand on consecutive rows, bit 0 to the south. Every column uses the same row slots, so slot
+k is on the same row in every column:
+
+* Slots 0 to 67 carry the 68-bit lane bus and end on row 187 (y 52.65 um), the last row below the keep-out.
+* The 45 rows that the keep-out crosses are skipped by every column.
+* Slots from 68 start on row 233 (y 65.07 um), the first row above it.
+
+========================== =========================================== =====================================
+Column                     Registers and slots                         x (um)
+========================== =========================================== =====================================
+broadcast head             ``head_q`` bit k in slot k (0 to 113)       49.302, 3 um west of the keep-out
+distribution, lanes 0 to 3 ``dist_q`` bit k in slot k (0 to 67)        75.654, between lanes 1 and 2
+distribution, lanes 4 to 7 ``dist_q`` bit k in slot k - 68 (68 to 135) 100.332, between lanes 5 and 6
+lane n (0 to 7)            ``probe_eta_q`` bit k in slot 17 + k        67.338 + 6 n, the first 3 um east of
+                           ``probe_phi_q`` bit k in slot 28 + k        the keep-out
+                           ``acc_q`` bit k in slot 68 + k
+CORDIC stage s (0 to 12)   ``x_q`` bit k in slot 2 k                   166.806 - 2.4 (12 - s), the last 6 um
+                           ``y_q`` bit k in slot 2 k + 1               from the east edge of the core
+                           ``z_q`` bit k in slot 46 + k
+========================== =========================================== =====================================
+
+The probe eta and phi registers stand on the rows of the neighbour eta (bus bits 17 to 27) and phi (bits 28 to 38)
+that they are subtracted from, so each bit of the difference is formed on its own bus row. CORDIC x and y alternate,
+because each rotation adds a shifted y to x and a shifted x to y. A column that would overlap a tap cell moves east
+or west by whole sites as one piece. With this netlist two columns moved, the first distribution copy (0.67 um west)
+and CORDIC stage 3 (0.38 um west).
+
+``flow/place_columns.tcl`` writes every register's site to ``columns.tsv`` in the build folder, and
+``flow/check_columns.tcl`` measures each register against it after detailed placement. The check fails when a
+register is missing or lies more than 1 um from its site, and is run again after every later step that can move
+cells.
+
+Pin plan
+--------
+
+Pins are on M4 on the west and east edges and on M5 on the north and south edges, two tracks apart within a bus, in
+bit order.
+
+================================================ ===== ======================================================
+Ports                                            Edge  Position (um along the edge)
+================================================ ===== ======================================================
+``link0_ready``, ``link0_valid``, ``link0_data`` west  top quarter, 90.5 to 116.0
+``link1_*``                                      west  61.0 to 86.5
+``link2_*``                                      west  31.5 to 57.0
+``link3_*``                                      west  bottom quarter, 2.0 to 27.5
+``met_valid``, ``met_data``                      east  mid-height, 51.0 to 67.0
+``ring_in_*``, ``ring_out_*``, chain 8 scan      north 105.5 to 111.5 (0.62 of the width), over the ring node
+``scan_in[k]``, ``scan_out[k]``, k = 0 to 7      north centre of the k-th eighth of the width, within 1 um
+``scan_en``, ``test_mode``                       north middle, 86.5 to 88.5
+``rst_core_n``, ``clk_core``                     south middle, 86.5 to 88.5
+``clk_ring``, ``rst_ring_n``                     south under the ring pins, 107.5 to 109.5
+================================================ ===== ======================================================
+
+Power grid
+----------
+
+The supplies are VDD and VSS, one domain, fed from block pins on M9. M8 and M9 carry nothing but power, and signals
+use M1 to M7.
+
+===== ========== ========== ========== ==================================================
+Layer Direction  Width (um) Pitch (um) Notes
+===== ========== ========== ========== ==================================================
+M1    horizontal 0.018      0.54       rails along the rows
+M2    horizontal 0.018      0.54       rails along the rows
+M5    vertical   0.12       5.4        straps as the platform draws them, over macros too
+M6    horizontal 0.288      5.4        straps as the platform draws them
+M7    vertical   0.544      10.8       mesh
+M8    horizontal 1.6        10.8       mesh
+M9    vertical   1.6        10.8       mesh and block pins
+===== ========== ========== ========== ==================================================
+
+Each pitch holds one VDD and one VSS strap. The register files have their rails on M4, which the M5 straps above
+them pick up. The M6 to M7 vias are drawn at a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because
+pdngen's own pitch breaks the cut spacing rules there. Every grid shape stops at the keep-out. ``check_power_grid``
+passes on both nets after placement. Neither DRC nor IR drop has been run on the grid yet.
+
+Clock plan
+----------
+
+``clk_core`` enters at the middle of the south edge. Its tree is not built yet. The plan is one tree from that pin,
+with the register files' clock pins taken off the macro tree and hung on the register tree after it is built, and
+the clock wire estimated on M5, where the kit's default overstates its resistance. Each lane, each group of CORDIC
+stages and the statistics unit sit behind their own ``clock_gate`` (37 gates in all), whose ``SE`` is on
+``scan_en``.
+
+``clk_ring`` enters the south edge below the ring node and clocks only the ring node, about 300 flops, through its
+own small tree. The two clocks are asynchronous, and every path between them is bounded to one core period by
+``set_max_delay -ignore_clock_latency``.
+
+Until the tree exists, placement timing uses ideal clocks with the setup uncertainty (30 ps on ``clk_core``), the 5%
+derates and the scan flops in place.
+
+Scan chains
+-----------
+
+Every ``DFFHQNx<n>`` is swapped for ``SDFHx<n>`` of the same threshold voltage by ``flow/scan.tcl``, which keeps the
+register name and connects ``SE`` to ``scan_en``. The chains are stitched by ``flow/stitch.tcl`` after global
+placement:
+
+* Chains 0 to 7 take equal eighths of the ``clk_core`` flops, sorted west to east. Each runs down the west half of
+  its strip and back up the east half in bands ten rows high, so it starts and ends at the north edge beside its
+  pins.
+* Chain 8 holds the ``clk_ring`` flops of the ring node.
+* A synchronizer's first stage is always followed by its second stage, so no chain ends on a first stage.
+* The four ``reset_sync`` flops (``DFFASRHQNx1``) are in no chain.
+
+With this netlist chains 0 to 7 hold 1,017 or 1,018 flops each, and chain 8 holds 302. ``SDFH`` has only an inverted output,
+so the data inverts at every flop. ``scan_chains.txt`` in the build folder lists every chain in order for the shift
+simulation and the pattern generator.
+
+Flow stages and checks
+----------------------
+
+Each stage reads the database of the one before and writes its own under ``build/flow/<variant>/``, so a stage can
+be run again alone with ``make flow-stage-NAME``:
+
+=============== =============================================================================
+Stage           Work
+=============== =============================================================================
+floorplan       outline from the netlist, rows, tracks, keep-out, row splits, tie cells
+macros          banks and queue by query
+pins            pins by side
+taps            taps and end caps, rows cut around macros
+pdn             power grid
+scan            scan swap
+place_columns   column registers placed and fixed
+global_place    timing- and routability-driven global placement
+stitch          nine scan chains by clock domain and location
+resize          port buffers, electrical repair, setup repair
+detail_place    legalization, improvement and mirroring
+=============== =============================================================================
+
+``scripts/check_floorplan.py`` holds the placed database and the flow settings to the targets above: the outline
+and utilization, the keep-out (blockage, obstructions, no cell, row or supply shape in it), pin sides, macro
+orientation, grid, channels and overlap, supply connections, the routing layers and the chains (each flop once, one
+clock per chain, ``SE`` on ``scan_en``, no chain ending on a first stage). ``flow/check_constraints.tcl`` reads each
+mode's constraints on the placed database and fails on a name that matches nothing, an unconstrained endpoint or a
+supply net that ``check_power_grid`` rejects. ``tests/cases/floorplan_faults.tcl`` plants one fault of each kind in
+the placed database, including a column register moved 2 um, and ``tests/cases/constraints_faults.sdc`` is a set of
+constraints with a missing name and unconstrained outputs. ``make flow-check-test`` requires each check to fail on
+them with the expected message.
+
+``make ci-flow`` runs synthesis, every stage through detailed placement, these checks and their fault tests, and
+``signoff run --early`` on the placed database. It took 18 minutes on 8 threads, of which synthesis took 4 and
+global placement 9.

@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run used 8 threads. Timing is setup in func at SS with ideal clocks, scan flops, clock gates, 5% derates and
+30 ps of uncertainty. Hold is the same with ideal clocks, so it says little before the clock tree. A dash marks a
+figure that the run did not reach. No run has been routed yet, so there is no DRC figure.
+
+=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
+Run                 Netlist                          Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
+=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
+synth-16            LANES 16, 86,971 cells           synthesis          -        -        -         -        -     -          01_synth_lanes
+synth-8             LANES 8, 62,799 cells            synthesis          -        -        -         -        -     9,739      01_synth_lanes
+place-1             LANES 8, 62,799 cells            detailed placement -7.1     -28.9    +30.4     0.099    -     10,413     02_place_first
+place-2             LANES 8, 62,927 cells            detailed placement -27.7    -142.1   +30.2     0.099    -     10,536     03_place_timing
+place-3             LANES 8, 62,705 cells            detailed placement -4.7     -5.6     +30.5     0.099    -     10,378     03_place_timing
+place-4             LANES 8, 63,131 cells            detailed placement -4.8     -4.8     +29.9     0.099    -     10,428     03_place_timing
+=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
+
+Area is cells and macros, from Yosys after synthesis and from ``report_design_area`` after placement. The netlists
+differ because the RTL was still being tuned between runs.
