@@ -126,7 +126,9 @@ This table says which check covers each finding. Whether the check passes is rec
        the hold-off this never binds. At 8 lanes the previous event's last projection is summed at cycle 469, and
        the next event's first broadcast comes at 488 or later.
      - ``+test=workload`` and ``+test=system_rate`` (every MET word checked against the model), both ``LANES``
-       through the ``latency-lanes`` make target
+       through the ``latency-lanes`` make target, and two RTL assertions that fail every bench run: the CORDIC's
+       rotation and vectoring inputs are never valid together (rtl/cordic.sv), and no projection reaches the sums
+       in the cycle that clears them (rtl/met_sum.sv)
    * - R12
      - Alpha 0 stands for a probe with no neighbour in reach, and the first architecture left its place in the
        median, RMS and weight open. Counted as a value, two isolated pileup candidates and one at 20.0 give median 0
