@@ -126,7 +126,7 @@ This table says which check covers each finding. Whether the check passes is rec
        the hold-off this never binds. At 8 lanes the previous event's last projection is summed at cycle 469, and
        the next event's first broadcast comes at 488 or later.
      - ``+test=workload`` and ``+test=system_rate`` (every MET word checked against the model), both ``LANES``
-       through the ``latency-lanes`` make target, and two RTL assertions that fail every bench run: the CORDIC's
+       through the ``latency-lanes`` make target, and two RTL assertions checked in every bench run: the CORDIC's
        rotation and vectoring inputs are never valid together (rtl/cordic.sv), and no projection reaches the sums
        in the cycle that clears them (rtl/met_sum.sv)
    * - R12
