@@ -8,6 +8,7 @@ all: ci
 
 include tb/tb.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODEL AND GENERATED FILES
 model-test:
@@ -22,9 +23,9 @@ tables-check:
 	python3 model/gen_cases.py --check
 
 # SIGN-OFF ON THE SOURCES
-# Mutants rerun every bench run once a mutant; the whole group takes about four minutes.
+# Mutants rerun every bench run once a mutant; the whole group takes about five minutes.
 function:
-	signoff run signoff/sawfly_met.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/sawfly_met.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: model-test tables-check function ci-flow
+ci: model-test tables-check function xcheck-rtl xcheck-test ci-flow slvt-share

@@ -96,18 +96,42 @@ set chains(8) [serpentine $ring_units 1]
 
 # STITCH
 # SDFH has only an inverted output, so each chain inverts at every flop and the test patterns allow for it.
+# The tied-low output that synthesis left on a scan port can be a tie cell behind buffers, so the whole
+# cone that drives nothing once the port moves is removed, or the netlist keeps a second driver on the port.
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers $iterm
+  }
+  if {[llength $drivers] != 1} {
+    return
+  }
+  set inst [[lindex $drivers 0] getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 proc take_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_unloaded $old
 }
 
 set order [open $build/scan_chains.txt w]

@@ -87,6 +87,8 @@ def check_outline(block):
     flops = 0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
         cell_area += um(master.getWidth()) * um(master.getHeight())
         if master.getName().startswith("DFFHQN"):
             failures.append("scan: %s is still %s" % (unescape(inst.getName()), master.getName()))
@@ -234,9 +236,26 @@ def check_supplies(block):
 # ROUTING LAYERS
 # The placed database has no signal wiring, so the layers are held to the flow settings. Signal wires are not
 # decoded here: a routed database fails until they are.
+def signal_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    levels = set()
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None and layer.getRoutingLevel() > 0:
+            levels.add(layer.getRoutingLevel())
+    return levels
+
+
 def check_layers(block):
-    routed = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND") and net.getWire()]
-    check(not routed, "layers: %d nets have signal wiring, which this check does not read" % len(routed))
+    top = int(SIGNAL_TOP_LAYER[1:])
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        highest = max(signal_layers(net.getWire()), default=0)
+        if highest > top:
+            failures.append("layers: %s routed on M%d" % (unescape(net.getName()), highest))
+            return
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
