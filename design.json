@@ -67,6 +67,7 @@
       "+test=saturation",
       "+test=framing",
       "+test=stalls",
+      "+test=slots",
       "+test=ring_protocol"
     ]
   },

@@ -322,8 +322,8 @@ Concurrent requests
 
 When the links deliver every event without gaps, at most two events hold slots at a time, because an event holds its
 slot for at most 500 cycles and the next event starts at least 450 cycles after it. A link that stalls within an event
-also delays the next start, because the start gate needs a first word on every link. The four slots are a margin, and
-no test has reached a state in which all four are held.
+also delays the next start, because the start gate needs a first word on every link. All four slots can be held only
+when events are cut short at their first word while an earlier event is still held (testbench run ``slots``).
 
 Scan
 ----

@@ -16,6 +16,9 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
 * Link drivers. Each link has a queue of words, each word with a number of idle cycles before it and an earliest
   cycle for first words. A word stays valid until it is taken. While a link is idle its data carries a first bit,
   an event number and every flag, so that a port that reads data without valid is caught.
+* Wait limits. A word may carry a limit on the cycles it stays offered before it is taken. The bench sets one only
+  where the specification leaves the block no reason to wait: a first word offered after the hold-off has run out
+  (4 cycles), and the words of an event that a link drops at the start gate (16 cycles).
 * MET checker. MET words are matched to the offered events in order and by the event number in bits 31:28. An event
   marked as lost (cut short, dropped at the start gate, or in flight at a core reset) must give no word. Each word
   must equal the model's word for a configuration that the ring held from 200 ns before the event's first taken
@@ -45,7 +48,7 @@ File              Events Configurations Content
 ================= ====== ============== ==========================================================================
 traffic.hex       24     8              jets of leading-vertex charged candidates with pileup and neutrals,
                                         numbers 0xF6 to 0x0D across the wrap at 256
-edges.hex         9      3              the edge cases of the ``edges`` run
+edges.hex         10     3              the edge cases of the ``edges`` run
 saturation.hex    12     1              the saturation cases and the summing order
 ================= ====== ============== ==========================================================================
 
@@ -92,7 +95,7 @@ Runs
      - Empty event, every slot full, pT 0 and 65535, regions with 0, 1, 2, 3 and 6 charged pileup candidates, equal
        alphas, a neutral at the median, neighbours at d = 520, 521, 522, 529, 530, 8402, 8405 and 8464, both ways
        across the phi seam, eta at -1024 and 1023, a neutral with alpha 0, the smallest and the largest alpha, weight
-       table indices 200 to 255. Repeated with RMS and floor 0 (``rms_eff`` = 1) and with median 0.
+       table indices 136 to 255. Repeated with RMS and floor 0 (``rms_eff`` = 1) and with median 0.
      - R2, R12
    * - ``saturation``
      - Every sum saturated, a sum that saturates and comes back below the clip, negative saturation, magnitude
@@ -103,14 +106,24 @@ Runs
    * - ``framing``
      - Stray words after reset and between events, events cut short at word 20 and at word 31, an event repeated on
        one link and on two, an event missing on link 0, on link 2 and on link 3 (across the wrap from 0xFF to 0x00),
-       and a link two events ahead. LINK_ERRORS (11), DROPPED_EVENTS (20) and the events that give MET words are
-       checked.
+       and a link two events ahead. Last, from a quiet start, link 0 misses an event while link 1 pauses for 100
+       cycles inside it, and links 2 and 3 must drop it at once. LINK_ERRORS (11), DROPPED_EVENTS (23) and the
+       events that give MET words are checked.
      - R10
    * - ``stalls``
      - Eight events queued at once, so that four or more always wait at the ports. Each link starts an event up to 11
        cycles after the others, and valid drops within events for up to 40 cycles. Link 0 pauses for 150 cycles
-       inside region 0 of an event that reuses a slot, while the other links finish it.
+       inside region 0 of an event that reuses a slot, while the other links finish it. After a quiet time, link 0
+       offers its first word 24 cycles after the others, and every first word must be taken at once. Then link 0
+       pauses for 150 cycles after its first word in slots 1, 2 and 3 while the lanes are idle.
      - R9
+   * - ``slots``
+     - An event whose end link 3 delays by 150 cycles holds slot 0, and three events cut short at their first word
+       take and free slots 1 to 3, so the next event waits at the start gate until slot 0 is released. Every full
+       event must give its own MET word and the cut events none. LINK_ERRORS (12) and DROPPED_EVENTS (3) are
+       checked. It found an RTL fault, now fixed: the event in slot 0 was started a second time once the pass
+       pointer came round past the dropped slots, and gave a second MET word with the next event's number.
+     - R10
    * - ``ring_protocol``
      - Every register after reset, reads and writes for three other nodes, writes of all ones to addresses 0 to 15, a
        read one idle cycle after a write, packets cut after 1 to 5 bytes, a twelve-byte write and a nine-byte read,
@@ -125,9 +138,12 @@ Choices where the documents are silent
 * The window bounds 525, 526, 8403 and 8404 are not sums of two squares, so no pair of candidates reaches them. The
   bench uses the nearest distances on both sides. A change of the RTL bounds anywhere from 523 to 529, or from 8403
   to 8404, is invisible at the ports.
-* All four event slots can never be held with a 450-cycle hold-off and a latency under 500 cycles. The start gate
-  needs a first word on every link, so a stalled link also stops the next event. We read "four events waiting" as
-  four or more events queued at the ports, and the slot-full path of the start gate stays unreached.
+* Complete events alone never hold all four event slots, because of the 450-cycle hold-off. We read "four events
+  waiting" as four or more events queued at the ports (``stalls``). The slot-full path of the start gate is reached
+  only with events cut short at their first word, whose next first words skip the hold-off (``slots``).
+* The specification gives no cycle count for the start gate. The bench allows a dropped word 16 cycles, far below
+  the hold-off that a gate waiting for the next first words would show.
+* An event cut short on all four links counts once in DROPPED_EVENTS and four times in LINK_ERRORS.
 * The specification forbids a ring packet within three ``clk_ring`` cycles after ``rst_ring_n`` rises. The first
   packet after a ring reset starts exactly then, with its first byte taken on the fourth edge.
 * The core can learn the reset values only from the transfer after ``rst_ring_n`` rises, so in the bench's timeline
@@ -139,11 +155,47 @@ Choices where the documents are silent
 * R6 (a torn status read) needs a carry across a byte boundary between data bytes. Our runs count fewer than 256
   events, so the status checks show only that each value read is one the counter held.
 
+Mutants and coverage
+--------------------
+
+Every mutant that survives the sign-off draw gets a run that catches it, unless its change cannot reach the ports.
+The two mutants of the start gate's slot check in ``event_control`` (``slot_free`` stuck at 1, and the slot select
+with bit 0 stuck at 1) are caught by ``slots`` alone. The last sign-off draw (29 of 30 and 19 of 20 caught) leaves
+two survivors. The first has no run yet:
+
+* ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot. A slot dropped after its
+  region 0 was written can then get a preload in the cycle in which the pointer steps over it. We expect the next
+  event's own preload to replace those shadow probes before its first pass, which would keep it from the ports, but
+  this has not been proved.
+
+The second cannot reach the ports:
+
+* ``ring_node``, ``!status_ack_q`` stuck at 1 in the status capture. The ring then copies the status holding
+  register on every ring edge while it sees the request, not only on the first. The core reloads that register
+  only when it starts a request, which needs the acknowledge low, and the ring keeps the acknowledge high as long
+  as it sees the request. After a core reset the core waits 64 cycles before its first request, while the ring
+  sees the old request fall within three ring edges (30 ns). The extra copies therefore store the value already
+  held.
+
+Coverage points that no run reaches, with the reason:
+
+* ``reset_sync``, the ``test_mode`` arm. The bench holds ``test_mode`` low.
+* ``cordic``, the wrap of an angle below -720. Only a vector with X < 0 and Y < 0 starts the vectoring pass at
+  z = -184320, and the wrap needs z below -184448 at its end. Over every such vector with X and Y from -2000 to -1,
+  and a million random ones of the full range, the model ends no lower than -184338.
+* ``neighbor_gather``, the waiting preload and waiting pass (``preload_wait_q``, ``event_wait_q``). Event control
+  issues a preload or a pass only when the gather is idle and not in the cycle after the other, so neither waits.
+* ``ring_node``, the ``else`` arms of the hold and settle states of the configuration transfer, and the
+  ``default`` state. The ring enters the hold state only after the last acknowledge has fallen, its request stays
+  low from then on, and the core raises the acknowledge only while it sees the request. The state register takes no
+  other codes.
+
 Running
 -------
 
-``make -f tb/tb.mk tb`` builds the bench with Verilator in build/tb/ and runs every run. It first checks that the
-case files match the generator (``make -f tb/tb.mk tb-cases``). ``make -f tb/tb.mk latency-lanes`` builds the bench
-against copies of rtl/ with the default ``LANES`` set to 8 and to 16 and prints the ``system_rate`` latency of each.
+``make -f tb/tb.mk tb`` builds the bench with Verilator in build/tb/ and runs every run. It
+first checks that the case files match the generator (``make -f tb/tb.mk tb-cases``). The target ``latency-lanes``
+builds the bench against copies of rtl/ with the default ``LANES`` set to 8 and to 16 and prints the ``system_rate``
+latency of each.
 tb/kit_cells.svh holds behavioural models of the two kit cells in the RTL for these local builds. The sign-off
 bench uses its own cell models.

@@ -222,6 +222,9 @@ def edge_events():
                 pt=rng.randint(0, 2000), eta=rng.randint(-150, 150), phi=region_phi(r, rng.randint(0, 179)),
                 charged=slot < 8, pileup=slot < 8 and rng.random() < 0.3, occupied=occupied)
     events.append((regions, "unoccupied slots with nonzero fields"))
+
+    # The middle of the weight table, where random traffic leaves indices unused
+    events.append((weight_index_event(list(range(136, 200))), "weight table indices 136 to 199"))
     return events
 
 
@@ -298,15 +301,16 @@ def check_edges(events):
     median, rms_eff = model.region_stats(alpha_table[7], regions[7], DEFAULT)
     assert median == alpha_table[7][14] and rms_eff == DEFAULT.floor
 
-    regions = by_title["weight table indices 200 to 255"]
-    alpha_table = model.alphas(regions)
-    indices = set()
-    for r in range(8):
-        median, rms_eff = model.region_stats(alpha_table[r], regions[r], DEFAULT)
-        for slot in range(8, 16):
-            if regions[r][slot].occupied:
-                indices.add(model.weight_index(alpha_table[r][slot], median, rms_eff))
-    assert indices == set(range(200, 256)), sorted(set(range(200, 256)) - indices)
+    for low, high in ((200, 255), (136, 199)):
+        regions = by_title[f"weight table indices {low} to {high}"]
+        alpha_table = model.alphas(regions)
+        indices = set()
+        for r in range(8):
+            median, rms_eff = model.region_stats(alpha_table[r], regions[r], DEFAULT)
+            for slot in range(8, 16):
+                if regions[r][slot].occupied:
+                    indices.add(model.weight_index(alpha_table[r][slot], median, rms_eff))
+        assert indices == set(range(low, high + 1)), sorted(set(range(low, high + 1)) - indices)
 
     regions = by_title["smallest and largest nonzero alpha"]
     alpha_table = model.alphas(regions)

@@ -71,6 +71,7 @@ module event_control #(
   logic [3:0] taken_q;
   logic [3:0] complete_q;
   logic [3:0] region0_q;
+  logic [3:0] started_q;  // the slot's event has had its first pass
   logic [1:0] next_slot_q;
   logic [1:0] ingest_slot_q;
   logic [1:0] go_pointer_q;
@@ -137,9 +138,11 @@ module event_control #(
   logic       preload_start;
   logic       go_start;
 
-  assign head_taken = taken_q[go_pointer_q];
+  // The pointer can come round to a slot whose event started earlier, when the slots after it were dropped.
+  // That event must wait for its MET word and release, not run again.
+  assign head_taken = taken_q[go_pointer_q] & ~started_q[go_pointer_q];
   assign head_complete = complete_q[go_pointer_q] | (event_done & ~event_cut & (ingest_slot_q == go_pointer_q));
-  assign head_skip = ~head_taken & (go_pointer_q != next_slot_q);
+  assign head_skip = ~taken_q[go_pointer_q] & (go_pointer_q != next_slot_q);
   assign preload_done = preload_issued_q & preload_seen_busy_q & ~gather_busy;
   assign preload_start = head_taken & region0_q[go_pointer_q] & ~preload_issued_q & ~gather_busy & ~event_go_q;
   assign go_start = head_taken & head_complete & preload_done & ~cordic_owned_q;
@@ -168,6 +171,20 @@ module event_control #(
         cordic_owned_q <= 1'b1;
       end else if (vector_issued) begin
         cordic_owned_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_q <= 4'b0000;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (event_start && event_start_slot == 2'(s)) begin
+          started_q[s] <= 1'b0;
+        end else if (go_start && go_pointer_q == 2'(s)) begin
+          started_q[s] <= 1'b1;
+        end
       end
     end
   end

@@ -43,6 +43,7 @@ module sawfly_met_tb;
     int index;
     int gap;          // idle cycles before the word is offered
     longint not_before;
+    int deadline;     // cycles the word may stay offered before it is taken, 0 for no limit
   } offer_t;
 
   typedef struct packed {
@@ -260,6 +261,7 @@ module sawfly_met_tb;
   // LINK DRIVERS
   offer_t link_queue [4][$];
   offer_t link_offered [4];
+  longint link_offered_cycle [4];
   offer_t link_next [4];
   bit link_loaded [4];
   int link_wait [4];
@@ -319,6 +321,12 @@ module sawfly_met_tb;
       busy = link_valid[k];
       if (link_valid[k] && link_ready[k]) begin
         word_accepted(k, link_offered[k]);
+        if (link_offered[k].deadline != 0 && cycle - link_offered_cycle[k] > link_offered[k].deadline) begin
+          fail($sformatf("link %0d took word %0d of event %02h %0d cycles after it was offered, allowed %0d", k,
+                         link_offered[k].index, (link_offered[k].owner < 0) ? 8'h00 :
+                         instance_number[link_offered[k].owner], cycle - link_offered_cycle[k],
+                         link_offered[k].deadline));
+        end
         busy = 1'b0;
       end
       if (!busy && !link_loaded[k] && link_queue[k].size() != 0) begin
@@ -331,6 +339,7 @@ module sawfly_met_tb;
           link_wait[k]--;
         end else if (cycle >= link_next[k].not_before) begin
           link_offered[k] = link_next[k];
+          link_offered_cycle[k] = cycle;
           link_loaded[k] = 1'b0;
           busy = 1'b1;
         end
@@ -367,7 +376,9 @@ module sawfly_met_tb;
   // OFFERING EVENTS
   int offer_links;             // mask of links that carry the event
   int offer_words [4];         // words sent on each link, fewer than 32 for an event cut short
-  int offer_skew [4];          // idle cycles before the first word
+  int offer_skew [4];          // idle cycles before the first word, or after offer_not_before
+  int offer_first_deadline [4];  // limits on the wait of the first word and of later words
+  int offer_rest_deadline [4];
   int offer_gap_percent;       // chance of idle cycles before each later word
   int offer_gap_max;
   int offer_stall_link;        // one long pause inside the event, -1 for none
@@ -380,6 +391,8 @@ module sawfly_met_tb;
     for (int k = 0; k < 4; k++) begin
       offer_words[k] = 32;
       offer_skew[k] = 0;
+      offer_first_deadline[k] = 0;
+      offer_rest_deadline[k] = 0;
     end
     offer_gap_percent = 0;
     offer_gap_max = 0;
@@ -410,7 +423,8 @@ module sawfly_met_tb;
           offer.data = case_link_word(e, k, w);
           offer.owner = i;
           offer.index = w;
-          offer.not_before = (w == 0) ? offer_not_before : 0;
+          offer.not_before = (w == 0 && offer_not_before != 0) ? offer_not_before + offer_skew[k] : 0;
+          offer.deadline = (w == 0) ? offer_first_deadline[k] : offer_rest_deadline[k];
           if (w == 0) begin
             offer.gap = offer_skew[k];
           end else if (offer_gap_percent != 0 && next_random() % 100 < offer_gap_percent) begin
@@ -435,6 +449,7 @@ module sawfly_met_tb;
       offer.index = n;
       offer.gap = 0;
       offer.not_before = 0;
+      offer.deadline = 0;
       link_queue[k].push_back(offer);
     end
   endtask
@@ -1225,11 +1240,58 @@ module sawfly_met_tb;
     offer_event(16, MUST, i);
 
     wait_drain(18 * 1200, "framing");
+
+    // From a quiet start, link 0 misses an event and the other three must drop it at the same decision of the
+    // start gate. Link 1 pauses inside the event it drops, and links 2 and 3 must not wait for its next first word.
+    offer_links = 4'b1110;
+    offer_stall_link = 1;
+    offer_stall_word = 1;
+    offer_stall_cycles = 100;
+    offer_rest_deadline[2] = 16;
+    offer_rest_deadline[3] = 16;
+    offer_event(17, MUST_NOT, i);
+    expected_dropped += 3;
+    offer_defaults();
+    offer_event(18, MUST, i);
+    wait_drain(2 * 1200, "framing, one decision for every link behind");
     check_status_exact("framing");
+  endtask
+
+  // Three events cut short at their first word take and free the three slots after an event that still holds its
+  // own, so the event after them finds every slot taken and must wait at the start gate until that slot is released.
+  // First words that cut an event short skip the hold-off, so its check is off.
+  task automatic test_slots();
+    int i;
+    load_cases("tests/cases/traffic.hex");
+    holdoff_check = 1'b0;
+    start_up();
+
+    // Link 3 delays the end of the event in slot 0 by 150 cycles, so its MET word comes late
+    offer_defaults();
+    offer_stall_link = 3;
+    offer_stall_word = 31;
+    offer_stall_cycles = 150;
+    offer_event(0, MUST, i);
+
+    offer_defaults();
+    for (int k = 0; k < 4; k++) begin
+      offer_words[k] = 1;
+    end
+    for (int e = 1; e < 4; e++) begin
+      offer_event(e, MUST_NOT, i);
+      expected_link_errors += 4;
+      expected_dropped += 1;
+    end
+    offer_defaults();
+    offer_event(4, MUST, i);
+    offer_event(5, MUST, i);
+    wait_drain(4 * 1200, "slots");
+    check_status_exact("slots");
   endtask
 
   task automatic test_stalls();
     int i;
+    longint start;
     load_cases("tests/cases/traffic.hex");
     random_state = 32'hC0FF_EE00 + seed;
     start_up();
@@ -1253,6 +1315,29 @@ module sawfly_met_tb;
       offer_event(e, MUST, i);
     end
     wait_drain(8 * 900, "stalls");
+
+    // After a quiet time link 0 offers its first word 24 cycles after the others have been taken. The hold-off
+    // counts from the previous event's first word, so every first word must be taken at once.
+    start = cycle + 20;
+    offer_defaults();
+    offer_not_before = start;
+    offer_skew[0] = 24;
+    for (int k = 0; k < 4; k++) begin
+      offer_first_deadline[k] = 4;
+    end
+    offer_event(12, MUST, i);
+
+    // In slots 1 to 3, link 0 pauses for 150 cycles after its first word while the lanes are idle, so the probe
+    // preload must wait for region 0. Each of these slots last held a different event.
+    for (int e = 13; e < 16; e++) begin
+      offer_defaults();
+      offer_not_before = start + 800 * (e - 12);
+      offer_stall_link = 0;
+      offer_stall_word = 1;
+      offer_stall_cycles = 150;
+      offer_event(e, MUST, i);
+    end
+    wait_drain(4 * 900, "stalls, late link and pauses in region 0");
     check_status_exact("stalls");
   endtask
 
@@ -1379,6 +1464,7 @@ module sawfly_met_tb;
       "saturation": test_saturation();
       "framing": test_framing();
       "stalls": test_stalls();
+      "slots": test_slots();
       "ring_protocol": test_ring_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

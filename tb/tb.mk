@@ -22,6 +22,7 @@ define TB_RUNS
 +test=saturation
 +test=framing
 +test=stalls
++test=slots
 +test=ring_protocol
 endef
 export TB_RUNS
