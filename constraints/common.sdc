@@ -23,11 +23,12 @@ set core_reference [at_mean_arrival clk_core]
 set ring_reference [at_mean_arrival clk_ring]
 
 # RING TO CORE AND BACK
-# clk_ring and clk_core are asynchronous. Every path between them is a handshake request or acknowledge into a
-# bit_sync, or data that the sender holds still until the acknowledge returns, so one core period bounds the skew
-# between the bits of a transfer and hold is meaningless.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# clk_ring and clk_core are asynchronous. Every path between their registers is a handshake request or acknowledge
+# into a bit_sync, or data that the sender holds still until the acknowledge returns, so one core period bounds the
+# skew between the bits of a transfer and hold is meaningless. The bound names the registers, because scan_en in
+# shift is a port timed against both clocks and its 4 ns budget is no crossing.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk_ring] -to [all_registers -clock clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 

@@ -163,18 +163,38 @@ passes on both nets after placement. Neither DRC nor IR drop has been run on the
 Clock plan
 ----------
 
-``clk_core`` enters at the middle of the south edge. Its tree is not built yet. The plan is one tree from that pin,
-with the register files' clock pins taken off the macro tree and hung on the register tree after it is built, and
-the clock wire estimated on M5, where the kit's default overstates its resistance. Each lane, each group of CORDIC
-stages and the statistics unit sit behind their own ``clock_gate`` (37 gates in all), whose ``SE`` is on
-``scan_en``.
+``clk_core`` enters at the middle of the south edge, and ``clk_ring`` enters the south edge below the ring node.
+``flow/cts.tcl`` builds one tree for each clock, of ``BUFx12_ASAP7_75t_L`` alone. The clock wire is estimated on
+M5 (19 ohm/um), where the trunks run, because the kit's default clock estimate (51 ohm/um) would size the tree for
+wires that are not there.
 
-``clk_ring`` enters the south edge below the ring node and clocks only the ring node, about 300 flops, through its
-own small tree. The two clocks are asynchronous, and every path between them is bounded to one core period by
-``set_max_delay -ignore_clock_latency``.
+The tree builder takes the 37 clock gates as sinks of a top tree and builds a subtree below each gate. It then adds
+delay buffers above the free register tree until that tree's insertion delay matches the gated branches, level by
+level (``-balance_levels``). In this build it added 21 of them.
 
-Until the tree exists, placement timing uses ideal clocks with the setup uncertainty (30 ps on ``clk_core``), the 5%
-derates and the scan flops in place.
+The nine register files are taken off ``clk_core`` before the tree is built, because the builder would otherwise give
+them a tree of their own, clocked well before the flops around them. Once the register tree exists, each macro gets
+a ``BUFx12`` of its own beside its clock pins, driven from the net that feeds the nearest leaf buffer, so that the
+macro sits at the depth of the flops that it serves.
+
+After the tree the flow sets ``::clock_tree_built`` and reads the constraints again, so that the port budgets count
+from the propagated mean arrival at the registers. Latencies at the register and macro clock pins after the tree, at
+the slow corner with placement parasitics:
+
+========== ======= =============== ================ =============== ==========
+Clock      Sinks   Earliest (ps)   Mean (ps)        Latest (ps)     Skew (ps)
+========== ======= =============== ================ =============== ==========
+clk_core   8,150   273.9           309.9            360.8           86.8
+clk_ring   304     176.5           178.3            179.4           2.9
+========== ======= =============== ================ =============== ==========
+
+The latest ``clk_core`` sinks are the register files, about 50 ps after the mean. Each macro clock pin loads 25 fF,
+and the two pins of a macro share one buffer, so that net has an 85 ps slew. The macros' 50 ps hold time at the
+fast corner then needs more hold buffers on their inputs than the flops do. One buffer for each pin, fed one level
+higher in the tree, is the next change. The earliest sinks are the lane registers behind their clock gates.
+
+``clk_ring`` clocks only the ring node. The two clocks are asynchronous, and every path between their registers is
+bounded to one core period by ``set_max_delay -ignore_clock_latency``.
 
 Scan chains
 -----------
@@ -214,7 +234,20 @@ global_place    timing- and routability-driven global placement
 stitch          nine scan chains by clock domain and location
 resize          port buffers, electrical repair, setup repair
 detail_place    legalization, improvement and mirroring
+cts             clock trees, register files hung on the register tree, legalization
+repair_func     func at SS and FF: electrical repair, setup, hold with a 15 ps margin
+repair_shift    shift: ``scan_en`` tree, setup, hold, legalization
+global_route    global route on M2 to M7, antenna check
+route_repair    setup and hold repair on the global routes, incremental route
+detail_route    detailed route on M2 to M7
+final           fill in every row, final database, DEF and netlist
 =============== =============================================================================
+
+``make flow-route`` runs every stage and streams ``final.gds`` from the final DEF with KLayout, the platform's layer
+map and the kit's cell GDS, keeping the cells as instances. The register files have no layout in the kit, so their
+cells stay empty. ``make flow-timing-repair``, ``flow-timing-route`` and ``flow-timing-final`` time both modes at SS
+and FF, one corner a session as sign-off does, on placement, global-route and extracted parasitics. ``make
+flow-picture`` renders ``doc/layout.png`` from the final DEF.
 
 ``scripts/check_floorplan.py`` holds the placed database and the flow settings to the targets above: the outline
 and utilization, the keep-out (blockage, obstructions, no cell, row or supply shape in it), pin sides, macro
@@ -229,3 +262,9 @@ them with the expected message.
 ``make ci-flow`` runs synthesis, every stage through detailed placement, these checks and their fault tests, and
 ``signoff run --early`` on the placed database. It took 18 minutes on 8 threads, of which synthesis took 4 and
 global placement 9.
+
+``make signoff`` rebuilds everything from synthesis to GDS and then runs ``signoff run`` on the whole design, the
+column check on the detailed placement, on the repaired database and on the final one, the floorplan check on the
+final database (fill cells aside), the timing of both modes at both corners, the layout picture and the scan flush,
+four-state and SLVT share checks on the final database. It runs every part even when an earlier one fails, so that
+one pass lists every miss. It takes about three hours on 8 threads and runs outside CI.

@@ -31,13 +31,13 @@ flow-synth: $(FLOW_BUILD)/1_synth.v
 # Each stage reads the database of the one before and writes its own, so any stage can be run again alone with
 # make flow-stage-NAME.
 FLOW_STAGE_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_SDC=$(CURDIR)/constraints/func.sdc
+	FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
-	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN" $(FLOW_BUILD)/logs/$(1).log || true
+	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE" $(FLOW_BUILD)/logs/$(1).log || true
 endef
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/1_synth.v
@@ -51,6 +51,13 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/place_columns.odb constraints/func
 $(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/resize.odb: $(FLOW_BUILD)/stitch.odb constraints/func.sdc constraints/common.sdc
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/resize.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/corners.tcl constraints/func.sdc constraints/common.sdc
+$(FLOW_BUILD)/repair_func.odb: $(FLOW_BUILD)/cts.odb flow/corners.tcl
+$(FLOW_BUILD)/repair_shift.odb: $(FLOW_BUILD)/repair_func.odb flow/corners.tcl constraints/shift.sdc
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/repair_shift.odb flow/corners.tcl
+$(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/global_route.odb flow/corners.tcl
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/route_repair.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/detail_route.odb
 
 $(FLOW_BUILD)/%.odb: flow/%.tcl flow/load.tcl
 	$(call flow_stage,$*)
@@ -65,6 +72,62 @@ flow-place: $(FLOW_BUILD)/detail_place.odb
 	grep "^COLUMNS" $(FLOW_BUILD)/logs/check_columns.log | tail -1
 	$(call flow_stage,report_place)
 	cat $(FLOW_BUILD)/reports/place_summary.txt
+
+# GDS
+# The standard cells are streamed from the platform's GDS and kept as instances. The register files have no
+# layout, so their cells stay empty.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+FLOW_CELL_GDS = $(foreach flavor,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=sawfly_met -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1)
+	grep "ERROR\|WARNING" $(FLOW_BUILD)/logs/gds.log || true
+
+.PHONY: flow-route
+flow-route: $(FLOW_BUILD)/final.gds
+
+# LAYOUT PICTURE
+doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_png.py
+	klayout -zz -rd tech_file=$(CURDIR)/$(FLOW_BUILD)/klayout.lyt -rd in_def=$(CURDIR)/$(FLOW_BUILD)/final.def \
+		-rd layer_properties=$(FLOW_PLATFORM)/KLayout/asap7.lyp -rd out_file=$(CURDIR)/$@ -rd width=800 -rd height=540 \
+		-r flow/layout_png.py
+
+.PHONY: flow-picture
+flow-picture: doc/layout.png
+
+# TIMING BY MODE AND CORNER
+# One session for each mode and corner, as sign-off times them. Stages before routing use estimated parasitics.
+define flow_timing
+	mkdir -p $(FLOW_BUILD)/logs
+	for mode in func shift; do \
+		for process in SS FF; do \
+			$(FLOW_STAGE_ENV) FLOW_HOME=$(FLOW_HOME) REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_PROCESS=$$process \
+				REPORT_PARASITICS=$(2) openroad -no_init -no_splash -threads 2 -exit flow/report_timing.tcl \
+				> $(FLOW_BUILD)/logs/timing_$(1)_$${mode}_$$process.log 2>&1 & \
+		done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^TIMING" $(FLOW_BUILD)/logs/timing_$(1)_*.log; \
+	test $$status -eq 0 && test $$(cat $(FLOW_BUILD)/logs/timing_$(1)_*.log | grep -c "^TIMING") -eq 4
+endef
+
+.PHONY: flow-timing-repair flow-timing-route flow-timing-final
+flow-timing-repair: $(FLOW_BUILD)/repair_shift.odb
+	$(call flow_timing,repair_shift,placement)
+
+flow-timing-route: $(FLOW_BUILD)/route_repair.odb
+	$(call flow_timing,route_repair,global_routing)
+
+flow-timing-final: $(FLOW_BUILD)/final.odb
+	$(call flow_timing,final,extract)
 
 # CHECKS
 # Constraints in both modes (unmatched names, unconstrained endpoints, supplies), then the floorplan and scan
@@ -122,3 +185,35 @@ flow-early: $(FLOW_BUILD)/detail_place.odb
 # Synthesis through detailed placement fits the CI budget, so CI judges the legal placement.
 .PHONY: ci-flow
 ci-flow: flow-place flow-check flow-check-test flow-early
+
+# FULL SIGN-OFF
+# From a clean checkout to GDS, then the sign-off command, the column check after each legalization, the floorplan
+# check on the final database and the project's own checks. It runs for hours, outside CI, and every part runs
+# even when an earlier one fails, so that one pass lists every miss.
+SIGNOFF_OUT ?= build/signoff/full
+
+define column_check
+	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1).odb openroad -no_init -no_splash -exit flow/check_columns.tcl \
+		> $(FLOW_BUILD)/logs/check_columns_$(1).log 2>&1; \
+		status=$$?; grep "^COLUMNS" $(FLOW_BUILD)/logs/check_columns_$(1).log | tail -1; exit $$status
+endef
+
+.PHONY: flow-columns flow-final-check signoff
+flow-columns: $(FLOW_BUILD)/final.odb
+	$(call column_check,detail_place)
+	$(call column_check,repair_shift)
+	$(call column_check,final)
+
+flow-final-check: $(FLOW_BUILD)/final.odb
+	openroad -python -exit scripts/check_floorplan.py $< > $(FLOW_BUILD)/logs/check_floorplan_final.log 2>&1; \
+		status=$$?; grep "^FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan_final.log; exit $$status
+
+signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	signoff run signoff/sawfly_met.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) flow-columns || status=1; \
+	$(MAKE) flow-final-check || status=1; \
+	$(MAKE) flow-timing-final || status=1; \
+	$(MAKE) doc/layout.png || status=1; \
+	$(MAKE) scan-flush xcheck slvt-share VERIF_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run used 8 threads. Timing is setup in func at SS with ideal clocks, scan flops, clock gates, 5% derates and
-30 ps of uncertainty. Hold is the same with ideal clocks, so it says little before the clock tree. A dash marks a
-figure that the run did not reach. No run has been routed yet, so there is no DRC figure.
+Every run used 8 threads. Timing is setup in func at SS with scan flops, clock gates, 5% derates and 30 ps of
+uncertainty, with ideal clocks up to detailed placement. Hold is the same with ideal clocks before the tree, so it
+says little there. After routing, WNS and TNS are sign-off's setup in func at SS and hold is sign-off's worst hold of
+both modes at every corner. DRC is the router's marker count. A dash marks a figure that the run did not reach.
 
 =================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
 Run                 Netlist                          Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
@@ -14,7 +15,9 @@ place-1             LANES 8, 62,799 cells            detailed placement -7.1    
 place-2             LANES 8, 62,927 cells            detailed placement -27.7    -142.1   +30.2     0.099    -     10,536     03_place_timing
 place-3             LANES 8, 62,705 cells            detailed placement -4.7     -5.6     +30.5     0.099    -     10,378     03_place_timing
 place-4             LANES 8, 63,131 cells            detailed placement -4.8     -4.8     +29.9     0.099    -     10,428     03_place_timing
+route-1             LANES 8, 63,131 cells            sign-off           +8.1     0        -5.9      0        1     11,131     04_route_first
 =================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
 
-Area is cells and macros, from Yosys after synthesis and from ``report_design_area`` after placement. The netlists
+Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
+(cells without fill and taps, plus macros) after routing. The netlists
 differ because the RTL was still being tuned between runs.

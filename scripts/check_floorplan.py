@@ -234,8 +234,8 @@ def check_supplies(block):
 
 
 # ROUTING LAYERS
-# The placed database has no signal wiring, so the layers are held to the flow settings. Signal wires are not
-# decoded here: a routed database fails until they are.
+# A placed database has no signal wiring, so only the supply shapes are held to their layers there. On a routed
+# database every signal wire is decoded as well.
 def signal_layers(wire):
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)

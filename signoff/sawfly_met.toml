@@ -1,10 +1,16 @@
 include = "signoff/sawfly_met.limits.toml"
 design = "design.json"
+# Tool time-outs are tripled for a flat block of about 70,000 cells.
+patience = 3
+
+# The flow variant whose results are judged (make's FLOW_VARIANT); -D variant=NAME selects another.
+[vars]
+variant = "base"
 
 [files]
-synth = "build/flow/base/1_synth.v"
-odb = "build/flow/base/final.odb"
-gds = "build/flow/base/final.gds"
+synth = "build/flow/$variant/1_synth.v"
+odb = "build/flow/$variant/final.odb"
+gds = "build/flow/$variant/final.gds"
 
 # MODES
 [[mode]]
@@ -28,6 +34,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into nine chains after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "link0_data[50]", "link0_data[51]", "link0_data[52]", "link0_data[53]", "link0_data[54]", "link0_data[55]", "link0_data[56]", "link0_data[57]", "link0_data[58]", "link0_data[59]", "link0_data[60]", "link0_data[61]", "link0_data[62]", "link0_data[63]",
+  "link1_data[50]", "link1_data[51]", "link1_data[52]", "link1_data[53]", "link1_data[54]", "link1_data[55]", "link1_data[56]", "link1_data[57]", "link1_data[58]", "link1_data[59]", "link1_data[60]", "link1_data[61]", "link1_data[62]", "link1_data[63]",
+  "link2_data[50]", "link2_data[51]", "link2_data[52]", "link2_data[53]", "link2_data[54]", "link2_data[55]", "link2_data[56]", "link2_data[57]", "link2_data[58]", "link2_data[59]", "link2_data[60]", "link2_data[61]", "link2_data[62]", "link2_data[63]",
+  "link3_data[50]", "link3_data[51]", "link3_data[52]", "link3_data[53]", "link3_data[54]", "link3_data[55]", "link3_data[56]", "link3_data[57]", "link3_data[58]", "link3_data[59]", "link3_data[60]", "link3_data[61]", "link3_data[62]", "link3_data[63]",
+]
+reason = "the interface ignores bits 63:50 of every link word, so the receivers register bits 49:0 only"
 
 # CROSSINGS
 [[crossing]]
