@@ -535,3 +535,10 @@ The column placement and the constraints find registers by these names: lanes ``
 ``probe_eta_q``, ``probe_phi_q`` and ``acc_q``; ``u_broadcast`` with ``head_q`` and ``dist_q``; ``u_cordic`` with
 ``g_stage[N]`` holding ``x_q``, ``y_q`` and ``z_q``; ``u_ring`` for the ring node; ``bit_sync`` instances with
 ``stage1_q`` and ``stage2_q``; ``u_core_reset`` and ``u_ring_reset``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3aff112 with ``LANES`` = 8. Later RTL changes need a reason from a report, a review or a
+failing test. The outline, measured on the placed design, is fixed with it: die 174.960 x 117.990 um (20,643.5 um2),
+core 170.640 x 113.670 um, keep-out x 52.320 to 64.320 um and y 52.995 to 64.995 um.

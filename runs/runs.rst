@@ -16,6 +16,7 @@ place-2             LANES 8, 62,927 cells            detailed placement -27.7   
 place-3             LANES 8, 62,705 cells            detailed placement -4.7     -5.6     +30.5     0.099    -     10,378     03_place_timing
 place-4             LANES 8, 63,131 cells            detailed placement -4.8     -4.8     +29.9     0.099    -     10,428     03_place_timing
 route-1             LANES 8, 63,131 cells            sign-off           +8.1     0        -5.9      0        1     11,131     04_route_first
+route-2 (freeze)    LANES 8, 63,165 cells            sign-off           +21.6    0        +5.5      0        0     11,157     05_route_freeze
 =================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off

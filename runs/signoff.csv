@@ -1,16 +1,16 @@
 name,figure,value
 sawfly_met,bench_event_interval_cycles,450
 sawfly_met,bench_latency_cycles,491
-sawfly_met,cell_area_um2,9024.39
+sawfly_met,cell_area_um2,9050.2
 sawfly_met,core_area_um2,19396.6
 sawfly_met,die_area_um2,20643.5
-sawfly_met,excepted_endpoints,9235
+sawfly_met,excepted_endpoints,9239
 sawfly_met,exceptions,11
-sawfly_met,hold_slack_ns,-0.005878
+sawfly_met,hold_slack_ns,0.00552
 sawfly_met,max_delays_ns,1
 sawfly_met,period_ns,1
-sawfly_met,power_mw,91.7256
-sawfly_met,setup_slack_ns,0.008116
-sawfly_met,synth_cells,63131
-sawfly_met,timed_endpoints,43652
-sawfly_met,wire_length_um,274212
+sawfly_met,power_mw,91.7043
+sawfly_met,setup_slack_ns,0.021573
+sawfly_met,synth_cells,63165
+sawfly_met,timed_endpoints,43672
+sawfly_met,wire_length_um,277659

@@ -8,52 +8,76 @@ and returns the MET magnitude and angle on a 32-bit valid bus. Configuration and
 ring. The block is one flat level, `sawfly_met`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine 64 x 64
 register-file macros.
 
-It is **not signed off**. The flow reaches detailed placement; clock tree, routing, GDS and the whole sign-off run are
-open (see "Open items").
+It is **not signed off**. The last whole sign-off run ends SIGNOFF OPEN with two items pending: static IR drop of
+3.36% against 3% on VDD, and one pin 0.3 ps over the slew limit at the fast corner (see "Open items").
 
 ![layout](doc/layout.png)
 
+The picture is the routed block (M2 to M4): the eight bank macros in back-to-back pairs at the north and south edges
+of the western third, the 12 x 12 um keep-out a third of the width from the west edge, and the queue macro east of
+the lanes.
+
+## RTL freeze
+
+The RTL is frozen at commit 3aff112 with `LANES` = 8. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outline measured from the placed design is fixed with it:
+
+| Item | Value |
+|---|---|
+| Die | 174.960 x 117.990 um, 20,643.5 um2 |
+| Core | 170.640 x 113.670 um, 19,396.6 um2 (aspect 1.501) |
+| Keep-out | x 52.320 to 64.320 um, y 52.995 to 64.995 um |
+
 ## Targets and results
 
-Figures come from commit 93895a7 unless a row says otherwise. Figures that rest on the register file's typical-only
-timing view are estimates.
+Sign-off figures come from `signoff run signoff/sawfly_met.toml -D variant=freeze --record` on the flow variant `freeze`
+(RTL 3aff112, record runs/05_route_freeze.rst); the function figures from the same run. Power, IR drop and every
+timing figure that involves the register files rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Event interval, workload run | at most 450 cycles | 450 | `signoff --only bench`, test=workload |
-| Latency, first word to `met_valid` | at most 500 cycles | 491 at LANES=8 (338 at 16) | bench, test=system_rate; `make latency-lanes` |
-| Bench runs | all pass | 11 of 11 | `signoff --only bench` |
-| Coverage, lines and branches | 90% each | 99.1% and 98.3% | `signoff --only coverage` (on the tree before 93895a7) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` (same) |
-| Cells | about 49,000 placed | 63,131 at LANES=8 (86,971 synthesized at 16) | runs/03_place_timing.rst |
-| Setup WNS at placement, func, SS | no worse than -50 ps | -4.8 ps (ideal clocks) | runs/03_place_timing.rst |
-| SLVT share | at most 32% of cells | 12.9% | same |
-| Utilization at start | 54% with flops at scan-flop area | 53.9% (core 170.6 x 113.7 um) | same |
-| Column placement | every scripted register within 1 um | 1,600 registers, 0.000 um | `flow/check_columns.tcl` |
-| Setup and hold after routing, both modes | no negative slack | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Event interval, workload run | at most 450 cycles | 450 | sign-off bench, test=workload |
+| Latency, first word to `met_valid` | at most 500 cycles | 491 at LANES=8 (338 at 16) | bench test=system_rate; `make latency-lanes` |
+| Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL; gatesim 24 of 24 items | sign-off bench, gatesim |
+| Coverage, lines and branches | 90% each | 99.7% and 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
+| Setup, func at SS | no negative slack | +21.6 ps | sign-off slack |
+| Setup, shift at SS | no negative slack | +717.2 ps | sign-off slack |
+| Hold, both modes at FF and SS | no negative slack | +5.5 ps (FF), +29.3 ps (SS) | sign-off slack |
+| Clock skew, latency, port skew | sign-off's clocks check | 76.5 ps, 266 ps at SS, 41.6 ps | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | one pin at 320.3 ps against 320 ps at FF | sign-off electrical (pending) |
+| Static IR drop | 3% per rail | VDD 3.36% (23.5 mV) at 91.7 mW | sign-off ir (pending) |
+| DRC and LVS | clean | 0 new-rule markers, LVS clean | sign-off drc, lvs |
+| Router markers | none | 0 | sign-off routing |
+| Cells | about 49,000 placed | 69,677 placed, 63,165 synthesized at LANES=8 (86,971 at 16) | sign-off placement, size |
+| SLVT share | at most 32% of cells | 12.0% placed (16.3% after synthesis) | `make slvt-share` |
+| Utilization | 54% at start with flops at scan-flop area | 53.9% at start, 58.0% routed | floorplan check, sign-off placement |
+| Column placement | every scripted register within 1 um | 1,600 registers, 0.000 um after placement, repair and routing | `flow/check_columns.tcl` |
+| Floorplan rules | keep-out, pin sides, orientations, chains, layers | pass on the final database | `scripts/check_floorplan.py` |
+| Scan shift through nine chains | every bit as predicted | chains of 1017 to 1019 flops on clk_core and 302 on clk_ring | `make scan-flush` |
+| No control output unknown after reset | four-state, Icarus | pass on RTL, synthesized and final netlists | `make xcheck` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/weight_table.sv` is generated |
+| `rtl/` | SystemVerilog, one module per file; `rtl/weight_table.sv` is generated by `model/gen_weight_table.py` |
 | `tb/` | self-checking top-level testbench and its make fragment |
 | `model/` | bit-exact reference model, its tests, and the generators of the weight table and test cases |
 | `tests/cases/` | test inputs written by the project (generated files name their generator) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis hooks and our own OpenROAD stages, each saving a database |
-| `scripts/` | the project's own checks (floorplan, scan, four-state reset check, SLVT share) |
+| `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan, verification plan and design review |
+| `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the chip machine image: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
-Verilog and Python 3. `.ci/run` installs the Debian packages it uses and stops when an image tool is missing.
+Verilog, KLayout and Python 3. `.ci/run` installs the Debian packages it uses and stops when an image tool is missing.
 
 ## Tests
 
@@ -62,16 +86,27 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model tests, checks the generated files, runs `signoff run signoff/sawfly_met.toml --only
-lock,design,bench,mutants`, then the flow from synthesis to detailed placement with its checks (constraints in both
-modes, floorplan and scan targets, column placement, each seen to fail on planted faults) and
-`signoff run --early` on the placed database. It takes about 25 minutes on 8 threads. Other targets: `make tb` (all
-bench runs in Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-place`.
+lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
+synthesis to detailed placement with its checks (constraints in both modes, floorplan and scan targets, column
+placement, each seen to fail on planted faults), `signoff run --early` on the placed database and the SLVT share. It
+took 30 minutes on 4 threads with other runs on the machine.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and our own checks. It
+takes about two hours on 8 threads and has not yet been run end to end in one go: its stages ran one at a
+time. Other targets: `make tb` (all bench runs in Verilator), `make latency-lanes` (latency at LANES=8 and 16),
+`make flow-place`, `make flow-route`.
 
 ## Open items
 
-- Clock tree, timing repair with propagated clocks, routing, GDS and the whole sign-off run have not run.
-  signoff/pending lists each check that cannot pass yet.
-- Cell count: 63,131 at LANES=8, the lowest legal setting, against the planned 49,000 (an estimate).
-- Mutant survivors with no port-visible test yet: ingest's event-number comparison (bit 0 of one difference),
-  event_control's region-0 flag, link_rx's hold-off restart, the ring's status acknowledge; two more sit on the
-  slot-full path, which no test reaches.
+- Static IR drop: VDD drops 3.36% against 3%, at the north-west bank. The register files draw 72.1 of 91.7 mW and
+  the grid feeds them from the M9 pins only; the grid over the bank rows must be denser.
+- Electrical: one pin at 320.3 ps against the 320 ps slew limit at FF. The ECO stage on the routed database
+  (`flow/eco.tcl`) is meant to clear it; its first run had not finished when this was written.
+- The sign-off figures come from the flow variant `freeze`, built while the stage scripts were still being edited
+  (runs/05_route_freeze.rst). `make signoff` from a clean checkout has not reproduced them yet.
+- Cell count: 69,677 placed at LANES=8, the lowest legal setting, against the planned 49,000 (an estimate).
+  Synthesis leaves some inverters and buffers that drive nothing and about 300 flops without register names; both
+  are to be removed in synthesis.
+- Mutant survivors: the ring's status acknowledge (cannot reach the ports) and event_control's slot test in the pass
+  pointer (not proved harmless). doc/verification.rst gives the reasons.
+- The LEF abstract and the SS and FF Liberty views for the integrator are not built yet.
