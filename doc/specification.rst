@@ -144,7 +144,7 @@ A probe p (every candidate of the region, charged or neutral) and a neighbour n 
 
 The neighbour contributes when it is a neighbour as defined above and ``526 <= d <= 8403``. These bounds are
 0.01 < dR^2 < 0.16 in (pi/720)^2 units. The test is on the integer d, never on its logarithm. Because 92^2 > 8403, a
-lane may clip |deta| and |dphi| at 92 before squaring. The probe itself never contributes, since its d is 0. A
+lane may clip the magnitudes of deta and dphi at 92 before squaring. The probe itself never contributes, since its d is 0. A
 contributing neighbour adds::
 
     t    = 2*LOGPT_n - LOG2(d) + 16384                    (always between 2900 and 40000)
@@ -256,23 +256,23 @@ Units and pipeline
 Data flows from the links on the west edge to the MET port on the east edge. Every unit below is a module of the same
 name in rtl/.
 
-============== ========================================================================================
-Unit           Function
-============== ========================================================================================
-link_rx (4)    two-entry skid buffer, registered ready, framing, port hold-off
-ingest         start gate and alignment, log2 pT, bank writes of link k into banks 2k and 2k+1
-event_control  event slots, hold-off timer, pass sequence, snapshots, slot release, status counters
-config_shadow  core copy of the ring configuration, status copy to the ring (both handshakes, core side)
-neighbor_gather bank reads for the window and the probes, 8:1 read multiplexers
-broadcast      head register and one distribution stage for the neighbour and probe buses
-alpha_lane     probe and shadow probe, distance, log2 d, term, antilog, single-cycle accumulate
-alpha_collect  serializes the lane sums, shared LOG2 to alpha, probe table, queue writes
-region_stats   median and RMS of up to eight charged pileup alphas, one region every 24 cycles
-weight         queue read sequence, chi-square index, weight table, pT times weight
-cordic         quadrant pre-rotation, 12 micro-rotations, gain removal, both modes
-met_sum        saturating sums, vectoring request, MET word
-ring_node      ring pipeline, registers, read buffer, both handshakes on the ring side
-============== ========================================================================================
+================ ========================================================================================
+Unit             Function
+================ ========================================================================================
+link_rx (4)      two-entry skid buffer, registered ready, framing, port hold-off
+ingest           start gate and alignment, log2 pT, bank writes of link k into banks 2k and 2k+1
+event_control    event slots, hold-off timer, pass sequence, snapshots, slot release, status counters
+config_shadow    core copy of the ring configuration, status copy to the ring (both handshakes, core side)
+neighbor_gather  bank reads for the window and the probes, 8:1 read multiplexers
+broadcast        head register and one distribution stage for the neighbour and probe buses
+alpha_lane       probe and shadow probe, distance, log2 d, term, antilog, single-cycle accumulate
+alpha_collect    serializes the lane sums, shared LOG2 to alpha, probe table, queue writes
+region_stats     median and RMS of up to eight charged pileup alphas, one region every 24 cycles
+weight           queue read sequence, chi-square index, weight table, pT times weight
+cordic           quadrant pre-rotation, 12 micro-rotations, gain removal, both modes
+met_sum          saturating sums, vectoring request, MET word
+ring_node        ring pipeline, registers, read buffer, both handshakes on the ring side
+================ ========================================================================================
 
 Wrappers: ``sram_64x64_1r1w`` (around ``fakeregfile_64x64``), ``clock_gate`` (around ``ICGx1_ASAP7_75t_L``),
 ``reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_L``) and ``bit_sync`` (two-flop synchronizer). The weight table is the

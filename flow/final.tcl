@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/detail_route.odb
+set routed detail_route
+if {[info exists ::env(FLOW_ROUTED)]} {
+  set routed $::env(FLOW_ROUTED)
+}
+read_db $build/$routed.odb
 
 # FILL
 # Every gap in every row is filled, beside the tap cells that stay in place. The placer matches each gap's threshold

@@ -82,17 +82,65 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
 FLOW_CELL_GDS = $(foreach flavor,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+define flow_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=sawfly_met -rd in_def=$(FLOW_BUILD)/final.def \
-		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
-		|| (tail -20 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1)
-	grep "ERROR\|WARNING" $(FLOW_BUILD)/logs/gds.log || true
+		--output $(1)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=sawfly_met -rd in_def=$(1)/final.def \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+		|| (tail -20 $(1)/logs/gds.log; rm -f $(1)/final.gds; exit 1)
+	grep "ERROR\|WARNING" $(1)/logs/gds.log || true
+endef
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	$(call flow_gds,$(FLOW_BUILD))
 
 .PHONY: flow-route
 flow-route: $(FLOW_BUILD)/final.gds
+
+# ECO ON A ROUTED VARIANT
+# Hold is repaired at FF alone, one mode a session, on the routed database of FLOW_VARIANT. Only the nets that
+# changed are routed again, and the results go to a variant of their own so that the routed one stays as it was.
+# The routed database is not a make prerequisite, because make would otherwise rebuild that variant from the RTL
+# whenever a source is newer.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_BUILD = build/flow/$(ECO_VARIANT)
+ECO_HOLD_MARGIN ?= 10
+ECO_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+define eco_stage
+	$(ECO_ENV) $(2) $(ECO_OPENROAD) flow/$(1).tcl > $(ECO_BUILD)/logs/$(3).log 2>&1 || (tail -20 $(ECO_BUILD)/logs/$(3).log; exit 1)
+	grep -h "^ECO\|^worst slack\|^tns" $(ECO_BUILD)/logs/$(3).log || true
+endef
+
+$(ECO_BUILD)/eco_func.odb: flow/eco_hold.tcl constraints/func.sdc constraints/common.sdc
+	test -f $(FLOW_BUILD)/final.odb
+	mkdir -p $(ECO_BUILD)/logs
+	cp $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/columns.tsv $(FLOW_BUILD)/scan_chains.txt $(ECO_BUILD)/
+	$(call eco_stage,eco_hold,ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
+		ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_OUTPUT=$(CURDIR)/$@,eco_hold_func)
+
+$(ECO_BUILD)/eco_shift.odb: $(ECO_BUILD)/eco_func.odb constraints/shift.sdc
+	$(call eco_stage,eco_hold,ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+		ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@,eco_hold_shift)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco_shift.odb flow/eco.tcl
+	$(call eco_stage,eco,,eco)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb flow/final.tcl
+	$(call eco_stage,final,FLOW_ROUTED=eco,final)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	$(call flow_gds,$(ECO_BUILD))
+
+.PHONY: flow-eco flow-eco-columns
+flow-eco: $(ECO_BUILD)/final.gds
+
+flow-eco-columns: $(ECO_BUILD)/final.odb
+	$(ECO_ENV) CHECK_DB=$(CURDIR)/$< $(ECO_OPENROAD) flow/check_columns.tcl > $(ECO_BUILD)/logs/check_columns_final.log 2>&1; \
+		status=$$?; grep "^COLUMNS" $(ECO_BUILD)/logs/check_columns_final.log | tail -1; exit $$status
 
 # LAYOUT PICTURE
 doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_png.py

@@ -6,18 +6,19 @@ uncertainty, with ideal clocks up to detailed placement. Hold is the same with i
 says little there. After routing, WNS and TNS are sign-off's setup in func at SS and hold is sign-off's worst hold of
 both modes at every corner. DRC is the router's marker count. A dash marks a figure that the run did not reach.
 
-=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
-Run                 Netlist                          Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
-=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
-synth-16            LANES 16, 86,971 cells           synthesis          -        -        -         -        -     -          01_synth_lanes
-synth-8             LANES 8, 62,799 cells            synthesis          -        -        -         -        -     9,739      01_synth_lanes
-place-1             LANES 8, 62,799 cells            detailed placement -7.1     -28.9    +30.4     0.099    -     10,413     02_place_first
-place-2             LANES 8, 62,927 cells            detailed placement -27.7    -142.1   +30.2     0.099    -     10,536     03_place_timing
-place-3             LANES 8, 62,705 cells            detailed placement -4.7     -5.6     +30.5     0.099    -     10,378     03_place_timing
-place-4             LANES 8, 63,131 cells            detailed placement -4.8     -4.8     +29.9     0.099    -     10,428     03_place_timing
-route-1             LANES 8, 63,131 cells            sign-off           +8.1     0        -5.9      0        1     11,131     04_route_first
-route-2 (freeze)    LANES 8, 63,165 cells            sign-off           +21.6    0        +5.5      0        0     11,157     05_route_freeze
-=================== ================================ ================== ======== ======== ========= ======== ===== ========== ===============
+=================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
+Run                 Netlist                          Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow DRC      Area (um2) Record
+=================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
+synth-16            LANES 16, 86,971 cells           synthesis          -        -        -         -        -        -          01_synth_lanes
+synth-8             LANES 8, 62,799 cells            synthesis          -        -        -         -        -        9,739      01_synth_lanes
+place-1             LANES 8, 62,799 cells            detailed placement -7.1     -28.9    +30.4     0.099    -        10,413     02_place_first
+place-2             LANES 8, 62,927 cells            detailed placement -27.7    -142.1   +30.2     0.099    -        10,536     03_place_timing
+place-3             LANES 8, 62,705 cells            detailed placement -4.7     -5.6     +30.5     0.099    -        10,378     03_place_timing
+place-4             LANES 8, 63,131 cells            detailed placement -4.8     -4.8     +29.9     0.099    -        10,428     03_place_timing
+route-1             LANES 8, 63,131 cells            sign-off           +8.1     0        -5.9      0        1        11,131     04_route_first
+route-2 (freeze)    LANES 8, 63,165 cells            sign-off           +21.6    0        +5.5      0        0        11,157     05_route_freeze
+eco-1               route-2 database                 ECO detailed route -        -        -         -        969,431  -          06_eco_first
+=================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
 (cells without fill and taps, plus macros) after routing. The netlists

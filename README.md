@@ -101,7 +101,8 @@ time. Other targets: `make tb` (all bench runs in Verilator), `make latency-lane
 - Static IR drop: VDD drops 3.36% against 3%, at the north-west bank. The register files draw 72.1 of 91.7 mW and
   the grid feeds them from the M9 pins only; the grid over the bank rows must be denser.
 - Electrical: one pin at 320.3 ps against the 320 ps slew limit at FF. The ECO stage on the routed database
-  (`flow/eco.tcl`) is meant to clear it; its first run had not finished when this was written.
+  (`flow/eco_hold.tcl`, `flow/eco.tcl`) does not work yet: its detailed route on the kept wires reached 969,431
+  markers and was stopped (runs/06_eco_first.rst).
 - The sign-off figures come from the flow variant `freeze`, built while the stage scripts were still being edited
   (runs/05_route_freeze.rst). `make signoff` from a clean checkout has not reproduced them yet.
 - Cell count: 69,677 placed at LANES=8, the lowest legal setting, against the planned 49,000 (an estimate).
