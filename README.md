@@ -13,7 +13,7 @@ It is **not signed off**. The last whole sign-off run ends SIGNOFF OPEN with two
 
 ![layout](doc/layout.png)
 
-The picture is the routed block (M2 to M4): the eight bank macros in back-to-back pairs at the north and south edges
+The picture is the routed block of the variant `freeze` (M2 to M4): the eight bank macros in back-to-back pairs at the north and south edges
 of the western third, the 12 x 12 um keep-out a third of the width from the west edge, and the queue macro east of
 the lanes.
 
