@@ -68,3 +68,7 @@ Still open
   Liberty clock power and the 2.5 mW each of the limits), and the grid feeds them from the M9 pins only.
 * One pin 0.3 ps over the 320 ps slew limit at FF.
 * The run was not made by ``make signoff`` from a clean checkout, and the stage scripts changed after it as noted above.
+* After these checks a make target started by mistake rebuilt the variant's stages from global placement to the
+  repair on the global routes with the current scripts, and it was stopped in detailed routing. The synthesized
+  netlist, ``detail_route.odb`` and the final database, DEF and GDS that sign-off read are the originals, but the
+  intermediate databases now in ``build/flow/freeze`` are not the ones this record describes.
