@@ -89,7 +89,7 @@ It runs the model tests, checks the generated files, runs `signoff run signoff/s
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
 synthesis to detailed placement with its checks (constraints in both modes, floorplan and scan targets, column
 placement, each seen to fail on planted faults), `signoff run --early` on the placed database and the SLVT share. It
-took 30 minutes on 4 threads with other runs on the machine.
+took 22 minutes on 8 threads from a clean clone at commit 6a5eb3c.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and our own checks. It
 takes about two hours on 8 threads and has not yet been run end to end in one go: its stages ran one at a
