@@ -78,3 +78,8 @@ max = 500
 [[goal]]
 figure = "bench_event_interval_cycles"   # workload run, events offered back to back
 max = 450
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: 174.960 x 117.990 um
+min = 20643
+max = 20644
