@@ -8,6 +8,8 @@ all: ci
 
 include tb/tb.mk
 include flow/flow.mk
+-include flow/eco.mk
+-include flow/views.mk
 include scripts/checks.mk
 
 # MODEL AND GENERATED FILES

@@ -16,8 +16,25 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# STAGE SIGNATURES
+# A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a signature of its
+# scripts, constraints, settings and the signature of the stage before it, and the signature file is rewritten only
+# when that content differs. A restored build folder therefore resumes where it ended, and a touched file restarts
+# nothing.
+.PHONY: FORCE
+FORCE:
+
+define signature
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
 # SYNTHESIS
-$(FLOW_BUILD)/1_synth.v: $(FLOW_SOURCES) $(DESIGN_JSON) flow/config.mk flow/synth.tcl
+$(FLOW_BUILD)/1_synth.sig: FORCE
+	$(call signature,$(FLOW_SOURCES) $(DESIGN_JSON) flow/config.mk flow/synth.tcl,$(FLOW_DONT_USE) $(LANES))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sig
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) $(FLOW_RESULTS)/1_2_yosys.v
 	mkdir -p $(FLOW_BUILD)
@@ -27,51 +44,51 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_SOURCES) $(DESIGN_JSON) flow/config.mk flow/synt
 .PHONY: flow-synth
 flow-synth: $(FLOW_BUILD)/1_synth.v
 
-# PLACEMENT STAGES
+# PLACEMENT AND ROUTING STAGES
 # Each stage reads the database of the one before and writes its own, so any stage can be run again alone with
 # make flow-stage-NAME.
 FLOW_STAGE_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+	FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
-	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE" $(FLOW_BUILD)/logs/$(1).log || true
+	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE\|^ECO" $(FLOW_BUILD)/logs/$(1).log || true
 endef
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/1_synth.v
-$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb
-$(FLOW_BUILD)/taps.odb: $(FLOW_BUILD)/pins.odb
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/taps.odb
-$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb
-$(FLOW_BUILD)/place_columns.odb: $(FLOW_BUILD)/scan.odb
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/place_columns.odb constraints/func.sdc constraints/common.sdc
-$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb
-$(FLOW_BUILD)/resize.odb: $(FLOW_BUILD)/stitch.odb constraints/func.sdc constraints/common.sdc
-$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/resize.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/corners.tcl constraints/func.sdc constraints/common.sdc
-$(FLOW_BUILD)/repair_func.odb: $(FLOW_BUILD)/cts.odb flow/corners.tcl
-$(FLOW_BUILD)/repair_shift.odb: $(FLOW_BUILD)/repair_func.odb flow/corners.tcl constraints/shift.sdc
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/repair_shift.odb flow/corners.tcl
-$(FLOW_BUILD)/route_repair.odb: $(FLOW_BUILD)/global_route.odb flow/corners.tcl
-$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/route_repair.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/detail_route.odb
+# The stages in order, and the inputs of each beyond its own script and flow/load.tcl.
+FLOW_SDCS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FLOW_INPUTS_global_place = $(FLOW_SDCS)
+FLOW_INPUTS_stitch = $(FLOW_SDCS)
+FLOW_INPUTS_resize = $(FLOW_SDCS)
+FLOW_INPUTS_detail_place = $(FLOW_SDCS)
+FLOW_INPUTS_cts = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_repair_func = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_repair_shift = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_global_route = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_route_repair = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_detail_route = $(FLOW_SDCS) flow/corners.tcl
+FLOW_INPUTS_eco = $(FLOW_SDCS) flow/corners.tcl $(wildcard flow/eco_*.tcl)
+FLOW_INPUTS_final = $(FLOW_SDCS)
 
-$(FLOW_BUILD)/%.odb: flow/%.tcl flow/load.tcl
-	$(call flow_stage,$*)
+FLOW_CHAIN = 1_synth:floorplan floorplan:macros macros:pins pins:taps taps:pdn pdn:scan scan:place_columns \
+	place_columns:global_place global_place:stitch stitch:resize resize:detail_place detail_place:cts cts:repair_func \
+	repair_func:repair_shift repair_shift:global_route global_route:route_repair route_repair:detail_route \
+	detail_route:eco eco:final
+
+define flow_stage_rules
+$(FLOW_BUILD)/$(1).sig: $(FLOW_BUILD)/$(2).sig FORCE
+	$$(call signature,$(FLOW_BUILD)/$(2).sig flow/$(1).tcl flow/load.tcl $(FLOW_INPUTS_$(1)),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sig | $(if $(filter 1_synth,$(2)),$(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/$(2).odb)
+	$$(call flow_stage,$(1))
+endef
+
+$(foreach link,$(FLOW_CHAIN),$(eval $(call flow_stage_rules,$(lastword $(subst :, ,$(link))),$(firstword $(subst :, ,$(link))))))
 
 flow-stage-%:
 	$(call flow_stage,$*)
-
-.PHONY: flow-place
-flow-place: $(FLOW_BUILD)/detail_place.odb
-	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit flow/check_columns.tcl \
-		> $(FLOW_BUILD)/logs/check_columns.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/check_columns.log; exit 1)
-	grep "^COLUMNS" $(FLOW_BUILD)/logs/check_columns.log | tail -1
-	$(call flow_stage,report_place)
-	cat $(FLOW_BUILD)/reports/place_summary.txt
 
 # GDS
 # The standard cells are streamed from the platform's GDS and kept as instances. The register files have no
@@ -97,50 +114,6 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 
 .PHONY: flow-route
 flow-route: $(FLOW_BUILD)/final.gds
-
-# ECO ON A ROUTED VARIANT
-# Hold is repaired at FF alone, one mode a session, on the routed database of FLOW_VARIANT. Only the nets that
-# changed are routed again, and the results go to a variant of their own so that the routed one stays as it was.
-# The routed database is not a make prerequisite, because make would otherwise rebuild that variant from the RTL
-# whenever a source is newer.
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_BUILD = build/flow/$(ECO_VARIANT)
-ECO_HOLD_MARGIN ?= 10
-ECO_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
-
-define eco_stage
-	$(ECO_ENV) $(2) $(ECO_OPENROAD) flow/$(1).tcl > $(ECO_BUILD)/logs/$(3).log 2>&1 || (tail -20 $(ECO_BUILD)/logs/$(3).log; exit 1)
-	grep -h "^ECO\|^worst slack\|^tns" $(ECO_BUILD)/logs/$(3).log || true
-endef
-
-$(ECO_BUILD)/eco_func.odb: flow/eco_hold.tcl constraints/func.sdc constraints/common.sdc
-	test -f $(FLOW_BUILD)/final.odb
-	mkdir -p $(ECO_BUILD)/logs
-	cp $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/columns.tsv $(FLOW_BUILD)/scan_chains.txt $(ECO_BUILD)/
-	$(call eco_stage,eco_hold,ECO_MODE=func ECO_SDC=$(CURDIR)/constraints/func.sdc \
-		ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_OUTPUT=$(CURDIR)/$@,eco_hold_func)
-
-$(ECO_BUILD)/eco_shift.odb: $(ECO_BUILD)/eco_func.odb constraints/shift.sdc
-	$(call eco_stage,eco_hold,ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/shift.sdc \
-		ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@,eco_hold_shift)
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco_shift.odb flow/eco.tcl
-	$(call eco_stage,eco,,eco)
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb flow/final.tcl
-	$(call eco_stage,final,FLOW_ROUTED=eco,final)
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
-	$(call flow_gds,$(ECO_BUILD))
-
-.PHONY: flow-eco flow-eco-columns
-flow-eco: $(ECO_BUILD)/final.gds
-
-flow-eco-columns: $(ECO_BUILD)/final.odb
-	$(ECO_ENV) CHECK_DB=$(CURDIR)/$< $(ECO_OPENROAD) flow/check_columns.tcl > $(ECO_BUILD)/logs/check_columns_final.log 2>&1; \
-		status=$$?; grep "^COLUMNS" $(ECO_BUILD)/logs/check_columns_final.log | tail -1; exit $$status
 
 # LAYOUT PICTURE
 doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_png.py
@@ -179,9 +152,17 @@ flow-timing-final: $(FLOW_BUILD)/final.odb
 
 # CHECKS
 # Constraints in both modes (unmatched names, unconstrained endpoints, supplies), then the floorplan and scan
-# targets on the placed database.
+# targets and the column placement on the global placement with its scan chains.
+FLOW_PLACED = $(FLOW_BUILD)/stitch.odb
+
+define column_check
+	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1).odb openroad -no_init -no_splash -exit flow/check_columns.tcl \
+		> $(FLOW_BUILD)/logs/check_columns_$(1).log 2>&1; \
+		status=$$?; grep "^COLUMNS" $(FLOW_BUILD)/logs/check_columns_$(1).log | tail -1; exit $$status
+endef
+
 .PHONY: flow-check
-flow-check: $(FLOW_BUILD)/detail_place.odb
+flow-check: $(FLOW_PLACED)
 	for mode in func shift; do \
 		$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$< CHECK_SDC=constraints/$$mode.sdc openroad -no_init -no_splash -exit \
 			flow/check_constraints.tcl > $(FLOW_BUILD)/logs/check_constraints_$$mode.log 2>&1; \
@@ -190,13 +171,16 @@ flow-check: $(FLOW_BUILD)/detail_place.odb
 	done
 	openroad -python -exit scripts/check_floorplan.py $< > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
 		status=$$?; grep "^FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+	$(call column_check,stitch)
+	$(call flow_stage,report_place)
+	cat $(FLOW_BUILD)/reports/place_summary.txt
 
 # The floorplan check must fail on a database with one fault of each kind and on a flow with a wrong setting, the
 # constraints check on constraints with a name that matches nothing and outputs without a budget, and the column
 # check on a register moved 2 um off its site.
 FLOW_FAULTS = $(FLOW_BUILD)/floorplan_faults
 .PHONY: flow-check-test
-flow-check-test: $(FLOW_BUILD)/detail_place.odb
+flow-check-test: $(FLOW_PLACED)
 	CHECK_DB=$(CURDIR)/$< FAULT_DB=$(CURDIR)/$(FLOW_FAULTS).odb openroad -no_init -no_splash -exit \
 		tests/cases/floorplan_faults.tcl > $(FLOW_FAULTS).log 2>&1 || (tail -20 $(FLOW_FAULTS).log; exit 1)
 	rm -rf $(FLOW_FAULTS)_flow
@@ -226,13 +210,13 @@ flow-check-test: $(FLOW_BUILD)/detail_place.odb
 
 # EARLY SIGN-OFF
 .PHONY: flow-early
-flow-early: $(FLOW_BUILD)/detail_place.odb
-	signoff run signoff/sawfly_met.toml --early $<
+flow-early: $(FLOW_PLACED)
+	signoff run signoff/sawfly_met.toml --early $< --out build/signoff/early
 
 # CI
-# Synthesis through detailed placement fits the CI budget, so CI judges the legal placement.
+# CI runs the flow through global placement and the scan stitching that follows it, and judges that database.
 .PHONY: ci-flow
-ci-flow: flow-place flow-check flow-check-test flow-early
+ci-flow: flow-check flow-check-test flow-early
 
 # FULL SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command, the column check after each legalization, the floorplan
@@ -240,21 +224,21 @@ ci-flow: flow-place flow-check flow-check-test flow-early
 # even when an earlier one fails, so that one pass lists every miss.
 SIGNOFF_OUT ?= build/signoff/full
 
-define column_check
-	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$(1).odb openroad -no_init -no_splash -exit flow/check_columns.tcl \
-		> $(FLOW_BUILD)/logs/check_columns_$(1).log 2>&1; \
-		status=$$?; grep "^COLUMNS" $(FLOW_BUILD)/logs/check_columns_$(1).log | tail -1; exit $$status
-endef
-
-.PHONY: flow-columns flow-final-check signoff
+.PHONY: flow-columns flow-final-check flow-picture-final signoff
 flow-columns: $(FLOW_BUILD)/final.odb
 	$(call column_check,detail_place)
 	$(call column_check,repair_shift)
+	$(call column_check,eco)
 	$(call column_check,final)
 
 flow-final-check: $(FLOW_BUILD)/final.odb
 	openroad -python -exit scripts/check_floorplan.py $< > $(FLOW_BUILD)/logs/check_floorplan_final.log 2>&1; \
 		status=$$?; grep "^FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan_final.log; exit $$status
+
+# The picture is drawn again from the database that this run signs off, whatever the dates.
+flow-picture-final: $(FLOW_BUILD)/final.gds
+	rm -f doc/layout.png
+	$(MAKE) doc/layout.png
 
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
@@ -262,6 +246,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) flow-columns || status=1; \
 	$(MAKE) flow-final-check || status=1; \
 	$(MAKE) flow-timing-final || status=1; \
-	$(MAKE) doc/layout.png || status=1; \
-	$(MAKE) scan-flush xcheck slvt-share VERIF_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) flow-picture-final || status=1; \
+	$(MAKE) views views-check || status=1; \
+	$(MAKE) scan-flush xcheck slvt-share VERIF_DB=$(FLOW_BUILD)/final.odb VERIF_SYNTH=$(FLOW_BUILD)/1_synth.v || status=1; \
 	exit $$status

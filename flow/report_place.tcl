@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/detail_place.odb
+read_db $build/stitch.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -6,14 +6,17 @@ read_design_sources
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # REGISTER NAMES
-# A flop takes its name from the net it drives. Register variables end in _q, so keep those nets, which then win
-# over other names of the same net once the design is flat.
+# A flop takes its name from the net it drives. Register variables end in _q, so those nets are kept until the flops
+# are named, which makes them win over other names of the same net once the design is flat. The keep is taken off
+# again before mapping, so that no cell is left driving one of these nets alone.
 setattr -set keep 1 w:*_q
 
-# BROADCAST COPIES
-# The distribution registers are equal copies, one for each lane group, that split the broadcast fanout. Keep them
-# from being merged back into one.
+# REGISTER COPIES
+# The distribution registers are equal copies, one for each lane group, that split the broadcast fanout. The stage
+# control of each lane is equal in every lane of a group, and one merged copy would drive the accumulators of four
+# lanes. Keep them from being merged.
 setattr -set keep 1 c:*dist_q*
+setattr -set keep 1 */c:*stage_valid_q* */c:*stage_first_q* */c:*stage_last_q* */c:*sum_valid_q*
 
 # GENERIC SYNTHESIS
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -24,6 +27,7 @@ delete {t:$print}
 # FLOP NAMES
 splitnets
 yosys rename -wire -suffix _reg {t:$*DFF*} {t:$*DLATCH*}
+setattr -unset keep w:*
 opt -purge
 
 # FLOPS AND LATCHES

@@ -1,4 +1,4 @@
-VERIF_DB ?= build/flow/base/detail_place.odb
+VERIF_DB ?= build/flow/base/stitch.odb
 VERIF_SYNTH ?= build/flow/base/1_synth.v
 VERIF = build/verif
 
