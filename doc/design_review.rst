@@ -8,6 +8,12 @@ R9 to R13 came up later, while the specification was written, and each changed t
 each case through the design as it stood before its fix, using the figures of the specification. The column "Held"
 says whether the case fails there. The fix of every row is in the specification.
 
+R14 to R16 come from a review of the clock gates on the register files (specification, "Clock gating"), made from
+the specification and the change before the RTL was written. The reviewer timed what-if edits of the freeze
+database in OpenROAD with sign-off's parasitics, and estimated the power from sign-off's power report of that run.
+The cases that held are listed in R16. Figures on the macros rest on their typical-only Liberty model and are
+estimates.
+
 Tests named ``+test=NAME`` are runs of the top-level testbench. Model tests are functions in model/test_model.py.
 The floorplan check is scripts/check_floorplan.py, and the other checks named are those of the ``signoff`` command.
 This table says which check covers each finding. Whether the check passes is recorded by the run itself.
@@ -147,3 +153,40 @@ This table says which check covers each finding. Whether the check passes is rec
      - Every link ready is held low after a core reset until the configuration transfer has been captured.
      - ``+test=core_reset`` (a link word offered in the first cycle after the reset, the next event checked against
        the registers read back)
+   * - R14
+     - The tree script takes each macro's ``rclk`` and ``wclk`` off their net and hangs both on one ungated
+       ``BUFx12``. With the gates in the netlist this cuts every macro off its gates, shorts the two clock pins and
+       leaves all 18 gates driving nothing. Simulation of the RTL still passes, and the power saving is lost.
+     - high
+     - yes
+     - flow/cts.tcl no longer moves the macro clock pins. It stops if a macro clock pin is not driven by a clock
+       gate, and the floorplan check requires each macro clock pin to be the only load of a gate whose enable comes
+       from the same port's enable.
+     - floorplan check on the placed and the final database, with a planted fault (a macro clock pin moved to
+       ``clk_core``) in tests/cases/floorplan_faults.tcl; sign-off power on the routed database
+   * - R15
+     - An ``ICGx1`` driving a 25 fF macro clock pin takes 158 ps at SS with a 235 ps slew, beyond the range of the
+       macro's Liberty. The macro pins then arrive 109 to 132 ps later at SS. The queue's read data to
+       ``u_weight.deviation_q[15]`` misses setup by 47 ps, and 318 of 1,278 macro input pins miss hold at SS (603 at
+       FF), because every flow stage keeps ``ICG*`` out of repair.
+     - high
+     - yes
+     - The tree script sizes the gates of the macro clock pins to ``ICGx5`` before the tree is built, which drives
+       the pin with about 45 ps of slew at the typical corner, and the tree builder balances these gates with the
+       other gated branches.
+     - clock report of the tree stage (macro pin latency against the register mean), sign-off clocks, slack and
+       electrical in both modes at SS and FF
+   * - R16
+     - Cases that held. Enable setup at the gate: worst +456 ps at SS on the queue's decoded ``q_ren``, worst hold
+       +88 ps at FF. Read data between reads: the gather masks each bank's data with the previous cycle's read
+       selects and ``weight`` uses ``q_rdata`` only after a read, so gated and ungated macros give the same data.
+       Reset: every enable is a synchronously reset register or decoded from such registers, so an asynchronous
+       reset cannot cut a clock pulse. Shift: ``scan_en`` opens both gates, as the clocks ran before, and the
+       macros' outputs reach only flop D pins, which shift ignores. Power: the nine macros' clock-pin power falls
+       from 48.4 mW to about 4.3 mW at the workload's access rates (estimate).
+     - none
+     - no
+     - none
+     - bench ``+test=core_reset`` and every run, four-state reset check, gate-level simulation, scan flush, sign-off
+       power and IR drop
+

@@ -387,6 +387,17 @@ Each lane, each group of CORDIC stages and the statistics unit has a ``clock_gat
 ungated control (the pass markers, the valid bits entering the stage group, a pending region) and is forced high while
 the unit's reset is asserted, so that gated registers are reset too. ``SE`` is tied to ``scan_en``.
 
+Each register file has two more gates inside ``sram_64x64_1r1w``: the read clock is gated by the read enable and the
+write clock by the write enable, the same signals that drive the macro's ``ren_in`` and ``wen_in``. Both enables are
+registers except the queue's read enable, which ``weight`` decodes in the cycle of the read. The macro's Liberty
+charges clock-pin power on every edge, so an ungated register file draws it in every cycle although a bank is
+written in 16 and read in 64 of every 450 cycles. The macro has no reset, so these gates are not forced open
+during reset. A read port that is not enabled keeps its last read data, gated or not, and no reader relies on data
+from a cycle without a read. ``SE`` is tied to ``scan_en`` as for the other gates, so both macro clocks run during
+shift, as they did before gating. The gates are clock-tree sinks, and each macro clock pin is the only load of its gate.
+The flow sizes these gates to ``ICGx5`` before the tree is built, because an ``ICGx1`` gives the 25 fF pin a slew
+beyond the range of the macro's Liberty (review row R15).
+
 Latency
 ~~~~~~~
 
@@ -540,5 +551,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3aff112 with ``LANES`` = 8. Later RTL changes need a reason from a report, a review or a
-failing test. The outline, measured on the placed design, is fixed with it: die 174.960 x 117.990 um (20,643.5 um2),
+failing test. One change has been made since: the clock gates of the register files (see "Clock gating"),
+because the freeze run's power report put 48 of its 92 mW in the macros' clock pins and its IR drop missed the limit.
+It was reviewed before it was written (review rows R14 to R16). The outline, measured on the placed design, is fixed with it: die 174.960 x 117.990 um (20,643.5 um2),
 core 170.640 x 113.670 um, keep-out x 52.320 to 64.320 um and y 52.995 to 64.995 um.

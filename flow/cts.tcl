@@ -11,100 +11,32 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# REGISTER FILE CLOCKS
-# The tree builder would put the nine macros on a tree of their own, clocked well before the flops around them.
-# Their clock pins are taken off the net here and hung on the register tree once it exists.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    [$inst findITerm rclk] disconnect
-    [$inst findITerm wclk] disconnect
-  }
-}
-
-# TREES
-# One BUFx12 tree for each clock. Gated branches are balanced level by level against the free ones, and each clock
-# gate's own subtree delay counts in its insertion delay.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
-
-# REGISTER TREE LEAVES
-# A leaf net is driven by a tree buffer that is reached from the port through buffers alone and clocks flops.
-proc tree_leaves {block port} {
-  set leaves {}
-  set pending [list [$block findNet $port]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[string match SDFH* $master]} {
-        incr flops
-      }
-    }
-    if {$flops > 0 && [llength [$net getBTerms]] == 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Each macro gets its own BUFx12 beside its clock pins, driven from the same net as the nearest leaf buffer, so
-# that it sits at the depth of the flops around it without loading their leaf.
-set leaves [tree_leaves $block clk_core]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# REGISTER FILE CLOCK GATES
+# Each macro clock pin is the only load of its own clock gate and carries 25 fF. The wrapper's ICGx1 would give it
+# about 180 ps of slew at the typical corner, so these gates are sized to ICGx5 (about 45 ps). Legalization below
+# places the larger cells.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
   }
-  lassign [[$inst findITerm rclk] getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach net $leaves {
-    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  foreach pin {rclk wclk} {
+    set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
     }
+    $gate swapMaster $gate_master
+    puts "MACROCLOCK [$inst getName]/$pin gated by [$gate getName]"
   }
-  set leaf_buffer [[net_driver $best] getInst]
-
-  set index [incr macro_buffers]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm rclk] connect $net
-  [$inst findITerm wclk] connect $net
-
-  # Beside the pin edge; legalization moves it onto a site.
-  set box [$inst getBBox]
-  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3000 : [$box xMax] + 2000}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "MACROCLOCK %s beside %s, %.1f um away" [$inst getName] [$leaf_buffer getName] \
-    [expr {$best_distance / 1000.0}]]
 }
+
+# TREES
+# One BUFx12 tree for each clock. Gated branches, the register files' gates among them, are balanced level by level
+# against the free ones, and each clock gate's own subtree delay counts in its insertion delay.
+# The builder's dummy loads (646 of them on the freeze placement) left the skew at the register and macro pins at
+# 95.7 ps against 93.0 ps without them, so none are added.
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # LEGALIZATION
 detailed_placement

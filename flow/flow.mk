@@ -195,6 +195,7 @@ flow-check-test: $(FLOW_PLACED)
 	grep -q "pins: clk_ring is not on the south edge" $(FLOW_FAULTS)_check.log
 	grep -q "chains: chain [0-7] branches or breaks" $(FLOW_FAULTS)_check.log
 	grep -q "supplies: g_lane\[3\].u_lane.acc_q\[7\]_reg/VDD is not on a POWER net" $(FLOW_FAULTS)_check.log
+	grep -q "macro clocks: g_bank\[5\].u_bank.u_macro/rclk is not driven by a clock gate" $(FLOW_FAULTS)_check.log
 	@echo "floorplan check failed on every planted fault"
 	! $(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$< CHECK_SDC=tests/cases/constraints_faults.sdc openroad -no_init -no_splash \
 		-exit flow/check_constraints.tcl > $(FLOW_FAULTS)_constraints.log 2>&1

@@ -140,6 +140,7 @@ module sawfly_met #(
   for (genvar r = 0; r < 8; r++) begin : g_bank
     sram_64x64_1r1w u_bank (
       .clk(clk_core),
+      .scan_en(scan_en),
       .ren(bank_ren[r]),
       .raddr(bank_raddr[r]),
       .rdata(bank_rdata[r]),
@@ -463,6 +464,7 @@ module sawfly_met #(
 
   sram_64x64_1r1w u_queue (
     .clk(clk_core),
+    .scan_en(scan_en),
     .ren(q_ren),
     .raddr(q_raddr),
     .rdata(q_rdata),

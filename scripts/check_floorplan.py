@@ -296,6 +296,48 @@ def source_port(net):
     return None
 
 
+def buffered_root(net):
+    """The net behind a chain of plain buffers that ends at net."""
+    for _ in range(64):
+        output = driver(net)
+        if output is None or not output.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return net
+        upstream = output.getInst().findITerm("A").getNet()
+        if upstream is None:
+            return net
+        net = upstream
+    return net
+
+
+# REGISTER FILE CLOCKS
+# Each macro clock pin must be the only load of its own clock gate, whose enable is the port's enable and whose clock
+# comes from clk_core.
+def check_macro_clocks(block):
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "fakeregfile_64x64":
+            continue
+        for pin, enable in (("rclk", "ren_in"), ("wclk", "wen_in")):
+            where = "%s/%s" % (unescape(inst.getName()), pin)
+            net = inst.findITerm(pin).getNet()
+            output = driver(net) if net is not None else None
+            if not check(output is not None and output.getInst().getMaster().getName().startswith("ICG"),
+                         "macro clocks: %s is not driven by a clock gate" % where):
+                continue
+            gate = output.getInst()
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() or iterm.getSigType() == "CLOCK"]
+            loads = [iterm for iterm in loads if iterm.getInst().getName() != gate.getName()]
+            check(len(loads) == 1 and len(net.getBTerms()) == 0,
+                  "macro clocks: %s shares its gate's output with %d other pins" % (where, len(loads) - 1))
+            gate_enable = gate.findITerm("ENA").getNet()
+            port_enable = inst.findITerm(enable).getNet()
+            check(gate_enable is not None and port_enable is not None
+                  and buffered_root(gate_enable).getName() == buffered_root(port_enable).getName(),
+                  "macro clocks: the gate of %s is not enabled by %s" % (where, enable))
+            clock_net = gate.findITerm("CLK").getNet()
+            check(clock_net is not None and source_port(clock_net) == "clk_core",
+                  "macro clocks: the gate of %s is not clocked from clk_core" % where)
+
+
 def next_in_chain(net):
     """Scan inputs and output ports that a net reaches through plain buffers."""
     found = []
@@ -387,6 +429,7 @@ def main():
     check_supplies(block)
     check_layers(block)
     check_chains(block)
+    check_macro_clocks(block)
 
     for note in notes:
         print("FLOORPLAN note: " + note)

@@ -28,4 +28,10 @@ $moved setLocation [expr {$x + 2000}] $y
 # UNCONNECTED SUPPLY
 [$flop findITerm VDD] disconnect
 
+# UNGATED MACRO CLOCK
+set macro [$block findInst {g_bank\[5\].u_bank.u_macro}]
+set gate [$block findInst {g_bank\[5\].u_bank.u_read_gate.u_icg}]
+[$macro findITerm rclk] disconnect
+[$macro findITerm rclk] connect [[$gate findITerm CLK] getNet]
+
 write_db $::env(FAULT_DB)
