@@ -13,10 +13,14 @@ set block [ord::get_db_block]
 set tech [$db getTech]
 
 # OUTLINE
-# Every flop is counted at the area of the scan flop that replaces it after the outline is drawn. The reset
-# synchronizer flops stay out of scan and keep their own area.
+# The outline was sized at RTL freeze for 54% utilization of cells and macros at an aspect of 1.5, and is fixed
+# since. Every flop is counted at the area of the scan flop that replaces it after the floorplan. The reset
+# synchronizer flops stay out of scan and keep their own area. A netlist that would start above the target no
+# longer fits the outline.
 set utilization 0.54
 set aspect 1.5
+set core_width 170.640
+set core_height 113.670
 set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
 set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / 1e6}]
 set cell_area 0.0
@@ -30,17 +34,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
-
-# The core height is a whole number of rows and the width a multiple of 0.432 um, which holds the sites and the
-# M1, M3 and M5 tracks.
-set core_area [expr {$cell_area / $utilization}]
-set core_height [format %.3f [expr {round(sqrt($core_area / $aspect) / 0.27) * 0.27}]]
-set core_width [format %.3f [expr {round($aspect * $core_height / 0.432) * 0.432}]]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "OUTLINE cells %.1f um2 (%d flops at %.4f um2) core %.3f x %.3f um die %.3f x %.3f um" \
-  $cell_area $flop_count $scan_flop_area $core_width $core_height $die_width $die_height]
+puts [format "OUTLINE cells %.1f um2 (%d flops at %.4f um2) core %.3f x %.3f um die %.3f x %.3f um utilization %.1f%%" \
+  $cell_area $flop_count $scan_flop_area $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+if {$start_utilization > $utilization + 0.01} {
+  error "the netlist starts at [format %.1f [expr {100 * $start_utilization}]]% of the fixed core"
+}
+if {abs($core_width / $core_height - $aspect) > 0.015} {
+  error "the core aspect is not $aspect"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
