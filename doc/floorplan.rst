@@ -116,6 +116,29 @@ and CORDIC stage 3 (0.38 um west).
 register is missing or lies more than 1 um from its site, and is run again after every later step that can move
 cells.
 
+Placement density
+-----------------
+
+Global placement spreads the movable cells up to a target density, the largest share of any bin that they may fill.
+``flow/global_place.tcl`` measures the cells' share of the free core on the database and adds to it what the later
+steps need, so that the target follows the netlist:
+
+* The movable cells take 7,800 um2 of the 16,474 um2 that the macros, taps, column registers and the keep-out leave
+  free, or 47%.
+* The placer inflates cells by their pin density, here by 709 um2, or 4 points.
+* Stitching, port buffers, repair, the clock tree and hold buffers add about 5 points of the free area after
+  placement. Cells, taps and macros filled 53.9% of the core at the floorplan of the ``freeze`` run and 58.0% once
+  routed.
+* The remaining 9 points let cells gather along the data flow, around the column registers, the bus rows and the
+  pins, rather than spread evenly.
+
+The target is therefore the measured share plus 0.18, or 0.65 with this netlist. The north-east and south-east
+corners then stay partly empty, since no logic connects there: the MET pins and the CORDIC columns sit at
+mid-height. A target of 0.59, which keeps only 3 points for this, filled much of the corners but lengthened the wire
+by 6% at global placement, and neither setup slack nor global-route overflow improved. The densest bins are between
+the CORDIC columns, where the fixed stage registers (1.35 um wide every 2.4 um) take more than half of every row
+from y 34 to 51 um.
+
 Pin plan
 --------
 
@@ -141,24 +164,98 @@ Power grid
 ----------
 
 The supplies are VDD and VSS, one domain, fed from block pins on M9. M8 and M9 carry nothing but power, and signals
-use M1 to M7.
+use M1 to M7. The core grid covers the whole core:
 
 ===== ========== ========== ========== ==================================================
 Layer Direction  Width (um) Pitch (um) Notes
 ===== ========== ========== ========== ==================================================
 M1    horizontal 0.018      0.54       rails along the rows
 M2    horizontal 0.018      0.54       rails along the rows
-M5    vertical   0.12       5.4        straps as the platform draws them, over macros too
+M5    vertical   0.12       5.4        straps as the platform draws them
 M6    horizontal 0.288      5.4        straps as the platform draws them
 M7    vertical   0.544      10.8       mesh
 M8    horizontal 1.6        10.8       mesh
 M9    vertical   1.6        10.8       mesh and block pins
 ===== ========== ========== ========== ==================================================
 
-Each pitch holds one VDD and one VSS strap. The register files have their rails on M4, which the M5 straps above
-them pick up. The M6 to M7 vias are drawn at a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because
-pdngen's own pitch breaks the cut spacing rules there. Every grid shape stops at the keep-out. ``check_power_grid``
-passes on both nets after placement. Neither DRC nor IR drop has been run on the grid yet.
+Over every register file the core straps on M5, M6 and M7 give way to a denser grid of the macro's own. pdngen draws
+it over the outline of each instance of the macro's master, wherever ``flow/macros.tcl`` has placed it, with no halo,
+so the pin channels keep the core grid. Its M5 straps pick up the macro's M4 rails, and its M7 straps land on the
+core's M8 mesh.
+
+===== ========== ========== ========== ============================================
+Layer Direction  Width (um) Pitch (um) Straps of each net over one macro
+===== ========== ========== ========== ============================================
+M5    vertical   0.12       2.16       4, crossing all 18 M4 rails of the net
+M6    horizontal 0.288      5.4        6, each 6.8 um long
+M7    vertical   0.544      5.4        2
+===== ========== ========== ========== ============================================
+
+Each pitch holds one VDD and one VSS strap. The M6 to M7 vias are drawn at a cut pitch of 0.078 um and the M8 to M9
+vias at 0.114 um, because pdngen's own pitch breaks the cut spacing rules there. Every grid shape stops at the
+keep-out.
+
+Supply current
+~~~~~~~~~~~~~~
+
+Static IR drop is judged at the workload's power at the typical corner (0.7 V), with 2.5 mW added to every register
+file, against 3% (21 mV) on each rail. We size the grid for 2.7% (18.9 mV), which leaves a margin for the placement
+and the power of the final run. The register-file figures below rest on the macro's typical-only Liberty model and
+are estimates.
+
+* The Liberty model charges 1.345 pJ for each edge on each of the two clock pins, so a register file with both
+  clocks running every cycle draws 5.38 mW. With 0.13 mW of leakage and the 2.5 mW of the limits, that is 8.0 mW, or
+  11.4 mA on 234 um2.
+* With each clock gated by its access enable, a bank is written in 16 and read in 64 of every 450 cycles, which
+  leaves 0.48 mW of clock power and 3.1 mW (4.4 mA) in all. The queue is written and read 128 times each per event,
+  4.2 mW (5.9 mA).
+* The logic draws 19.6 mW on the remaining 17,100 um2. It is densest in the western third between the bank rows,
+  where the gather and the broadcast head sit, at 1.75 uW/um2 (2.5 uA/um2). The lanes draw 1.2 uW/um2.
+* A bank therefore draws 49 uA/um2 before gating and 19 uA/um2 after, 20 and 8 times the densest logic. In one
+  10.8 um cell of the M7 to M9 mesh the logic draws 0.29 mA, while a bank, which spans about two such cells, draws
+  5.7 mA in each.
+
+The grid is sized for the current before gating, which is the worst case.
+
+Drop budget
+~~~~~~~~~~~
+
+A bank's current leaves through its own M4 rails and then the straps above it, while the logic's leaves through the
+M1 and M2 rails and the via stack up to M5. Sign-off feeds the grid at the M9 pins along their whole length, so M9
+takes no drop in this budget. On the chip the drop in M9 and the bumps comes on top, and belongs to the level above.
+
+We estimate each layer's drop with the sheet and cut resistances that sign-off uses (M1 1.268, M2 0.832, M4 0.487,
+M5 0.463, M6 0.380, M7 and M8 0.401 ohm per square; 17.2 ohm a cut for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and
+V7, 6.3 for V8). A strap that collects a current I evenly along a length L between two feeds drops I R / 8, where R
+is the resistance of that length. A via array drops its current times the cut resistance over the number of cuts.
+
+========================== ============ ====================================================== =============
+Layers                     Allowed (mV) Straps and the current they carry                      Estimate (mV)
+========================== ============ ====================================================== =============
+M1, M2, V1 to V4 (logic)   1.5          rails tapped by M5 every 5.4 um, 1.35 uA/um on a rail  0.5
+M4 rails and V4 (macro)    2.5          a tap every 2.16 um on each rail, 144 cuts             1.3
+M5 and V5                  4.0          4 straps, 0.55 mA between two M6 straps, 72 cuts       3.3
+M6 and V6                  3.0          6 straps, 1.5 mA between the two M7 straps             1.6
+M7 and V7                  3.5          2 straps, 2.2 mA between two M8 straps                 2.3
+M8 and V8                  2.0          at most 5.4 um from an M9 strap, 0.95 mA each way      1.4
+M9                         0            fed along its length                                   0
+Bank, in all               15.0                                                                9.9
+========================== ============ ====================================================== =============
+
+A bank's layers add up to 15.0 mV, which leaves 3.9 mV of the 18.9 mV for the placement and the error of the
+estimate. The logic takes its 1.5 mV on M1 and M2, and its own current, a twentieth of a bank's for the same area,
+adds about 1 mV on the straps above. With gating, a bank's 4.4 mA drops about 3.8 mV on its path.
+
+With the core grid alone, a bank had one strap of each net on M5 and one on M7. Its M4 rails then reached 5 um out to
+the single M5 tap, which drops 5 mV alone, and the lone M5 strap carried the whole 11.4 mA to M6.
+
+We checked the estimate with OpenROAD's ``analyze_power_grid``, fed and loaded as sign-off does (the same sheet
+resistances, the M9 pins as feeds and the instance power of the workload run). On the routed database of the
+``freeze`` run it gives sign-off's own 3.36% on VDD. With this grid drawn on the same placement, sign-off's ``ir``
+check gives 1.20% (8.4 mV) on VDD and 1.32% (9.3 mV) on VSS at the 91.7 mW of that run, before gating. The worst VDD
+point is then the queue, with the banks 0.5 mV behind it, and the worst VSS point a clock buffer in the west channel
+beside bank 7, whose rows end 0.5 um short of the macro and reach M5 only at the core's edge. These runs are recorded
+in "Power grid over the register files, and placement density" among the run records.
 
 Clock plan
 ----------

@@ -5,13 +5,38 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# TARGET DENSITY
+# The movable cells' share of the free core, plus 9 points for the placer's pin-density adjustment and the cells that
+# repair and the clock tree add later, plus 9 points in which cells may crowd along the data flow. With only 3 of
+# the latter, wire length grew by 6% and neither slack nor overflow improved.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+set movable_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set movable_area [expr {$movable_area + $area}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
+}
+set density [format %.2f [expr {$movable_area / $free_area + 0.18}]]
+puts [format "DENSITY movable %.0f um2 free %.0f um2 target %.2f" \
+  [expr {$movable_area / 1e6}] [expr {$free_area / 1e6}] $density]
+
 # GLOBAL PLACEMENT
 # The column registers are fixed and the rest is placed around them.
-global_placement -density 0.65 -timing_driven -routability_driven
+global_placement -density $density -timing_driven -routability_driven
 
 estimate_parasitics -placement
 report_design_area
-report_wns
+report_worst_slack -max
 report_tns
 
 # New buffers and resized cells join the supplies.
