@@ -29,7 +29,9 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
   compared with the byte that entered one cycle before, except the data bytes of a read from this node, which are
   captured as the read value.
 * Status checks. A read during traffic must return a value that its counter held in the 200 ns before byte 1 of the
-  read. At quiet times, 200 ns after the last change, all four counters must equal the bench's own count.
+  read. At quiet times, 200 ns after the last change, all four counters must equal the bench's own count. After a
+  reset a read may return the old value (the count from before a core reset, zero after a ring reset) until it first
+  returns the new one, and never after that.
 * Reset checks. From the edge on which ``rst_core_n`` falls until two edges after it rises, no link handshake may
   complete and ``met_valid`` must be low. ``ring_out_valid`` must be low from the edge on which ``rst_ring_n`` falls
   and must follow ``ring_in_valid`` again only for bytes taken three edges after it rises.
@@ -78,14 +80,19 @@ Runs
    * - ``core_reset``
      - Two writes, then ``rst_core_n`` alone 15 cycles into an event. One more write, then a second reset three
        cycles before a MET word is due. The links stay valid through each reset. The configuration is read back and
-       later events are checked with it. LINK_ERRORS must count one for each link that was inside an event. Last,
+       later events are checked with it. LINK_ERRORS must count one for each link that was inside an event. Then
        both resets with the core released 1.5 us before the ring: no word may be taken in that time, and later events
-       must use the reset values.
+       must use the reset values. Last, sixteen quiet core resets stepped by 4.3 ns across the status handshake, so
+       that some fall while a request is pending and some while the ring still sees a request that has fallen. Most
+       last 1 to 3 cycles, and every fourth lasts through a status read. Before each, stray words set LINK_ERRORS,
+       which is read in the first ring cycle after the release and 200 ns later.
      - R4, R5, R10, R13
    * - ``ring_reset``
      - Two writes, then ``rst_ring_n`` alone during traffic, cutting one write packet and swallowing a whole one, and
        a read in the first cycle allowed after the reset. Three writes and a second reset follow. Later events must
-       use the reset values, and events in flight their own.
+       use the reset values, and events in flight their own. Last, sixteen ring resets of 1 to 3 ring cycles, stepped
+       by 4.3 ns across the status handshake, each with LINK_ERRORS read in the first cycle allowed after it and
+       200 ns later.
      - R4, R5
    * - ``config_traffic``
      - Twelve events back to back while pairs of writes 70 ns apart and status reads repeat. Each MET word is checked
@@ -120,9 +127,12 @@ Runs
    * - ``slots``
      - An event whose end link 3 delays by 150 cycles holds slot 0, and three events cut short at their first word
        take and free slots 1 to 3, so the next event waits at the start gate until slot 0 is released. Every full
-       event must give its own MET word and the cut events none. LINK_ERRORS (12) and DROPPED_EVENTS (3) are
-       checked. It found an RTL fault, now fixed: the event in slot 0 was started a second time once the pass
-       pointer came round past the dropped slots, and gave a second MET word with the next event's number.
+       event must give its own MET word and the cut events none. It found an RTL fault, now fixed: the event in
+       slot 0 was started a second time once the pass pointer came round past the dropped slots, and gave a second
+       MET word with the next event's number. Then four groups of an event cut short on link 1 at word 20, after
+       region 0 is written, and four whole events, the last of them offered 600 cycles late. The pass pointer waits
+       at each freed slot in turn (2, 3, 0 and 1) with the lanes idle, until the late event takes the slot and must
+       preload its own probes. LINK_ERRORS (16) and DROPPED_EVENTS (7) are checked.
      - R10
    * - ``ring_protocol``
      - Every register after reset, reads and writes for three other nodes, writes of all ones to addresses 0 to 15, a
@@ -160,22 +170,55 @@ Mutants and coverage
 
 Every mutant that survives the sign-off draw gets a run that catches it, unless its change cannot reach the ports.
 The two mutants of the start gate's slot check in ``event_control`` (``slot_free`` stuck at 1, and the slot select
-with bit 0 stuck at 1) are caught by ``slots`` alone. The last sign-off draw (29 of 30 and 19 of 20 caught) leaves
-two survivors. The first has no run yet:
+with bit 0 stuck at 1) are caught by ``slots`` alone. The draw of the freeze run caught 29 of 30 and 19 of 20 and left
+two survivors. With the runs above, the sign-off mutants check draws the same mutants and catches 30 of 30 and 19 of
+20, with the ring mutant below as the one survivor.
 
-* ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot. A slot dropped after its
-  region 0 was written can then get a preload in the cycle in which the pointer steps over it. We expect the next
-  event's own preload to replace those shadow probes before its first pass, which would keep it from the ports, but
-  this has not been proved.
+* ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot, is caught by ``slots``. An
+  event cut short after its region 0 is written leaves ``region0_q`` set for its slot. When three whole events
+  follow, the pass pointer comes round to that slot and waits there for the next event. The mutant treats slot 1 as
+  taken and issues a preload from the dropped event's bank as soon as the lanes are idle. Its preload flag stays set
+  when the next event takes the slot, so that event never preloads its own probes, and its first pass runs with the
+  dropped event's region 0. In the last group of ``slots`` its MET word is ``d7a80226`` where the model gives
+  ``d78c01d8``. The late event keeps the lanes idle while the pointer waits, so that the catch does not rest on the
+  few cycles between the end of a pass and the next start at the hold-off. No run reaches a preload in
+  the cycle in which the pointer steps over a freed slot, the case this section first suspected, and the mutant
+  does not need it.
 
-The second cannot reach the ports:
+* ``ring_node``, ``!status_ack_q`` stuck at 1 in the status capture, cannot reach the ports, and no run catches it.
+  The ring copies ``status_data`` when it sees the request (``status_req_sync``) with ``status_ack_q`` low, a
+  capture, and then raises ``status_ack_q``. The mutant also copies on every later edge at which it still sees the
+  request. These extra copies store the value already held if the core does not reload its holding register
+  between a capture C and any later ring edge E with ``status_ack_q`` and the synchronized request high from C to
+  E. The core reloads it only at a load, a core edge S at which its request is low, its synchronized acknowledge is
+  low and 64 cycles have passed since its reset. With the ring period R = 10 ns and the core period T = 1 ns, we
+  show that no load lies in (C, E]:
 
-* ``ring_node``, ``!status_ack_q`` stuck at 1 in the status capture. The ring then copies the status holding
-  register on every ring edge while it sees the request, not only on the first. The core reloads that register
-  only when it starts a request, which needs the acknowledge low, and the ring keeps the acknowledge high as long
-  as it sees the request. After a core reset the core waits 64 cycles before its first request, while the ring
-  sees the old request fall within three ring edges (30 ns). The extra copies therefore store the value already
-  held.
+  1. Each synchronizer is two flops, so outside a reset of its own domain it shows the other side as sampled two
+     edges before. The 64-cycle wait keeps loads out of the first two core cycles after a core reset. A ring reset
+     in the two ring cycles before a capture holds the synchronized request low at the capture, and one between C
+     and E clears ``status_ack_q``.
+  2. ``status_ack_q`` is high from C to E, so a load in (C, E] must have sampled it before C, and S < C + 2T.
+  3. The ring saw the request high at C, sampled at C - 2R. A load needs the request low, so the request fell at a
+     core edge F with C - 2R < F < S.
+  4. If the core was reset between F and S, the wait gives S > F + 64T > C + 44 ns, against step 2.
+  5. Otherwise the core saw the acknowledge high at F, so ``status_ack_q`` was high at F - 2T and low just before
+     C. It fell at a ring edge D with C - 2R <= D < C, because 2T < R. A ring reset at D is excluded by step 1, so
+     the ring saw the request low, sampled at D - 2R. The request was low at D - 2R and high at C - 2R, so it rose
+     at an earlier load S' after D - 2R. ``status_ack_q`` was high from its own capture C' (at most F - 2T, so
+     C' <= D - R) until D, and S' saw it low, so S' < C' + 2T. The ring saw the request high at C', sampled at
+     C' - 2R < S'. Steps 3 to 5 therefore apply again to S' and C', with C' <= C - 2R.
+  6. Each repeat goes back at least two ring cycles, and the first load after a core reset ends in step 4. So no
+     such load exists.
+
+  The sketch needs only 62T > 2R and 2T < R, which the functional clocks meet with a wide margin. Even where an
+  extra copy could differ, it would hold a count that the core loaded later than the real copy, which the rule for
+  status reads allows. ``core_reset`` and ``ring_reset`` work the cases at the ports, with resets stepped across
+  the handshake and status reads in the first ring cycle after each, and they pass with the mutant as without it.
+  We ran both against a copy of the RTL with a check on the invariant above (not kept in the repository). Their
+  resets fall while a request is pending, before and after the ring has seen it, and after it has fallen while the
+  ring still sees it, and the check never fires. With the 64-cycle wait removed from that copy it fires twice in
+  ``core_reset``, so the sweep reaches the case that step 4 excludes.
 
 Coverage points that no run reaches, with the reason:
 
@@ -196,6 +239,7 @@ Running
 ``make -f tb/tb.mk tb`` builds the bench with Verilator in build/tb/ and runs every run. It
 first checks that the case files match the generator (``make -f tb/tb.mk tb-cases``). The target ``latency-lanes``
 builds the bench against copies of rtl/ with the default ``LANES`` set to 8 and to 16 and prints the ``system_rate``
-latency of each.
+latency of each. The sign-off command allows twelve runs and the bench has twelve, so a new case joins the run whose
+subject it shares.
 tb/kit_cells.svh holds behavioural models of the two kit cells in the RTL for these local builds. The sign-off
 bench uses its own cell models.

@@ -209,6 +209,7 @@ module sawfly_met_tb;
   int timeline_count = 0;
 
   real core_release_time = 0.0;
+  real ring_release_time = 0.0;
 
   task automatic timeline_push(input int config_number);
     if (timeline_count == MAX_POSITIONS) begin
@@ -742,6 +743,36 @@ module sawfly_met_tb;
     ring_expect(ADDR_FLOOR, {16'h0, ring_floor}, {what, ", RMS_FLOOR"});
   endtask
 
+  // After a reset a status register may show its value from before the reset until the first copy after it, and
+  // never again once the new value has been read.
+  task automatic expect_old_then_new(input logic [7:0] addr, input logic [31:0] old_value,
+                                     input logic [31:0] new_value, inout bit new_seen, input string what);
+    logic [31:0] value;
+    real byte1_time;
+    ring_read(addr, value, byte1_time);
+    if (value === new_value) begin
+      new_seen = 1'b1;
+    end else if (new_seen) begin
+      fail($sformatf("%s: ring address %02h read %08h after %08h", what, addr, value, new_value));
+    end else if (value !== old_value) begin
+      fail($sformatf("%s: ring address %02h read %08h, expected %08h or %08h", what, addr, value, old_value,
+                     new_value));
+    end
+  endtask
+
+  // One run of stray words on each link in the mask, which adds one to LINK_ERRORS for each link.
+  task automatic stray_runs(input logic [3:0] mask);
+    for (int k = 0; k < 4; k++) begin
+      if (mask[k]) begin
+        offer_stray(k, 1 + k);
+        expected_link_errors += 1;
+      end
+    end
+    while (!links_idle()) begin
+      @(posedge clk_core);
+    end
+  endtask
+
   // RESETS
   task automatic core_reset_fall();
     int tails = 0;
@@ -794,6 +825,7 @@ module sawfly_met_tb;
     @(posedge clk_ring);
     #(0.23 * RING_PERIOD_NS);
     rst_ring_n = 1'b1;
+    ring_release_time = $realtime;
     // The core can learn the defaults only from the transfer that follows the release.
     timeline_add();
     $display("ring reset rises");
@@ -1048,6 +1080,37 @@ module sawfly_met_tb;
     check_config_readback("after both resets");
     wait_drain(4 * 600, "after both resets");
     check_status_exact("after both resets");
+
+    // Quiet core resets stepped by 4.3 ns across the status handshake, so that some fall while a request is
+    // pending. Most end before the ring has seen the request fall, and every fourth lasts through a status read.
+    // Reads from the first ring cycle after the release may return the count from before the reset until the
+    // first copy after it.
+    for (int k = 0; k < 16; k++) begin
+      int errors_before;
+      bit new_seen = 1'b0;
+      real anchor = core_release_time;
+      stray_runs(4'(1 + (7 * k) % 15));
+      #(STATUS_LAG_NS);
+      errors_before = expected_link_errors;
+      ring_expect(ADDR_LINK_ERRORS, errors_before, "before a core reset in the status handshake");
+      if (anchor + 1200.0 + 4.3 * k > $realtime) begin
+        #(anchor + 1200.0 + 4.3 * k - $realtime);
+      end
+      core_reset_fall();
+      if (k % 4 == 3) begin
+        ring_expect(ADDR_LINK_ERRORS, errors_before, "during a core reset in the status handshake");
+      end else begin
+        repeat (1 + k % 3) @(posedge clk_core);
+      end
+      core_reset_rise();
+      repeat (3) begin
+        expect_old_then_new(ADDR_LINK_ERRORS, errors_before, 32'h0, new_seen,
+                            "after a core reset in the status handshake");
+      end
+      #(STATUS_LAG_NS);
+      ring_expect(ADDR_LINK_ERRORS, 32'h0, "after a core reset in the status handshake");
+    end
+    check_status_exact("after core resets in the status handshake");
   endtask
 
   task automatic test_ring_reset();
@@ -1106,6 +1169,30 @@ module sawfly_met_tb;
     check_config_readback("after the second ring reset");
     wait_drain(6 * 600, "after the second ring reset");
     check_status_exact("after the second ring reset");
+
+    // Ring resets stepped by 4.3 ns across the status handshake, one to three ring cycles long. The status copies
+    // read zero from the reset until the first copy after it, and the core's count from then on.
+    stray_runs(4'b1111);
+    #(STATUS_LAG_NS);
+    ring_expect(ADDR_LINK_ERRORS, expected_link_errors, "before ring resets in the status handshake");
+    for (int k = 0; k < 16; k++) begin
+      bit new_seen = 1'b0;
+      real anchor = ring_release_time;
+      if (anchor + 600.0 + 4.3 * k > $realtime) begin
+        #(anchor + 600.0 + 4.3 * k - $realtime);
+      end
+      ring_reset_fall();
+      repeat (1 + k % 3) @(posedge clk_ring);
+      ring_reset_rise();
+      repeat (3) begin
+        expect_old_then_new(ADDR_LINK_ERRORS, 32'h0, expected_link_errors, new_seen,
+                            "after a ring reset in the status handshake");
+      end
+      #(STATUS_LAG_NS);
+      ring_expect(ADDR_LINK_ERRORS, expected_link_errors, "after a ring reset in the status handshake");
+    end
+    check_config_readback("after ring resets in the status handshake");
+    check_status_exact("after ring resets in the status handshake");
   endtask
 
   task automatic test_edges();
@@ -1286,6 +1373,26 @@ module sawfly_met_tb;
     offer_event(4, MUST, i);
     offer_event(5, MUST, i);
     wait_drain(4 * 1200, "slots");
+
+    // Link 1 cuts an event short at word 20, after region 0 is written, and four whole events follow. The pass
+    // pointer waits at the freed slot until the fourth of them takes it, and that event must preload its own
+    // probes. It comes 600 cycles late, so the lanes are idle while the pointer waits. Six events have taken slots
+    // so far, so the four cut events land in slots 2, 3, 0 and 1.
+    for (int group = 0; group < 4; group++) begin
+      offer_defaults();
+      offer_words[1] = 20;
+      offer_event(4 + 5 * group, MUST_NOT, i);
+      expected_link_errors += 1;
+      expected_dropped += 1;
+      offer_defaults();
+      for (int e = 5 + 5 * group; e < 9 + 5 * group; e++) begin
+        for (int k = 0; k < 4; k++) begin
+          offer_skew[k] = (e == 8 + 5 * group) ? 600 : 0;
+        end
+        offer_event(e, MUST, i);
+      end
+    end
+    wait_drain(20 * 700, "slots, reuse of a slot dropped after region 0");
     check_status_exact("slots");
   endtask
 
