@@ -14,9 +14,11 @@ set setup_log [utl::redirectStringEnd]
 set unconstrained [regexp -all -line {unconstrained endpoint|unclocked|no clock|multiple clocks|combinational loop|generated clock} $setup_log]
 
 # SUPPLIES
+# At global placement the cells are not on their rows yet, so only the grid itself is checked here. The floorplan
+# check holds every cell's supply pins to their nets.
 set unconnected 0
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     puts "CONSTRAINTS $net: $message"
     incr unconnected
   }

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-set routed detail_route
+set routed eco
 if {[info exists ::env(FLOW_ROUTED)]} {
   set routed $::env(FLOW_ROUTED)
 }

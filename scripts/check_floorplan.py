@@ -7,8 +7,9 @@ import odb
 
 # TARGETS
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.60
+CORE = (170.640, 113.670)
+DIE = (174.960, 117.990)
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_SIZE = 12.0
@@ -94,15 +95,35 @@ def check_outline(block):
             failures.append("scan: %s is still %s" % (unescape(inst.getName()), master.getName()))
         if master.getName().startswith("SDFH"):
             flops += 1
+    # The outline was sized for the starting utilization at RTL freeze and is fixed since, so the outline itself is
+    # held here, and the utilization only to its upper bound.
+    check(abs(width - CORE[0]) < 0.001 and abs(height - CORE[1]) < 0.001,
+          "outline: core %.3f x %.3f um, fixed at %.3f x %.3f" % (width, height, CORE[0], CORE[1]))
+    check(abs(um(die.dx()) - DIE[0]) < 0.001 and abs(um(die.dy()) - DIE[1]) < 0.001,
+          "outline: die %.3f x %.3f um, fixed at %.3f x %.3f" % (um(die.dx()), um(die.dy()), DIE[0], DIE[1]))
     utilization = cell_area / core_area
-    check(UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= PLACED_UTILIZATION_MAX,
-          "utilization: %.1f%% of the core with %d scan flops, taps and macros, allowed %.0f%% to %.0f%%"
-          % (100 * utilization, flops, 100 * (UTILIZATION - UTILIZATION_TOLERANCE), 100 * PLACED_UTILIZATION_MAX))
+    check(utilization <= PLACED_UTILIZATION_MAX,
+          "utilization: %.1f%% of the core with %d scan flops, taps and macros, at most %.0f%%"
+          % (100 * utilization, flops, 100 * PLACED_UTILIZATION_MAX))
     notes.append("core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% with %d scan flops"
                  % (width, height, um(die.dx()), um(die.dy()), 100 * utilization, flops))
 
 
 # KEEP-OUT
+def legalized(block):
+    """Whether every movable standard cell stands on a row."""
+    rows = {}
+    for row in block.getRows():
+        rows.setdefault(row.getOrigin()[1], []).append(row.getBBox())
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() != "PLACED" or inst.getMaster().isBlock():
+            continue
+        x, y = inst.getLocation()
+        if not any(box.xMin() <= x < box.xMax() for box in rows.get(y, [])):
+            return False
+    return True
+
+
 def check_keepout(block):
     die = block.getDieArea()
     blockages = [b for b in block.getBlockages() if not b.isSoft()]
@@ -123,9 +144,18 @@ def check_keepout(block):
             covered.add(shape.getTechLayer().getName())
     missing = [layer for layer in KEEPOUT_LAYERS if layer not in covered]
     check(not missing, "keep-out: no routing obstruction on %s" % " ".join(missing))
+    # Global placement leaves movable cells across the keep-out, which legalization then clears. Before that only
+    # fixed and scripted cells are held out of it.
+    legal = legalized(block)
+    spread = 0
     for inst in block.getInsts():
         if inst.isPlaced() and overlaps(inst.getBBox(), box):
-            failures.append("keep-out: %s lies in it" % unescape(inst.getName()))
+            if legal or inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+                failures.append("keep-out: %s lies in it" % unescape(inst.getName()))
+            else:
+                spread += 1
+    if not legal:
+        notes.append("keep-out: cells not legalized yet, %d movable cells across it left to legalization" % spread)
     for row in block.getRows():
         if overlaps(row.getBBox(), box):
             failures.append("keep-out: row %s crosses it" % row.getName())

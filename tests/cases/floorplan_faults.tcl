@@ -7,10 +7,11 @@ $bank setPlacementStatus PLACED
 $bank setOrient R90
 $bank setPlacementStatus FIRM
 
-# CELL IN THE KEEP-OUT
+# SCRIPTED REGISTER IN THE KEEP-OUT
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set intruder [$block findInst {u_broadcast.coll_q\[0\]_reg}]
 $intruder setLocation [expr {([$keepout xMin] + [$keepout xMax]) / 2}] [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+$intruder setPlacementStatus FIRM
 
 # PIN ON THE WRONG EDGE
 place_pin -pin_name clk_ring -layer M4 -location {0 40} -pin_size {0.048 0.048}
