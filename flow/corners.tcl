@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # SLOW AND FAST CORNERS
 # Setup is repaired at SS, hold at SS and FF. The register file has a typical view only, which stands in at both.
+# The FF view of the RVT SIMPLE cells is a later release, whose XOR, XNOR and HA cells have non-unate arcs that the
+# SS view lacks. The slow corner is read first and sets the arcs, so those cells lose them at FF, and FF hold reads up
+# to 3 ps better here than in a session with FF alone. The hold margin of the repair stages includes this.
 source $platform/liberty_suppressions.tcl
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {

@@ -1,4 +1,3 @@
-set_thread_count $::env(FLOW_THREADS)
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set stage $::env(REPORT_STAGE)
@@ -14,17 +13,35 @@ foreach flavor {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $build/$stage.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # PARASITICS
 # Routed stages are extracted with the platform's rules, earlier ones estimated from the placement or the guides.
-switch $::env(REPORT_PARASITICS) {
-  placement {estimate_parasitics -placement}
-  global_routing {estimate_parasitics -global_routing}
-  extract {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}
+# extract_parasitics fills the database alone, so its result reaches the timer through a SPEF.
+set spef $build/reports/${stage}_${mode}_${process}.spef
+proc annotate {} {
+  switch $::env(REPORT_PARASITICS) {
+    placement {estimate_parasitics -placement}
+    global_routing {estimate_parasitics -global_routing}
+    extract {read_spef $::spef}
+  }
+}
+file mkdir $build/reports
+if {$::env(REPORT_PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks from the timing as
+# it stands, so parasitics go in before it and again after it, when the clocks are known.
+annotate
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+annotate
+if {$::env(REPORT_PARASITICS) eq "extract"} {
+  file delete $spef
 }
 
 # FIGURES
@@ -32,7 +49,11 @@ set tag "$stage $mode $process"
 puts [format "TIMING %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $tag \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-file mkdir $build/reports
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1 \
   > $build/reports/${stage}_${mode}_${process}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $build/reports/${stage}_${mode}_${process}_hold.rpt
+
+# SLEW, CAPACITANCE AND FANOUT
+set electrical $build/reports/${stage}_${mode}_${process}_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -digits 1 > $electrical
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $electrical

@@ -10,8 +10,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 buffer_ports
 
 # ELECTRICAL REPAIR
+# Only SS is loaded here. The margins of the later repair stages also cover the FF loads, which are 15% above SS.
 estimate_parasitics -placement
-repair_design
+set_max_fanout 40 [current_design]
+repair_design -slew_margin 35 -cap_margin 20
 
 # SETUP REPAIR
 repair_timing -setup -skip_last_gasp
