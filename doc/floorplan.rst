@@ -8,9 +8,8 @@ registers fed by the broadcast bus, which runs east-west. East of the lanes are 
 region statistics and weighting, then the thirteen CORDIC stage columns, ``met_sum`` and the MET pins at the east
 edge. The ring node sits near the ring pins on the north edge.
 
-Every number below is computed by the flow scripts from the synthesized netlist, so it moves with the RTL until RTL
-freeze. The figures quoted are those of the latest run, on a netlist synthesized with ``LANES`` = 8 (63,131 cells,
-8,445 flops).
+The outline was derived from the netlist of RTL freeze and is fixed since. Other figures are those of the run named
+beside them.
 
 Outline
 -------
@@ -30,6 +29,10 @@ outline is drawn. The four reset synchronizer flops have no scan twin and keep t
 
 After the swap, taps, tie cells, port buffers and placement repair, cells, taps and macros fill 53.8% of the core.
 Global placement removes about as much buffering as the later steps add.
+
+``flow/floorplan.tcl`` now draws this core whatever the netlist, and stops if a netlist would start above 55%. The
+netlist of the register-file clock gates, synthesized without the blanket keep on register nets, has 58,897 cells
+and 10,273.5 um2 with scan flops, so it starts at 53.0% of the same core.
 
 Keep-out
 --------
@@ -269,10 +272,11 @@ The tree builder takes the 37 clock gates as sinks of a top tree and builds a su
 delay buffers above the free register tree until that tree's insertion delay matches the gated branches, level by
 level (``-balance_levels``). In this build it added 21 of them.
 
-The nine register files are taken off ``clk_core`` before the tree is built, because the builder would otherwise give
-them a tree of their own, clocked well before the flops around them. Once the register tree exists, each macro gets
-a ``BUFx12`` of its own beside its clock pins, driven from the net that feeds the nearest leaf buffer, so that the
-macro sits at the depth of the flops that it serves.
+Each register file's read and write clock comes from its own clock gate, and the macro pin is the gate's only load.
+The builder balances these 18 gates with the other gated branches. Before the tree is built they are sized from
+``ICGx1`` to ``ICGx5``, because the pin loads 25 fF and an ``ICGx1`` would give it about 180 ps of slew at the
+typical corner (review row R15). The builder adds no dummy loads (``-dont_use_dummy_load``): on the freeze
+placement its 646 dummy loads left the skew at the register and macro pins at 95.7 ps, against 93.0 ps without them.
 
 After the tree the flow sets ``::clock_tree_built`` and reads the constraints again, so that the port budgets count
 from the propagated mean arrival at the registers. Latencies at the register and macro clock pins after the tree, at
@@ -285,10 +289,9 @@ clk_core   8,150   273.9           309.9            360.8           86.8
 clk_ring   304     176.5           178.3            179.4           2.9
 ========== ======= =============== ================ =============== ==========
 
-The latest ``clk_core`` sinks are the register files, about 50 ps after the mean. Each macro clock pin loads 25 fF,
-and the two pins of a macro share one buffer, so that net has an 85 ps slew. The macros' 50 ps hold time at the
-fast corner then needs more hold buffers on their inputs than the flops do. One buffer for each pin, fed one level
-higher in the tree, is the next change. The earliest sinks are the lane registers behind their clock gates.
+These figures are from the freeze run, before the register-file gates. There the latest ``clk_core`` sinks were the
+register files, about 50 ps after the mean, each pair of macro pins on one ``BUFx12``. The earliest sinks are the
+lane registers behind their clock gates.
 
 ``clk_ring`` clocks only the ring node. The two clocks are asynchronous, and every path between their registers is
 bounded to one core period by ``set_max_delay -ignore_clock_latency``.
@@ -331,14 +334,48 @@ global_place    timing- and routability-driven global placement
 stitch          nine scan chains by clock domain and location
 resize          port buffers, electrical repair, setup repair
 detail_place    legalization, improvement and mirroring
-cts             clock trees, register files hung on the register tree, legalization
-repair_func     func at SS and FF: electrical repair, setup, hold with a 15 ps margin
+cts             register-file gates sized, clock trees, legalization
+repair_func     func at SS and FF: electrical repair, setup, hold, with the margins below
 repair_shift    shift: ``scan_en`` tree, setup, hold, legalization
 global_route    global route on M2 to M7, antenna check
 route_repair    setup and hold repair on the global routes, incremental route
 detail_route    detailed route on M2 to M7
+eco             hold, slew and capacitance at FF, one mode a session, on the routed database
 final           fill in every row, final database, DEF and netlist
 =============== =============================================================================
+
+Repair margins
+--------------
+
+The repair stages time both corners in one session on estimated parasitics, while sign-off times one corner a
+session on extracted ones. We measured the gap endpoint by endpoint on the routed database of the freeze run (run
+record "Timing correlation with sign-off"), and the repair aims at the margins below.
+
+* Hold at FF: endpoints that the placement estimate puts 10 to 25 ps from a miss read up to 14.1 ps worse once
+  extracted. With both corners in one session, FF hold reads up to 3.3 ps better than with FF alone, because the
+  FF view of the RVT XOR, XNOR and HA cells has arcs that the SS view lacks.
+* Setup at SS: extraction read 7.8 ps worse than the estimate at the median and 15.1 ps at the upper quartile. The
+  tail beyond, up to 95 ps, came from one net of 102 loads.
+* Slew: on ordinary nets the routed slew was at most 1.55 times the estimate. A net of 48 loads or more has hundreds
+  of vias at 17.2 ohm each, which the estimate leaves out, and there it reached 2.9 times. FF pin capacitances are
+  about 15% above SS.
+
+================== ====== =================================================================
+Setting            Value  Derivation
+================== ====== =================================================================
+Hold margin        20 ps  14.1 ps spread plus 3.3 ps for both corners (15 ps on global routes)
+Setup margin       15 ps  upper quartile of the setup spread
+Slew margin        35%    Liberty's 320 ps divided by 1.55
+Capacitance margin 20%    FF loads 15% above SS, which the resize stage alone loads
+Fanout limit       40     every net routed above 200 ps of slew had 48 loads or more
+================== ====== =================================================================
+
+The fanout limit is set in the repair sessions only, not in the SDC, and the shift repair leaves it out. The repair
+on the global routes keeps a hold margin of 15 ps, because at 20 ps this OpenROAD's hold repair there inserted
+nothing. Figures at the register-file pins rest on their typical-only timing model and are estimates.
+
+Build and checks
+----------------
 
 ``make flow-route`` runs every stage and streams ``final.gds`` from the final DEF with KLayout, the platform's layer
 map and the kit's cell GDS, keeping the cells as instances. The register files have no layout in the kit, so their

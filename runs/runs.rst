@@ -18,6 +18,11 @@ place-4             LANES 8, 63,131 cells            detailed placement -4.8    
 route-1             LANES 8, 63,131 cells            sign-off           +8.1     0        -5.9      0        1        11,131     04_route_first
 route-2 (freeze)    LANES 8, 63,165 cells            sign-off           +21.6    0        +5.5      0        0        11,157     05_route_freeze
 eco-1               route-2 database                 ECO detailed route -        -        -         -        969,431  -          06_eco_first
+timing-1            route-2 database                 flow timing only   +21.6    0        +5.5      -        -        -          08_timing_correlation
+grid-1              route-2 netlist, new macro grid  global route       +23.0    0        -         5        -        -          09_grid_density
+grid-ir             route-2 routing, new macro grid  sign-off ir only   -        -        -         -        -        -          09_grid_density
+synth-3             freeze RTL, 59,582 cells         synthesis          -        -        -         -        -        -          10_synthesis_gates
+place-5             gated RTL, 58,897 cells          global placement   +48.7    0        +21.6     -        -        -          10_synthesis_gates
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
