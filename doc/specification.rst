@@ -23,7 +23,9 @@ RING_NODE  7'h01   node number of this block on the configuration ring
 ========== ======= =====================================================================
 
 ``LANES`` moves the size most. The first synthesis in ASAP7 gave 86,971 cells at 16 lanes and 62,799 at 8 lanes,
-so we set 8, the count nearest the planned 49,000 placed cells. Cell counts here are estimates. An alpha pass over one region needs ``ceil(16/LANES)`` sub-passes of 24 broadcast
+so we set 8, the count nearest the 49,000 placed cells first estimated. The block's size is therefore the one
+measured at 8 lanes: 58,897 cells after synthesis with the register-file clock gates, and the placed count of the
+sign-off run in the README. An alpha pass over one region needs ``ceil(16/LANES)`` sub-passes of 24 broadcast
 cycles, so the alpha pass of an event takes 192 cycles at 16 lanes and 384 cycles at 8 to 15 lanes. Below 16 lanes
 only eight lanes carry probes, because each sub-pass holds the eight charged or the eight neutral candidates of one
 region.
