@@ -9,7 +9,7 @@ all: ci
 include tb/tb.mk
 include flow/flow.mk
 -include flow/eco.mk
--include flow/views.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # MODEL AND GENERATED FILES

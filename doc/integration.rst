@@ -1,55 +1,289 @@
 Sawfly-MET integration notes
 ============================
 
-Sawfly-MET is delivered as one flat hard block, ``sawfly_met``, for the top of the trigger ASIC. These notes list what
-the chip integrator receives and what the top level must provide. Port behaviour is in doc/interface.rst, the
-floorplan in doc/floorplan.rst.
+Sawfly-MET is delivered as one flat hard block, ``sawfly_met``, for the top of the trigger ASIC. It is 174.960 x
+117.990 um in ASAP7, with its origin at the lower left corner, and runs its core at 1.0 GHz (SS, 0.63 V, 100 C).
+These notes give the integrator what the views themselves do not say. How the ports behave is specified in
+"Sawfly-MET interface", and the floorplan is described in "Sawfly-MET floorplan".
+
+The block is not signed off. The open items stand in the sign-off pending list, and every figure below names the run
+that produced it.
 
 Views
 -----
 
-``make signoff`` rebuilds every view from a clean checkout. None of them is committed.
+``make views`` writes every view from the routed database of a flow variant into ``build/views/<variant>/``. The LEF
+abstract and the two timing models are also kept in the repository under ``views/``, and sign-off fails when they
+differ from the ones just built from the database that it judges.
 
-=================== ===================================== ==============================================================
-View                Where ``make`` writes it              Notes
-=================== ===================================== ==============================================================
-GDS                 build/flow/base/final.gds             the register-file macros have no layout and stay empty cells
-DEF and database    build/flow/base/final.def, final.odb  routed, filled
-Netlist             written by sign-off from final.odb    scan flops stitched into nine chains
-Parasitics          written by sign-off (SPEF per corner)
-SDC                 constraints/func.sdc, shift.sdc       ps and fF, port budgets against the mean clock arrival
-=================== ===================================== ==============================================================
+================ ============================== ================================================================
+View             Files                          Content
+================ ============================== ================================================================
+GDS              ``gds/sawfly_met.gds``         final layout with fill, as sign-off reads it (the register files
+                                                are empty cells, because the kit has no layout for them)
+LEF              ``lef/sawfly_met.lef``         outline, every pin as routed, obstructions
+Netlist          ``netlist/sawfly_met.v``       final Verilog with the scan chains, without fill and taps
+Netlist for LVS  ``netlist/sawfly_met_pg.v``    the same with ``VDD`` and ``VSS`` on every cell
+SPEF             ``spef/sawfly_met_ss.spef``    parasitics extracted with the platform's rules
+                 ``spef/sawfly_met_ff.spef``
+Liberty          ``liberty/sawfly_met_ss.lib``  timing models in mode ``func``, one corner each
+                 ``liberty/sawfly_met_ff.lib``
+SDC              ``sdc/func.sdc``               constraints of both modes in ps and fF, which state the port
+                 ``sdc/shift.sdc``              budgets
+                 ``sdc/common.sdc``
+Placement script ``placement/``                 column placement script, what it reads, and the floorplan
+================ ============================== ================================================================
 
-The LEF abstract and the SS and FF Liberty timing models are not built yet. They will be written from the signed-off
-database, one corner per OpenROAD session, from an SDC without ``set_driving_cell``, so that the fast view does not
-take the slow clock-to-output and the drive of the clock port is not counted into every arc.
+ASAP7 ships one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC sources the
+procedures that the sign-off command installs in ``/opt/signoff/sdc.tcl``, which count the port budgets from the mean
+clock arrival at the registers.
 
-What the top must provide
--------------------------
+Pins
+----
 
-* ``clk_core`` at 1.0 GHz and ``clk_ring`` at 100 MHz, asynchronous to each other, both on the south edge. In scan
-  shift both run at 100 MHz.
-* ``rst_core_n`` and ``rst_ring_n``, asynchronous and active low, one per clock domain. Each may be asserted alone.
-  No ring packet may start within three ``clk_ring`` cycles after ``rst_ring_n`` rises.
-* Link inputs from the regional layer on the west edge, arriving within 450 ps of the mean clock arrival, and the
-  ready outputs taken within 450 ps. The four first words of an event must carry the same event number in bits 49:42.
-* The MET bus on the east edge is registered and leaves within 550 ps of the mean clock arrival, with 10 fF allowed
-  for the route across the die.
-* The configuration ring on the north edge, 4 ns each way at 100 MHz, and the node number ``RING_NODE`` (7'h01
-  unless the top sets the parameter before synthesis).
-* ``test_mode`` held at 0 in functional operation. ``scan_en`` at 0 in functional operation.
-* Power on the M9 block pins (VDD and VSS). Each register file is taken at 2.5 mW for power and IR drop. The
-  static drop limit of 3% per rail is for the block alone, so a top that adds its own drop must share the budget.
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, 0.096 um apart within a
+group and in bit order. Positions are pin centres in um along the edge, from the lower left corner.
+
+================================================ ===== ===== ==================== =====================================
+Ports                                            Edge  Layer Position (um)        Notes
+================================================ ===== ===== ==================== =====================================
+``link0_ready``, ``link0_valid``, ``link0_data`` west  M4    y 97.020 to 103.260  ready first, then valid, data bit 0 up
+``link1_*``                                      west  M4    y 61.020 to 67.260   same order
+``link2_*``                                      west  M4    y 50.748 to 56.988   same order
+``link3_*``                                      west  M4    y 21.180 to 27.420   same order
+``met_valid``, ``met_data``                      east  M4    y 60.540 to 63.612   valid first, then data bit 0 up
+``ring_in_*``, ``ring_out_*``                    north M5    x 105.756 to 107.388 in valid, in data, out valid, out data
+``scan_in[8]``, ``scan_out[8]``                  north M5    x 107.484, 107.580   ring chain, beside the ring pins
+``scan_in[k]``, ``scan_out[k]``, k = 0 to 7      north M5    see below            ``scan_out[k]`` 0.096 um east of
+                                                                                  ``scan_in[k]``
+``scan_en``, ``test_mode``                       north M5    x 87.420, 87.516
+``rst_core_n``, ``clk_core``                     south M5    x 87.516, 87.612
+``clk_ring``, ``rst_ring_n``                     south M5    x 107.484, 107.580
+``VDD``, ``VSS``                                 area  M9    see Supplies
+================================================ ===== ===== ==================== =====================================
+
+``scan_in[0]`` to ``scan_in[7]`` stand at x = 11.772, 33.660, 55.548, 77.436, 97.500, 119.388, 141.276 and 163.164
+um, each above the eighth of the width whose flops its chain holds. Bits 63:50 of every link word are not read, so
+``link*_data[63:50]`` have pins but no load beyond the pin.
+
+The links follow the valid/ready handshake of "Sawfly-MET interface", section "Links", and the four first words of
+an event must carry the same event number in bits 49:42. The MET bus has no back-pressure, so the receiver must take
+every word.
+
+Clocks
+------
+
+Both clocks come from the top. They are asynchronous to each other, and the block generates no clock of its own.
+Clock gates inside the block open while ``scan_en`` is high.
+
+========== ============ =========== ================================================================================
+Clock      Func         Shift       Reaches
+========== ============ =========== ================================================================================
+clk_core   1.0 GHz      100 MHz     every register except the ring node, and the nine register files
+clk_ring   100 MHz      100 MHz     the ring node and the ring side of the two configuration and status handshakes
+========== ============ =========== ================================================================================
+
+The timing models give each clock's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+its pin, and the figures are in the section below. A top that balances its own registers against the block must use
+the latency of the views from the routed database, not that of an earlier stage.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the clock at the block's own registers, as the SDC states them with
+``at_mean_arrival``. An input budget is the latest arrival after that edge, and an output budget is the time that
+the top needs after the block's output (the output delay). Minimum delays are 0 in every case.
+
+=============================== ======== ================================= ======================================
+Ports                           Clock    Func                              Shift (100 MHz)
+=============================== ======== ================================= ======================================
+``link*_valid``, ``link*_data`` clk_core input delay 450 ps                input delay 4 ns
+``link*_ready``                 clk_core output delay 450 ps               output delay 4 ns
+``met_valid``, ``met_data``     clk_core output delay 550 ps, 10 fF        output delay 4 ns
+``ring_in_*``                   clk_ring input delay 4 ns                  input delay 4 ns
+``ring_out_*``                  clk_ring output delay 4 ns                 output delay 4 ns
+``scan_in``, ``scan_out``       both     not timed (``scan_in`` held at    4 ns in and out, chain 8 on
+                                         0, ``scan_out`` a false path)     ``clk_ring``
+``scan_en``                     both     held at 0                         input delay 4 ns against each clock
+``test_mode``                            held at 0                         held at 0
+``rst_core_n``, ``rst_ring_n``           asynchronous, bounded to 1 ns     asynchronous, bounded to 1 ns
+=============================== ======== ================================= ======================================
+
+Every input is taken to be driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded by 5 fF, except the MET bus
+(10 fF). Setup uncertainty is 30 ps on ``clk_core`` and 300 ps on ``clk_ring``, hold uncertainty 8 ps on both, and
+cell and net delays are derated by 5% early and late (10% on the register files).
+
+The timing models are nominal. ``write_timing_model`` leaves out the derates, the clock uncertainty and the drive of
+the inputs, so the top applies its own. The setup and hold arcs are measured from the clock pin, with the block's
+clock insertion inside them. The clock-to-output arcs are tables of the output load and hold the latest arrival only,
+so the FF model gives the latest clock-to-output at FF and no earlier one. The reset ports carry one setup arc each,
+for their rising edge. The SDC bounds them by a 1 ns ``set_max_delay`` instead, which a model cannot state, so the
+top must keep that bound itself.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through two flops of its own clock.
+Either reset may be applied alone, and no order of release is required. With both applied, the block comes out of
+reset with the register defaults. If ``rst_core_n`` is released first, every ``link*_ready`` stays low until the ring
+is out of reset and has sent its configuration to the core.
+
+================== ============================================== ==============================================
+Seen at the ports  ``rst_core_n`` alone                           ``rst_ring_n`` alone
+================== ============================================== ==============================================
+``link*_ready``    low from the falling edge, and after the       not affected
+                   release until a configuration transfer has
+                   been captured (about 40 ns)
+``met_valid``      low from the falling edge, and events in       not affected
+                   flight are lost without a MET word
+``ring_out_valid`` not affected                                   low from the falling edge, ``ring_in`` is
+                                                                  ignored and a packet in flight is lost
+ring registers     not affected                                   back to their reset values
+================== ============================================== ==============================================
+
+The top must keep two rules. No ring packet may start within three ``clk_ring`` cycles after ``rst_ring_n`` rises, and
+``test_mode`` must stay low in functional use, because it bypasses both reset synchronizers. Link words offered during
+a core reset or before the transfer after it are not taken. The full behaviour is specified in "Sawfly-MET
+interface", section "Resets".
+
+Ring and scan
+-------------
+
+The block is one node of the configuration ring. ``ring_in_valid`` and ``ring_in_data[7:0]`` come from the previous
+node and ``ring_out_valid`` and ``ring_out_data[7:0]`` go to the next, one ``clk_ring`` cycle later. The block answers
+node number 7'h01 (RTL parameter ``RING_NODE``, set before synthesis).
+
+The nine scan chains start and end on the north edge. Every scan flop is an ``SDFH``, which has only an inverted
+output, so whether a chain's output is inverted depends on its stitching and is given below. In shift mode
+``scan_en`` is high, both clocks run at 100 MHz and ``test_mode`` is low. The lengths were measured by the scan flush
+on the final netlist of the run ``freeze``.
+
+===== ========== ======= ==================
+Chain Clock      Flops   Output
+===== ========== ======= ==================
+0     clk_core   1,017   inverted
+1     clk_core   1,018   not inverted
+2     clk_core   1,017   inverted
+3     clk_core   1,019   inverted
+4     clk_core   1,018   not inverted
+5     clk_core   1,018   not inverted
+6     clk_core   1,018   not inverted
+7     clk_core   1,018   not inverted
+8     clk_ring   302     not inverted
+===== ========== ======= ==================
+
+The four reset synchronizer flops are in no chain.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` form one supply domain and are reached only through the block pins on M9. The pins are the
+vertical straps of the block's mesh, 1.6 um wide at a pitch of 10.8 um for each net. ``VSS`` straps start at x =
+5.36 um and ``VDD`` straps at x = 8.76 um, 16 of each. They run from y = 2.151 um to 115.839 um (``VSS``) and
+116.360 um (``VDD``). The three straps that cross the keep-out (``VDD`` at 51.96 and 62.76 um, ``VSS`` at 59.36 um)
+are cut 1 um short of it on both sides, so ``VDD`` has 18 pin shapes and ``VSS`` 17. The top's M9 straps must land on
+these pins. M8 is the block's own mesh under them.
+
+The static IR-drop limit of 3% is the block's alone. A top that adds its own drop in M9 and the bumps must share that
+budget with the block.
 
 Keep-out
 --------
 
-The 12 x 12 um area centred at (58.32, 59.00) um from the die origin is empty on every layer, the power grid
-included. It is reserved for the die's thermal sensor and process monitor, which the top places there.
+The keep-out is 12 x 12 um, at x 52.320 to 64.320 um and y 52.995 to 64.995 um, centred a third of the width from the
+west edge at mid-height. Nothing of the block lies inside it on any layer (no cell, row, wire, via or grid shape), as
+the floorplan check confirms on the final database. It is reserved for the die's thermal sensor and process monitor,
+and nothing else may sit in it. The LEF closes it on every layer, as it closes the rest of the block on M1 to M8, so
+that no top-level wire crosses it. The integrator lifts that obstruction for the sensor and the monitor and their own
+wiring only.
+
+Figures of the run ``freeze``
+-----------------------------
+
+The figures in this section come from the flow variant ``freeze`` (RTL 3aff112), from the sign-off run recorded for
+it (run record "Route at RTL freeze") and from ``make views FLOW_VARIANT=freeze``. A later run replaces the whole
+section. Power, IR drop and every timing figure that involves the register files rest on their typical-only Liberty
+model and are estimates.
+
+========================================== ==================== ======================================================
+Figure                                     Value                Source
+========================================== ==================== ======================================================
+Power, workload run, TT                    91.7 mW (estimate)   sign-off ``power``; 72.1 mW of it is the register
+                                                                files, with 2.5 mW each added as the limits require
+Static IR drop, VDD                        3.36%, 23.5 mV       sign-off ``ir``, at bank 0; over the 3% limit
+                                           (estimate)
+Static IR drop, VSS                        2.94%, 20.6 mV       sign-off ``ir``, at bank 0
+                                           (estimate)
+Mean ``clk_core`` arrival, SS and FF       266 ps, 164 ps       sign-off ``clocks``
+Mean ``clk_ring`` arrival, SS and FF       134 ps, 86 ps        sign-off ``clocks``
+``clk_core`` insertion in the models       207 to 354 ps (SS),  ``clock_tree_path`` arcs
+                                           129 to 227 ps (FF)
+``clk_ring`` insertion in the models       110 to 139 ps (SS),  ``clock_tree_path`` arcs
+                                           72 to 93 ps (FF)
+========================================== ==================== ======================================================
+
+Port timing in the models, nominal, with each output loaded by its SDC load and its own pin capacitance (5 fF, 10 fF
+on the MET bus). A negative setup lets the data arrive after the clock edge at the pin.
+
+======================= ==================== ==================== ====================== ======================
+Ports                   Setup, SS (ps)       Hold, SS (ps)        Setup, FF (ps)         Hold, FF (ps)
+======================= ==================== ==================== ====================== ======================
+link inputs             -81 to 175           42 to 133            -74 to 49              75 to 107
+ring inputs             286 to 475           -33 to 46            131 to 234             3 to 41
+======================= ==================== ==================== ====================== ======================
+
+======================= ============================== ==============================
+Ports                   Clock to output, SS (ps)       Clock to output, FF (ps)
+======================= ============================== ==============================
+``link*_ready``         604 to 636                     347 to 377
+``met_*``               396 to 611                     234 to 353
+``ring_out_*``          248 to 311                     145 to 176
+======================= ============================== ==============================
+
+Rebuilding the views
+--------------------
+
+The views are written from a routed database, so the flow must have reached GDS first:
+
+.. code-block:: sh
+
+   make flow-route FLOW_VARIANT=base
+   make views FLOW_VARIANT=base FLOW_THREADS=8
+
+``make views`` runs one OpenROAD session for the LEF, the netlists and the floorplan of the column script, then one
+session a corner that extracts the SPEF and writes the timing model from it, from a copy of the func constraints
+without ``set_driving_cell``. It then checks its own output:
+
+* ``scripts/check_lef_pins.py`` reads the LEF back into the routed database and requires every pin with the same
+  direction, use, layer, edge and shapes as routed, supply pins on M9 only, M1 to M8 closed over the block and the
+  keep-out closed on every layer.
+* ``flow/views_ports.tcl`` times the flat routed design at each corner with its SPEF and without derates, as the
+  model is written, and ``scripts/check_liberty_ports.py`` requires every setup, hold and clock-to-output arc of that
+  corner's model to agree with it within 3 ps. Setup and hold agree exactly. The clock-to-output of the model is up
+  to 2 ps early, because it lumps the wire from the output buffer to the pin into the load. The reset ports are
+  listed but not compared.
+* The column script is run on the netlist for LVS and the floorplan, as an integrator would run it, and must give
+  every register the site that the flow gave it.
+
+``make views-check-test`` shows each check failing on a damaged copy: a LEF with one pin removed, one on the wrong
+layer and one on the wrong edge, the SS model offered as the FF view, and a floorplan with the keep-out moved.
+``make views-refresh`` copies the LEF and the models of a variant over the ones kept under ``views/``.
+
+The column script ``placement/place_columns.tcl`` reads ``load.tcl`` beside it and a database ``scan.odb``, which
+``placement/views_placement.tcl`` builds from a netlist and ``placement/floorplan.def`` (outline, rows, pins,
+keep-out, macros). It restores the taps and end caps with the flow's own ``tapcell`` settings, because the netlists
+leave them out. Both scripts read the environment variables ``FLOW_DIR`` (the folder of the scripts), ``FLOW_BUILD``
+(the output folder), ``FLOW_THREADS`` and ``FLOW_HOME``, and ``views_placement.tcl`` also reads
+``PLACEMENT_NETLIST`` and ``PLACEMENT_FLOORPLAN``. ``place_columns.tcl`` writes each register's site to
+``columns.tsv`` in the output folder.
 
 Limits of this hand-off
 -----------------------
 
-The block is not signed off. Every open check, with its figure, is in signoff/pending, and the README lists what is
-closed. The register files have a typical timing view only, so their timing is derated by 10% and every figure that
-rests on it is an estimate.
+* The block is not signed off, and the figures above are those of a run that is to be replaced.
+* The register files have a typical timing view only, which stands in at SS and FF. Every arc through them is an
+  estimate.
+* The models hold one clock-to-output per arc, the latest at their corner. Where several registers reach one output,
+  a hold check at the top reads that output too late, so hold at the receivers of the block's outputs is best judged
+  by flat timing with the netlist and SPEF.
+* We have not timed a top with these views, nor run LVS of the block inside a top.

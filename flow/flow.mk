@@ -241,13 +241,14 @@ flow-picture-final: $(FLOW_BUILD)/final.gds
 	rm -f doc/layout.png
 	$(MAKE) doc/layout.png
 
+# The views come first, because sign-off compares the committed LEF and Liberty with the ones just built.
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/sawfly_met.toml --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) flow-columns || status=1; \
 	$(MAKE) flow-final-check || status=1; \
 	$(MAKE) flow-timing-final || status=1; \
 	$(MAKE) flow-picture-final || status=1; \
-	$(MAKE) views views-check || status=1; \
 	$(MAKE) scan-flush xcheck slvt-share VERIF_DB=$(FLOW_BUILD)/final.odb VERIF_SYNTH=$(FLOW_BUILD)/1_synth.v || status=1; \
 	exit $$status

@@ -1,0 +1,90 @@
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(FLOW_BUILD)
+set views $::env(VIEWS_DIR)
+set process $::env(VIEWS_PROCESS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [string tolower $process]
+
+# ONE CORNER
+source $platform/liberty_suppressions.tcl
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_[string map [list * ${flavor}_${process}_nldm] $group]]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_db $build/final.odb
+
+# FLAT ROUTED DESIGN
+set spef $views/spef/sawfly_met_$corner.spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+read_spef $spef
+
+# AS THE MODEL IS WRITTEN
+# write_timing_model leaves out derates and uncertainty, so the flat figures are taken without them too. A figure
+# below is counted from the port's own arrival and the capture clock's latency, so the port budgets drop out.
+unset_timing_derate
+
+# The model keeps a clock-to-output for scan_out, which func declares a false path, so that exception is dropped.
+unset_path_exceptions -to [get_ports scan_out*]
+
+set figures [open $views/check/ports_$corner.tsv w]
+proc ps {seconds} {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc worst {side edge direction port} {
+  set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+  return [lindex [sta::find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
+# PORT FIGURES
+# Inputs give the setup and hold that the model's constraint arcs hold, outputs the latest arrival after the
+# launching edge at time 0, which is the model's clock-to-output at the port's load. The asynchronous resets end
+# on their set_max_delay bound, which no constraint arc of a model can state, so they are only listed.
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$direction ni {input output}} {
+    continue
+  }
+  puts $figures "port\t$name\t$direction"
+  foreach edge {rise fall} {
+    if {$direction eq "input"} {
+      foreach {side kind} {max setup min hold} {
+        set end [worst $side $edge $direction $port]
+        if {$end eq ""} {
+          continue
+        }
+        set start [[$end path] start_path]
+        if {[get_full_name [$start pin]] ne $name} {
+          error "$kind path from $name starts at [get_full_name [$start pin]]"
+        }
+        set inside [expr {[$end data_arrival_time] - [$start arrival]}]
+        if {[$end target_clk] eq "NULL"} {
+          puts $figures "bounded\t$name\t$edge\t$side\t[ps $inside]\t[$end check_role]"
+          continue
+        }
+        set latency [$end target_clk_delay]
+        if {$kind eq "setup"} {
+          set value [expr {$inside - $latency + [$end margin]}]
+        } else {
+          set value [expr {$latency + [$end margin] - $inside}]
+        }
+        puts $figures "$kind\t$name\t$edge\t[sta::get_full_name [$end target_clk]]\t[ps $value]\t[$end check_role]"
+      }
+    } else {
+      set end [worst max $edge $direction $port]
+      if {$end eq ""} {
+        continue
+      }
+      set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+      set clock [sta::get_full_name [sta::get_property $end startpoint_clock]]
+      puts $figures "output\t$name\t$edge\t$clock\t[ps [$end data_arrival_time]]\t[format %.3f $load]"
+    }
+  }
+}
+close $figures
+puts "VIEWS port figures $corner written"
