@@ -8,7 +8,7 @@ all: ci
 
 include tb/tb.mk
 include flow/flow.mk
--include flow/eco.mk
+include flow/eco.mk
 include flow/views.mk
 include scripts/checks.mk
 

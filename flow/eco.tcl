@@ -1,77 +1,114 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $build/eco_shift.odb
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+set list [open $::env(ECO_NETS)]
+set names [lsort -unique [split [string trim [read $list]] \n]]
+close $list
+if {[llength $names] == 0} {
+  puts "ECO nothing to route"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 # WIRES OF TOUCHED NETS
-# The hold sessions list every net whose pins, cells or cell positions changed. The incremental global route
-# drops most of their wires already, and any that are left go here.
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
+# The repair session lists every net whose pins, cells or cell positions changed and gave each of them guides.
+# Its incremental global route already drops the wires of most of them, and any that are left go here.
+set destroyed 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "ECO $destroyed wires destroyed on [llength $names] touched nets"
+
+# GUIDES OF KEPT NETS
+# The router rips up and routes again every net that has guides, so the nets that keep their wires lose their
+# guides for the detailed route and get them back afterwards.
+proc save_guides {net} {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
   }
-  return $count
 }
-
-set names {}
-foreach mode {func shift} {
-  set list [open $build/eco_nets_$mode.txt]
-  lappend names {*}[split [string trim [read $list]] \n]
-  close $list
+proc restore_guides {net guides} {
+  foreach saved $guides {
+    lassign $saved layer via_layer x_min y_min x_max y_max congested jumper connected
+    set box [odb::new_Rect $x_min $y_min $x_max $y_max]
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
 }
-set names [lsort -unique $names]
-puts "ECO [destroy_wires $block $names] wires destroyed on [llength $names] touched nets"
-
-# GUIDES OF ROUTED NETS
-# With the old guides left on every net, track assignment took up all 70,000 nets again. Only the nets without
-# wires keep their guides.
-set kept 0
+set kept [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set kept [$net getName] [save_guides $net]
+  $net clearGuides
 }
-puts "ECO $kept routed nets keep their wires"
+puts "ECO [dict size $kept] routed nets keep their wires"
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-M7 -clock M2-M7
-file mkdir $build/reports
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
-
-# NETS AT REMAINING MARKERS
-# A marker the router keeps through its passes is cleared by routing the nets at it again alone.
+# One pass routes the touched nets. Markers left after it sit at kept nets, which the router cannot move while they
+# have no guides, so the nets at them get their guides back, lose their wires and are routed again.
 proc marker_nets {block report} {
   set names {}
-  set markers [open $report]
-  while {[gets $markers line] >= 0} {
+  set markers 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
-        if {[string match net:* $source]} {
-          set source [string range $source 4 end]
-        }
-        if {[$block findNet $source] ne "NULL"} {
-          lappend names $source
+        if {![regexp {^net:(.*)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend names $name
         }
       }
     }
   }
-  close $markers
-  lsort -unique $names
+  close $file
+  set names [lsort -unique $names]
+  if {$markers > 0 && [llength $names] == 0} {
+    error "ECO $markers markers in $report name no signal net"
+  }
+  return $names
 }
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+file mkdir $build/reports
+set report $build/reports/eco_route_drc.rpt
+detailed_route -output_drc $report -droute_end_iter 1 -verbose 1
 
 for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $block $build/reports/eco_route_drc.rpt]
+  set names [marker_nets $block $report]
   if {[llength $names] == 0} break
-  puts "ECO marker round $round: nets [join $names { }]"
-  destroy_wires $block $names
-  detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[dict exists $kept $name]} {
+      restore_guides $net [dict get $kept $name]
+      dict unset kept $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO marker round $round: [llength $names] nets routed again"
+  detailed_route -output_drc $report -verbose 1
+}
+set names [marker_nets $block $report]
+if {[llength $names] > 0} {
+  puts "ECO markers remain on [llength $names] nets"
+  exit 1
 }
 
-write_db $build/eco.odb
+# GUIDES BACK
+dict for {name guides} $kept {
+  restore_guides [$block findNet $name] $guides
+}
+
+write_db $::env(ECO_OUTPUT)

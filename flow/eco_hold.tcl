@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(ECO_MODE)
 
 # FAST CORNER ALONE
-# Hold is repaired at FF in a session of its own, one mode at a time, as sign-off times it.
+# Hold, slew and capacitance are repaired at FF in a session of its own, one mode at a time, as sign-off times them.
 source $platform/liberty_suppressions.tcl
 foreach flavor {LVT RVT SLVT} {
   foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
@@ -16,23 +16,21 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 
 # EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The parasitics come from a session of their own (flow/eco_extract.tcl), because extraction reorders the wires
+# of the database that this session writes. Nets that the repair adds or changes have none until they are routed.
+read_spef $::env(ECO_SPEF)
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min
 file mkdir $build/reports
-report_check_types -violators -min_delay > $build/reports/eco_hold_${mode}_before.rpt
+report_check_types -violators -min_delay > $build/reports/eco_${mode}_hold_before.rpt
+report_check_types -max_slew -max_capacitance -max_count 20 > $build/reports/eco_${mode}_electrical_before.rpt
 
-# CONNECTIONS BEFORE REPAIR
-# Every net whose pins, cells or cell positions change loses its wires before the detailed route.
+# STATE BEFORE REPAIR
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -51,27 +49,84 @@ proc net_pins {block} {
   return $pins
 }
 set pins_before [net_pins $block]
-proc cell_count {block} {
-  llength [lsearch -all -not [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set cells_before [cell_count $block]
 
-# HOLD AT FF
-# The resizer inserts nothing on extracted parasitics, so it works on global route estimates. Its margin covers the
-# step from those estimates back to extraction.
-remove_fillers
+# Global routing follows every edit, so that the changed nets leave with guides for the detailed router.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -min
-report_tns -min
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# HOLD
+# The repair reads the extraction that sign-off reads, so the margin only covers the nets that are routed again.
+set hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
+
+# SLEW
+# Every ASAP7 pin has the library's 320 ps limit. The loads of one net that come within 10% of it are long-wire
+# ends, so they get one buffer at their centre, and the wire from the driver then ends at a single input.
+set slew_margin 0.10
+set slew_limit [sta::max_slew_check_limit]
+set threshold [expr {$slew_limit * (1.0 - $slew_margin)}]
+set near [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[get_property $pin slew_max] <= $threshold} continue
+  dict lappend near [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set count 0
+dict for {name loads} $near {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    puts "ECO $mode: clock net $name comes within the margin of the slew limit, which this stage does not repair"
+    exit 1
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $loads] / $units}] [expr {$y / [llength $loads] / $units}]]
+  insert_buffer -net $name -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
+    -buffer_name eco_slew_${mode}_$count -net_name eco_slew_${mode}_$count
+  puts "ECO $mode: [llength $loads] loads of $name within [expr {round($slew_margin * 100)}]% of the slew limit buffered at $location"
+  incr count
+}
+
+# CAPACITANCE
+# No driver comes near its limit on this block, so a driver within the margin stops the stage instead of being
+# repaired.
+set capacitance_margin 0.10
+if {[sta::max_capacitance_check_slack_limit] < $capacitance_margin} {
+  report_check_types -max_capacitance -max_count 5
+  puts "ECO $mode: a driver is within [expr {round($capacitance_margin * 100)}]% of its capacitance limit"
+  exit 1
+}
+
+# LEGALIZATION
+# Cells that are neither new nor resized are locked, so that only the repair's own cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco_$mode.rpt
 global_connect
 
 # TOUCHED NETS
-set touched [open $build/eco_nets_$mode.txt w]
+set touched [open $::env(ECO_NETS) w]
 set count 0
 dict for {name terms} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
@@ -80,12 +135,14 @@ dict for {name terms} [net_pins $block] {
   }
 }
 close $touched
-puts "ECO $mode: [expr {[cell_count $block] - $cells_before}] cells added, $count nets touched"
+set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
+puts "ECO $mode: $added cells added, $count nets touched"
 
 # TIMING AFTER REPAIR
-# New and moved nets carry estimates here, the others their extracted wires.
+# Touched nets carry no wire here, so these figures are a guide only.
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_count 5
 
 write_db $::env(ECO_OUTPUT)

@@ -69,13 +69,12 @@ FLOW_INPUTS_repair_shift = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_global_route = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_route_repair = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_detail_route = $(FLOW_SDCS) flow/corners.tcl
-FLOW_INPUTS_eco = $(FLOW_SDCS) flow/corners.tcl $(wildcard flow/eco_*.tcl)
+FLOW_INPUTS_eco = $(FLOW_SDCS) flow/corners.tcl $(sort $(wildcard flow/eco*.tcl))
 FLOW_INPUTS_final = $(FLOW_SDCS)
 
 FLOW_CHAIN = 1_synth:floorplan floorplan:macros macros:pins pins:taps taps:pdn pdn:scan scan:place_columns \
 	place_columns:global_place global_place:stitch stitch:resize resize:detail_place detail_place:cts cts:repair_func \
-	repair_func:repair_shift repair_shift:global_route global_route:route_repair route_repair:detail_route \
-	detail_route:eco eco:final
+	repair_func:repair_shift repair_shift:global_route global_route:route_repair route_repair:detail_route eco:final
 
 define flow_stage_rules
 $(FLOW_BUILD)/$(1).sig: $(FLOW_BUILD)/$(2).sig FORCE
@@ -86,6 +85,10 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sig | $(if $(filter 1_synth,$(2)),$(F
 endef
 
 $(foreach link,$(FLOW_CHAIN),$(eval $(call flow_stage_rules,$(lastword $(subst :, ,$(link))),$(firstword $(subst :, ,$(link))))))
+
+# The ECO stage runs several sessions (flow/eco.mk), and one signature covers all of their scripts.
+$(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/detail_route.sig FORCE
+	$(call signature,$(FLOW_BUILD)/detail_route.sig flow/load.tcl $(FLOW_INPUTS_eco),$(FLOW_THREADS))
 
 flow-stage-%:
 	$(call flow_stage,$*)
