@@ -22,6 +22,7 @@ proc rect {box} {
 # The keep-out is closed on M9 as well, so that no layer of the top crosses it.
 file mkdir $views/lef
 set lef [open $views/lef/sawfly_met.lef w]
+puts $lef "# Written by make views (flow/views_abstract.tcl) from the routed database.\n"
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "UNITS\n  DATABASE MICRONS $units ;\nEND UNITS\n"
 puts $lef "MACRO sawfly_met"

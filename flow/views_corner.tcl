@@ -55,7 +55,7 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
 if {$supplies != 2} {
   error "found $supplies of the two supply pins in $model"
 }
-set note "Register-file timing rests on a typical-only view, so arcs through the register files are estimates."
+set note "Written by make views (flow/views_corner.tcl) from the routed database. Register-file timing rests on a typical-only view, so arcs through the register files are estimates."
 regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text
 regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0.0);" text
 set file [open $model w]

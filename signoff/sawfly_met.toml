@@ -71,3 +71,13 @@ reason = "configuration held still while cfg_req is high, captured by the core o
 scheme = "qualified"
 from = ["u_config.status_hold_q*"]
 reason = "status counts held still while status_req is high, captured by the ring on the synchronized request"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models kept under views/ must be those that make views writes from this database.
+[[rebuilt]]
+committed = "views/sawfly_met.lef"
+built = "build/views/$variant/lef/sawfly_met.lef"
+
+[[rebuilt]]
+committed = "views/sawfly_met_*.lib"
+built = "build/views/$variant/liberty/sawfly_met_*.lib"
