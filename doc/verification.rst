@@ -172,7 +172,9 @@ Every mutant that survives the sign-off draw gets a run that catches it, unless 
 The two mutants of the start gate's slot check in ``event_control`` (``slot_free`` stuck at 1, and the slot select
 with bit 0 stuck at 1) are caught by ``slots`` alone. The draw of the freeze run caught 29 of 30 and 19 of 20 and left
 two survivors. With the runs above, the sign-off mutants check draws the same mutants and catches 30 of 30 and 19 of
-20, with the ring mutant below as the one survivor.
+20, with the ring mutant below as the one survivor. On the RTL with the register files' clock gates the draw
+changed, and the run of ``make signoff`` at commit 50ab580 caught 29 of 30 and 19 of 20. Its two survivors are the
+ring mutant and the clock gate mutant below, and neither can reach the ports.
 
 * ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot, is caught by ``slots``. An
   event cut short after its region 0 is written leaves ``region0_q`` set for its slot. When three whole events
@@ -219,6 +221,14 @@ two survivors. With the runs above, the sign-off mutants check draws the same mu
   resets fall while a request is pending, before and after the ring has seen it, and after it has fallen while the
   ring still sees it, and the check never fires. With the 64-cycle wait removed from that copy it fires twice in
   ``core_reset``, so the sweep reaches the case that step 4 excludes.
+
+* The clock gate of a register-file port with its enable stuck at 1 (in that draw ``u_ingest.bank_wen_q[4]`` at
+  pin ``ENA`` of ``g_bank[4].u_bank.u_write_gate.u_icg``) cannot reach the ports, and no run catches it. The gate
+  then passes every clock edge to the macro's write clock, but the macro writes only when its own ``wen_in`` is
+  high, and that pin still carries ``bank_wen_q[4]``. Every write and every read of the bank is the same as without
+  the mutant, so only the macro's clock-pin power changes. The bench sees the design at its ports only, because the
+  same runs drive the synthesized and routed netlists, so it cannot count the macro's clock edges. The power check
+  of sign-off on the workload is where such a gate shows.
 
 Coverage points that no run reaches, with the reason:
 
