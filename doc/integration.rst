@@ -6,8 +6,8 @@ Sawfly-MET is delivered as one flat hard block, ``sawfly_met``, for the top of t
 These notes give the integrator what the views themselves do not say. How the ports behave is specified in
 "Sawfly-MET interface", and the floorplan is described in "Sawfly-MET floorplan".
 
-The block is not signed off. The open items stand in the sign-off pending list, and every figure below names the run
-that produced it.
+The block is signed off: ``make signoff`` from a clean checkout at commit 55d0d3d ended SIGNOFF PASS, and the
+project's own checks passed on the same database. Every figure below names the run that produced it.
 
 Views
 -----
@@ -156,20 +156,20 @@ node number 7'h01 (RTL parameter ``RING_NODE``, set before synthesis).
 The nine scan chains start and end on the north edge. Every scan flop is an ``SDFH``, which has only an inverted
 output, so whether a chain's output is inverted depends on its stitching and is given below. In shift mode
 ``scan_en`` is high, both clocks run at 100 MHz and ``test_mode`` is low. The lengths were measured by the scan flush
-on the final netlist of the run ``freeze``.
+on the final netlist of the run of ``make signoff`` at 55d0d3d.
 
 ===== ========== ======= ==================
 Chain Clock      Flops   Output
 ===== ========== ======= ==================
-0     clk_core   1,017   inverted
-1     clk_core   1,018   not inverted
-2     clk_core   1,017   inverted
+0     clk_core   1,016   not inverted
+1     clk_core   1,017   inverted
+2     clk_core   1,016   not inverted
 3     clk_core   1,019   inverted
-4     clk_core   1,018   not inverted
-5     clk_core   1,018   not inverted
-6     clk_core   1,018   not inverted
-7     clk_core   1,018   not inverted
-8     clk_ring   302     not inverted
+4     clk_core   1,017   inverted
+5     clk_core   1,016   not inverted
+6     clk_core   1,017   inverted
+7     clk_core   1,017   inverted
+8     clk_ring   300     not inverted
 ===== ========== ======= ==================
 
 The four reset synchronizer flops are in no chain.
@@ -197,29 +197,29 @@ and nothing else may sit in it. The LEF closes it on every layer, as it closes t
 that no top-level wire crosses it. The integrator lifts that obstruction for the sensor and the monitor and their own
 wiring only.
 
-Figures of the run ``freeze``
------------------------------
+Figures of ``make signoff`` at 55d0d3d
+--------------------------------------
 
-The figures in this section come from the flow variant ``freeze`` (RTL 3aff112), from the sign-off run recorded for
-it (run record "Route at RTL freeze") and from ``make views FLOW_VARIANT=freeze``. A later run replaces the whole
-section. Power, IR drop and every timing figure that involves the register files rest on their typical-only Liberty
-model and are estimates.
+The figures in this section come from the run of ``make signoff`` at commit 55d0d3d in a clean checkout (run record
+"Sign-off from a clean checkout"). That run wrote the views of the flow variant ``base`` and signed off its routed
+database. Power, IR drop and every timing figure that involves the register files rest on their typical-only Liberty
+model and are estimates. Static IR drop is now within the 3% limit on both rails (0.58% on ``VDD``).
 
 ========================================== ==================== ======================================================
 Figure                                     Value                Source
 ========================================== ==================== ======================================================
-Power, workload run, TT                    91.7 mW (estimate)   sign-off ``power``; 72.1 mW of it is the register
+Power, workload run, TT                    46.8 mW (estimate)   sign-off ``power``; 28.0 mW of it is the register
                                                                 files, with 2.5 mW each added as the limits require
-Static IR drop, VDD                        3.36%, 23.5 mV       sign-off ``ir``, at bank 0; over the 3% limit
+Static IR drop, VDD                        0.58%, 4.05 mV       sign-off ``ir``, at the queue; within the 3% limit
                                            (estimate)
-Static IR drop, VSS                        2.94%, 20.6 mV       sign-off ``ir``, at bank 0
+Static IR drop, VSS                        0.52%, 3.64 mV       sign-off ``ir``, at the queue
                                            (estimate)
-Mean ``clk_core`` arrival, SS and FF       266 ps, 164 ps       sign-off ``clocks``
-Mean ``clk_ring`` arrival, SS and FF       134 ps, 86 ps        sign-off ``clocks``
-``clk_core`` insertion in the models       207 to 354 ps (SS),  ``clock_tree_path`` arcs
-                                           129 to 227 ps (FF)
-``clk_ring`` insertion in the models       110 to 139 ps (SS),  ``clock_tree_path`` arcs
-                                           72 to 93 ps (FF)
+Mean ``clk_core`` arrival, SS and FF       261 ps, 159 ps       sign-off ``clocks``
+Mean ``clk_ring`` arrival, SS and FF       137 ps, 88 ps        sign-off ``clocks``
+``clk_core`` insertion in the models       193 to 311 ps (SS),  ``clock_tree_path`` arcs
+                                           120 to 191 ps (FF)
+``clk_ring`` insertion in the models       111 to 142 ps (SS),  ``clock_tree_path`` arcs
+                                           74 to 97 ps (FF)
 ========================================== ==================== ======================================================
 
 Port timing in the models, nominal, with each output loaded by its SDC load and its own pin capacitance (5 fF, 10 fF
@@ -228,16 +228,16 @@ on the MET bus). A negative setup lets the data arrive after the clock edge at t
 ======================= ==================== ==================== ====================== ======================
 Ports                   Setup, SS (ps)       Hold, SS (ps)        Setup, FF (ps)         Hold, FF (ps)
 ======================= ==================== ==================== ====================== ======================
-link inputs             -81 to 175           42 to 133            -74 to 49              75 to 107
-ring inputs             286 to 475           -33 to 46            131 to 234             3 to 41
+link inputs             -111 to 102          71 to 147            -84 to 20              78 to 107
+ring inputs             268 to 476           -32 to 30            111 to 231             6 to 39
 ======================= ==================== ==================== ====================== ======================
 
 ======================= ============================== ==============================
 Ports                   Clock to output, SS (ps)       Clock to output, FF (ps)
 ======================= ============================== ==============================
-``link*_ready``         604 to 636                     347 to 377
-``met_*``               396 to 611                     234 to 353
-``ring_out_*``          248 to 311                     145 to 176
+``link*_ready``         588 to 651                     340 to 373
+``met_*``               390 to 572                     227 to 326
+``ring_out_*``          249 to 357                     147 to 202
 ======================= ============================== ==============================
 
 Rebuilding the views
@@ -280,7 +280,6 @@ leave them out. Both scripts read the environment variables ``FLOW_DIR`` (the fo
 Limits of this hand-off
 -----------------------
 
-* The block is not signed off, and the figures above are those of a run that is to be replaced.
 * The register files have a typical timing view only, which stands in at SS and FF. Every arc through them is an
   estimate.
 * The models hold one clock-to-output per arc, the latest at their corner. Where several registers reach one output,
