@@ -38,3 +38,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift_placed.odb
 
 .PHONY: flow-eco-route
 flow-eco-route: $(FLOW_BUILD)/eco.odb
+
+# Setup at SS and hold, slew and capacitance at FF on the ECO's own database, as the routed stages are timed.
+.PHONY: flow-timing-eco
+flow-timing-eco: $(FLOW_BUILD)/eco.odb
+	$(call flow_timing,eco,extract)

@@ -50,9 +50,22 @@ foreach net [$block getNets] {
 }
 puts "ECO [dict size $kept] routed nets keep their wires"
 
+# RULES OF KEPT NETS
+# A kept clock net with its non-default rule reads as spacing markers against the M1 and M2 rails (177 in one
+# pass), although sign-off, which holds such nets to the default spacing, finds none. Kept nets are routed with
+# the default rule and get their own back afterwards.
+set rules [dict create]
+dict for {name guides} $kept {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  dict set rules $name [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
+puts "ECO [dict size $rules] kept nets lose their non-default rule for the route"
+
 # DETAILED ROUTE
-# One pass routes the touched nets. Markers left after it sit at kept nets, which the router cannot move while they
-# have no guides, so the nets at them get their guides back, lose their wires and are routed again.
+# Two passes route the touched nets. Markers left after them sit at kept nets, which the router cannot move while
+# they have no guides, so the nets at them get their guides and rules back, lose their wires and are routed again.
 proc marker_nets {block report} {
   set names {}
   set markers 0
@@ -62,7 +75,7 @@ proc marker_nets {block report} {
       incr markers
     }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [split [string trim $sources]] {
         if {![regexp {^net:(.*)$} $source -> name]} continue
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -93,6 +106,10 @@ for {set round 1} {$round <= 2} {incr round} {
       restore_guides $net [dict get $kept $name]
       dict unset kept $name
     }
+    if {[dict exists $rules $name]} {
+      $net setNonDefaultRule [dict get $rules $name]
+      dict unset rules $name
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -106,9 +123,12 @@ if {[llength $names] > 0} {
   exit 1
 }
 
-# GUIDES BACK
+# GUIDES AND RULES BACK
 dict for {name guides} $kept {
   restore_guides [$block findNet $name] $guides
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 
 write_db $::env(ECO_OUTPUT)

@@ -15,14 +15,19 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # EXTRACTED PARASITICS
 # The parasitics come from a session of their own (flow/eco_extract.tcl), because extraction reorders the wires
 # of the database that this session writes. Nets that the repair adds or changes have none until they are routed.
+# The SDC picks its port reference from the timing as it stands, so the parasitics go in before it and again after
+# it, as sign-off reads them.
 read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+read_spef $::env(ECO_SPEF)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# TIMING BEFORE REPAIR
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min
@@ -65,15 +70,29 @@ set hold_margin 2
 repair_timing -hold -hold_margin $hold_margin
 
 # SLEW
-# Every ASAP7 pin has the library's 320 ps limit. The loads of one net that come within 10% of it are long-wire
-# ends, so they get one buffer at their centre, and the wire from the driver then ends at a single input.
+# The loads of one net that come within 10% of their slew limit are long-wire ends, so they get one buffer at their
+# centre, and the wire from the driver then ends at a single input. The standard cells' Liberty files limit every
+# pin to 320 ps, and the register files' own file sets a default of 227 ps for theirs.
 set slew_margin 0.10
-set slew_limit [sta::max_slew_check_limit]
-set threshold [expr {$slew_limit * (1.0 - $slew_margin)}]
+proc liberty_slew_limit {file} {
+  set liberty [open $file]
+  set text [read $liberty]
+  close $liberty
+  regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit
+  regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit
+  expr {$limit * ($unit eq "ns" ? 1000.0 : 1.0)}
+}
+set cell_limit [liberty_slew_limit [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_*.lib]]
+set macro_limit [liberty_slew_limit $platform/lib/NLDM/fakeregfile_64x64.lib]
+set macro_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"]] {
+  dict set macro_pins [get_full_name $pin] 1
+}
 set near [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} continue
-  if {[get_property $pin slew_max] <= $threshold} continue
+  set limit [expr {[dict exists $macro_pins [get_full_name $pin]] ? $macro_limit : $cell_limit}]
+  if {[get_property $pin slew_max] <= $limit * (1.0 - $slew_margin)} continue
   dict lappend near [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set count 0

@@ -23,6 +23,7 @@ grid-1              route-2 netlist, new macro grid  global route       +23.0   
 grid-ir             route-2 routing, new macro grid  sign-off ir only   -        -        -         -        -        -          09_grid_density
 synth-3             freeze RTL, 59,582 cells         synthesis          -        -        -         -        -        -          10_synthesis_gates
 place-5             gated RTL, 58,897 cells          global placement   +48.7    0        +21.6     -        -        -          10_synthesis_gates
+route-3 (signoff)   gated RTL, 58,897 cells          sign-off           +36.8    0        +8.7      0        0        11,199     11_signoff_clean
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
