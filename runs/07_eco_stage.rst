@@ -79,4 +79,37 @@ without a route (below).
 ECO on the freeze database
 --------------------------
 
-RESULTS_PLACEHOLDER
+The flow variant ``ecodev_1`` holds copies of the freeze database. Its ``func`` session read sign-off's slack
+(hold +5.52 ps at FF) and buffered the one net near the slew limit::
+
+    ECO func: 19 loads of net3192 within 10% of the slew limit buffered at 70.02947368421052 66.16421052631578
+    ECO func: 1 cells added, 2 nets touched
+
+The route of those two nets, with 67,712 kept nets and the rules of 85 kept clock nets taken off, went::
+
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0199]   Number of violations = 1.
+    ECO marker round 1: 2 nets routed again
+    [INFO DRT-0199]   Number of violations = 45.
+
+That route was still running when this record was written, after about an hour on four threads, so the ``shift``
+session, the final database and its sign-off were not reached. The markers of the earlier tries of this route sat at
+kept nets beside the rails (177 metal spacing markers on M1 and M2 between clock nets with their non-default rule
+and the supply rails), which sign-off's DRC does not report on the same wires. Whether the marker rounds end at zero
+is not yet known.
+
+On the database of the clean sign-off run (run record "Sign-off from a clean checkout") both modes found nothing to
+repair, the stage wrote its input again without a route, and the column check passed after it.
+
+============================== ========================= ===============================
+Figure                         First ECO (06)            This stage
+============================== ========================= ===============================
+Router markers, first pass     600,913 at 30%            60 (freeze copy, 2 nets routed)
+Hold at FF in the ECO session  -14.49 ps (own RCX)       +5.52 ps, equal to sign-off
+Nets routed again              every net                 only touched and marker nets
+Nothing to repair              full route                no route, input written again
+============================== ========================= ===============================
+
+Not done: a clean end of the route with a real repair, the ``shift`` session after it, and sign-off of an ECO
+result. The slew miss that the stage was first written for is gone from the new netlist, because the merged lane
+register that drove net3192 is now kept apart in synthesis.

@@ -29,7 +29,13 @@ every stage whose inputs had not changed, so each step resumed where the one bef
        SIGNOFF PASS sawfly_met: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 3. At 55d0d3d, with the views of step 2 committed and compared by ``[[rebuilt]]``: no stage changed, and only the
-   views, sign-off and our own checks ran again.
+   views, sign-off and our own checks ran again, with the same verdict and 28 checks passed.
+4. At 32b801e, with the ECO sessions reading the SPEF around the SDC and routing kept nets without their
+   non-default rules: ``eco`` and ``final`` were redone. The ECO sessions now read sign-off's hold slack exactly
+   (8.87 ps in ``func`` and 8.73 ps in ``shift`` at FF) and again found nothing to repair. The views came out
+   identical to the committed ones, and sign-off and every own check passed again::
+
+       SIGNOFF PASS sawfly_met: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 Results
 -------

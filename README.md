@@ -8,19 +8,20 @@ and returns the MET magnitude and angle on a 32-bit valid bus. Configuration and
 ring. The block is one flat level, `sawfly_met`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine 64 x 64
 register-file macros.
 
-It is **not signed off**. The last whole sign-off run ends SIGNOFF OPEN with two items pending: static IR drop of
-3.36% against 3% on VDD, and one pin 0.3 ps over the slew limit at the fast corner (see "Open items").
+It is **signed off**: `make signoff` from a clean checkout, last run at commit 32b801e, ended SIGNOFF PASS, and the
+project's own checks passed on the same database (run record runs/11_signoff_clean.rst).
 
 ![layout](doc/layout.png)
 
-The picture is the routed block of the variant `freeze` (M2 to M4): the eight bank macros in back-to-back pairs at the north and south edges
-of the western third, the 12 x 12 um keep-out a third of the width from the west edge, and the queue macro east of
-the lanes.
+The picture is the routed block from the run below (M2 to M4): the eight bank macros in back-to-back pairs at the north
+and south edges of the western third, the 12 x 12 um keep-out a third of the width from the west edge, and the queue
+macro east of the lanes.
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at commit 3aff112 with `LANES` = 8. From here on an RTL change needs a reason from a report, a
-review or a failing test. The outline measured from the placed design is fixed with it:
+The RTL was frozen at commit 3aff112 with `LANES` = 8. One change followed, for a reason from the freeze run's power
+and IR reports: the register files' read and write clocks are gated by their own enables (specification, "Clock
+gating"; review rows R14 to R16). The outline was fixed at the freeze and is a locked goal:
 
 | Item | Value |
 |---|---|
@@ -30,9 +31,12 @@ review or a failing test. The outline measured from the placed design is fixed w
 
 ## Targets and results
 
-Sign-off figures come from `signoff run signoff/sawfly_met.toml -D variant=freeze --record` on the flow variant `freeze`
-(RTL 3aff112, record runs/05_route_freeze.rst); the function figures from the same run. Power, IR drop and every
-timing figure that involves the register files rest on their typical-only timing view and are estimates.
+Figures come from `make signoff` in one clean clone (runs/11_signoff_clean.rst). It ran the flow at commit 857303d
+through detailed routing and was resumed at each later commit, where the stage signatures redid only what had
+changed: the ECO stage and the views at 50ab580 (the first SIGNOFF PASS), the views' `[[rebuilt]]` comparison at
+55d0d3d, and the ECO scripts again at 32b801e, whose run gave the verdict above. The routed database is the same in
+all of them, because the ECO found nothing to repair. `runs/signoff.csv` holds the recorded figures. Power, IR drop
+and every timing figure that involves the register files rest on their typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,23 +44,26 @@ timing figure that involves the register files rest on their typical-only timing
 | Latency, first word to `met_valid` | at most 500 cycles | 491 at LANES=8 (338 at 16) | bench test=system_rate; `make latency-lanes` |
 | Bench runs on RTL and both netlists | all pass | 12 of 12 on the RTL; gatesim 24 of 24 items | sign-off bench, gatesim |
 | Coverage, lines and branches | 90% each | 99.7% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off mutants |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
-| Setup, func at SS | no negative slack | +21.6 ps | sign-off slack |
-| Setup, shift at SS | no negative slack | +717.2 ps | sign-off slack |
-| Hold, both modes at FF and SS | no negative slack | +5.5 ps (FF), +29.3 ps (SS) | sign-off slack |
-| Clock skew, latency, port skew | sign-off's clocks check | 76.5 ps, 266 ps at SS, 41.6 ps | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | one pin at 320.3 ps against 320 ps at FF | sign-off electrical (pending) |
-| Static IR drop | 3% per rail | VDD 3.36% (23.5 mV) at 91.7 mW | sign-off ir (pending) |
-| DRC and LVS | clean | 0 new-rule markers, LVS clean | sign-off drc, lvs |
+| Setup, func at SS | no negative slack | +36.8 ps | sign-off slack |
+| Setup, shift at SS | no negative slack | +792.7 ps | sign-off slack |
+| Hold, both modes at FF and SS | no negative slack | +8.7 ps (shift FF), +8.9 ps (func FF), +39.6 ps (SS) | sign-off slack |
+| Clock skew, latency, port skew, clock slew | sign-off's clocks check | 75.8 ps, 261 ps at SS, 29.8 ps, 38.9 ps at TT | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 222.8 ps at SS, 153.6 ps at FF (limit 320); worst load 12.9 of 23.0 fF | sign-off electrical |
+| Static IR drop | 3% per rail | VDD 0.58% (4.05 mV), VSS 0.52%, at 46.8 mW | sign-off ir |
+| DRC and LVS | clean | no new-rule marker, LVS clean | sign-off drc, lvs |
 | Router markers | none | 0 | sign-off routing |
-| Cells | about 49,000 placed | 69,677 placed, 63,165 synthesized at LANES=8 (86,971 at 16) | sign-off placement, size |
-| SLVT share | at most 32% of cells | 12.0% placed (16.3% after synthesis) | `make slvt-share` |
-| Utilization | 54% at start with flops at scan-flop area | 53.9% at start, 58.0% routed | floorplan check, sign-off placement |
-| Column placement | every scripted register within 1 um | 1,600 registers, 0.000 um after placement, repair and routing | `flow/check_columns.tcl` |
-| Floorplan rules | keep-out, pin sides, orientations, chains, layers | pass on the final database | `scripts/check_floorplan.py` |
-| Scan shift through nine chains | every bit as predicted | chains of 1017 to 1019 flops on clk_core and 302 on clk_ring | `make scan-flush` |
+| Outline | die 20,643.5 um2, fixed at freeze | 174.960 x 117.990 um | sign-off goals |
+| Cells | the count at LANES=8 (first estimate 49,000) | 67,549 placed, 58,897 synthesized (86,971 at 16 before the clean-up) | sign-off placement, size |
+| SLVT share | at most 32% of cells | 9.7% placed (16.0% after synthesis) | `make slvt-share` |
+| Utilization | 54% at start with flops at scan-flop area | 53.0% at start in the frozen core, 58.2% routed | floorplan check, sign-off placement |
+| Column placement | every scripted register within 1 um | 1,577 registers, 0.000 um after placement, repair, the ECO and routing | `flow/check_columns.tcl` |
+| Floorplan rules | keep-out, pin sides, orientations, chains, layers, gated macro clocks | pass on the final database | `scripts/check_floorplan.py` |
+| Scan shift through nine chains | every bit as predicted | chains of 1,016 to 1,019 flops on clk_core and 300 on clk_ring | `make scan-flush` |
 | No control output unknown after reset | four-state, Icarus | pass on RTL, synthesized and final netlists | `make xcheck` |
+| Hand-off views | LEF pins and Liberty ports match the routed design | 341 pins; port timing within 3 ps at SS and FF | `make views` |
+| Power, workload | (no limit) | 46.8 mW, of which the register files 28.0 mW (22.5 mW of it the limits' 2.5 mW each) | sign-off power |
 
 ## Layout of the repository
 
@@ -67,9 +74,10 @@ timing figure that involves the register files rest on their typical-only timing
 | `model/` | bit-exact reference model, its tests, and the generators of the weight table and test cases |
 | `tests/cases/` | test inputs written by the project (generated files name their generator) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | synthesis hooks and our own OpenROAD stages, each saving a database |
-| `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share) |
+| `flow/` | synthesis hooks, our own OpenROAD stages (each saving a database), the ECO stage and the hand-off views |
+| `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share, LEF pins, Liberty ports) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | the LEF abstract and the SS and FF Liberty models handed to integration (rebuilt by `make views`) |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -87,27 +95,30 @@ The test command, which `.ci/run` calls:
 
 It runs the model tests, checks the generated files, runs `signoff run signoff/sawfly_met.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
-synthesis to detailed placement with its checks (constraints in both modes, floorplan and scan targets, column
-placement, each seen to fail on planted faults), `signoff run --early` on the placed database and the SLVT share. It
-took 22 minutes on 8 threads from a clean clone at commit 6a5eb3c.
+synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
+floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early` and the
+SLVT share. At commit 32b801e `.ci/run` passed in 20 minutes from a clean clone with an empty
+`HOME`, on four flow threads while a sign-off run shared the machine.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the whole sign-off and our own checks. It
-takes about two hours on 8 threads and has not yet been run end to end in one go: its stages ran one at a
-time. Other targets: `make tb` (all bench runs in Verilator), `make latency-lanes` (latency at LANES=8 and 16),
-`make flow-place`, `make flow-route`.
+`make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
+runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
+repair, the ECO and on the final database, the floorplan check, the flow's own timing, scan flush, four-state reset
+check, SLVT share, the LEF and Liberty checks). Each stage keeps a signature of its inputs and is redone only when
+their content changes, so a restored `build/` resumes where it ended. Other targets: `make tb` (all bench runs in
+Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-route`, `make views`.
 
 ## Open items
 
-- Static IR drop: VDD drops 3.36% against 3%, at the north-west bank. The register files draw 72.1 of 91.7 mW and
-  the grid feeds them from the M9 pins only; the grid over the bank rows must be denser.
-- Electrical: one pin at 320.3 ps against the 320 ps slew limit at FF. The ECO stage on the routed database
-  (`flow/eco_hold.tcl`, `flow/eco.tcl`) does not work yet: its detailed route on the kept wires reached 969,431
-  markers and was stopped (runs/06_eco_first.rst).
-- The sign-off figures come from the flow variant `freeze`, built while the stage scripts were still being edited
-  (runs/05_route_freeze.rst). `make signoff` from a clean checkout has not reproduced them yet.
-- Cell count: 69,677 placed at LANES=8, the lowest legal setting, against the planned 49,000 (an estimate).
-  Synthesis leaves some inverters and buffers that drive nothing and about 300 flops without register names; both
-  are to be removed in synthesis.
-- Mutant survivors: the ring's status acknowledge (cannot reach the ports) and event_control's slot test in the pass
-  pointer (not proved harmless). doc/verification.rst gives the reasons.
-- The LEF abstract and the SS and FF Liberty views for the integrator are not built yet.
+- Mutant survivors that cannot reach the ports: the ring's status acknowledge, and a register-file clock gate with
+  its enable stuck at 1 (the macro's own write enable still gates the write, so only its clock power changes).
+  doc/verification.rst gives the reasoning for both.
+- The ECO stage found nothing to repair on the signed-off database. Its repair and reroute have so far run only on a
+  copy of the freeze database, where the route of two touched nets went from 60 markers to 1 and was still in its
+  marker rounds after an hour (runs/07_eco_stage.rst). A clean end of such a route, and sign-off of an ECO result,
+  are not shown yet.
+- Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
+- The north-east and south-east corners stay sparse: the spread follows the fixed CORDIC and lane columns, and a
+  lower density target cost 6% of wire length for no gain (runs/09_grid_density.rst).
+- The hold margin at FF is 8.7 ps against the flow's 20 ps repair margin: the repair met its target on estimates,
+  and extraction took the rest. The margins are derived in doc/floorplan.rst.
+- The locked limits hold the outline only as a die-area goal; the keep-out and core are held by the floorplan check.
