@@ -64,43 +64,107 @@ dict for {name guides} $kept {
 puts "ECO [dict size $rules] kept nets lose their non-default rule for the route"
 
 # DETAILED ROUTE
-# Two passes route the touched nets. Markers left after them sit at kept nets, which the router cannot move while
-# they have no guides, so the nets at them get their guides and rules back, lose their wires and are routed again.
-proc marker_nets {block report} {
+# The router loads every wire, but only nets with guides are routed: the touched nets, and later the nets at
+# markers. The router keeps the iteration limit of its first call for later calls in the same session, so each
+# call states its own.
+proc read_markers {report} {
+  set markers {}
   set names {}
-  set markers 0
+  set count 0
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
+      incr count
     }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set names {}
       foreach source [split [string trim $sources]] {
-        if {![regexp {^net:(.*)$} $source -> name]} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[regexp {^net:(.*)$} $source -> name]} {
           lappend names $name
         }
       }
     }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $names $x1 $y1 $x2 $y2]
+    }
   }
   close $file
-  set names [lsort -unique $names]
-  if {$markers > 0 && [llength $names] == 0} {
-    error "ECO $markers markers in $report name no signal net"
+  if {[llength $markers] != $count} {
+    error "ECO $count markers in $report, of which [llength $markers] were read"
   }
-  return $names
+  return $markers
 }
+
+# OPEN GUIDES
+# Global routing can hold a new net to M1 and M2 where its pin sits beside a kept neighbour's pin access: on one
+# database the rerouted net3192 shorted on M2 with a kept net for 16 passes at a pin where its old wire had used
+# M3 and M4. A box given guides on every routing layer leaves the router that way out.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {1 * $units}]
+set routing_layers [lmap name {M2 M3 M4 M5 M6 M7} {[ord::get_db_tech] findLayer $name}]
+proc open_guides {net left bottom right top} {
+  foreach layer $::routing_layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $left $bottom $right $top] 0
+  }
+}
+
+# The touched nets get such boxes, 1 um wider than each of their pins.
+set opened 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] == 0} continue
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    open_guides $net [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+    incr opened
+  }
+}
+puts "ECO $opened pins of touched nets get guides on M2 to M7 within 1 um"
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build/reports
 set report $build/reports/eco_route_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $report -droute_end_iter 3 -verbose 1
 
+# MARKER ROUNDS
+# A marker left after these passes sits at a kept net, which the router cannot move while it has no guides. In
+# the first round the nets at each marker get their guides and rules back, lose their wires and get open guides
+# within 1 um of the marker; the second round takes in, too, the kept signal nets whose guides pass within 1 um.
 for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $block $report]
-  if {[llength $names] == 0} break
-  foreach name $names {
+  set markers [read_markers $report]
+  if {[llength $markers] == 0} break
+  set again {}
+  set widened {}
+  foreach marker $markers {
+    lassign $marker sources x1 y1 x2 y2
+    set left [expr {round($x1 * $units) - $reach}]
+    set bottom [expr {round($y1 * $units) - $reach}]
+    set right [expr {round($x2 * $units) + $reach}]
+    set top [expr {round($y2 * $units) + $reach}]
+    foreach name $sources {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend again $name
+      lappend widened [list $net $left $bottom $right $top]
+    }
+    if {$round < 2} continue
+    dict for {name guides} $kept {
+      if {[[$block findNet $name] getSigType] eq "CLOCK"} continue
+      foreach saved $guides {
+        lassign $saved layer via_layer x_min y_min x_max y_max
+        if {$x_min <= $right && $x_max >= $left && $y_min <= $top && $y_max >= $bottom} {
+          lappend again $name
+          break
+        }
+      }
+    }
+  }
+  set again [lsort -unique $again]
+  if {[llength $again] == 0} {
+    error "ECO [llength $markers] markers in $report name no signal net"
+  }
+  foreach name $again {
     set net [$block findNet $name]
     if {[dict exists $kept $name]} {
       restore_guides $net [dict get $kept $name]
@@ -114,12 +178,33 @@ for {set round 1} {$round <= 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO marker round $round: [llength $names] nets routed again"
-  detailed_route -output_drc $report -verbose 1
+  foreach item $widened {
+    open_guides {*}$item
+  }
+  puts "ECO marker round $round: [llength $markers] markers, [llength $again] nets routed again"
+  detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
 }
-set names [marker_nets $block $report]
-if {[llength $names] > 0} {
-  puts "ECO markers remain on [llength $names] nets"
+
+# FULL SEARCH
+# Markers left after both rounds go to the router's own search and repair over every net, as in the detailed
+# route stage: the kept nets get their guides and rules back and keep their wires as the starting point. This
+# reroutes more than the touched nets, and the log says so.
+set markers [read_markers $report]
+if {[llength $markers] > 0} {
+  puts "ECO [llength $markers] markers after the marker rounds: every net goes back to the router"
+  dict for {name guides} $kept {
+    restore_guides [$block findNet $name] $guides
+  }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  set kept [dict create]
+  set rules [dict create]
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  set markers [read_markers $report]
+}
+if {[llength $markers] > 0} {
+  puts "ECO [llength $markers] markers remain"
   exit 1
 }
 

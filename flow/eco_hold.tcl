@@ -65,8 +65,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # HOLD
-# The repair reads the extraction that sign-off reads, so the margin only covers the nets that are routed again.
-set hold_margin 2
+# The repair reads the extraction that sign-off reads, equal to it at every endpoint, so its margin is what the
+# block hands off: at least 10 ps of hold at FF in each mode. Timing of the block flat inside a top (both netlists
+# and their own SPEF) can read a path inside a block a few ps worse than the block alone, and the routed nets of the
+# repair change a little once routed. On the database of the sign-off run at 32b801e, 1 func and 2 shift
+# endpoints had less than 10 ps (+8.87 and +8.7 ps at the worst).
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 
 # SLEW
