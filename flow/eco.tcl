@@ -122,10 +122,57 @@ foreach name $names {
 }
 puts "ECO $opened pins of touched nets get guides on M2 to M7 within 1 um"
 
+# A kept net routed again gets its guides and rule back and loses its wire.
+proc route_again {net} {
+  global kept rules
+  set name [$net getName]
+  if {[dict exists $kept $name]} {
+    restore_guides $net [dict get $kept $name]
+    dict unset kept $name
+  }
+  if {[dict exists $rules $name]} {
+    $net setNonDefaultRule [dict get $rules $name]
+    dict unset rules $name
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# PIN ACCESS
+# A new cell beside an untouched one can leave one of its pins without an access point, and the router then stops
+# with DRT-1231 on a net that the repair never touched (g_lane[0].u_lane.stage_first_q[3]_reg/SE beside the first
+# hold buffer of the sign-off database). The net at each such pin is routed again, with open guides at the pin, and
+# the route starts again, at most five times.
+proc route {iterations} {
+  global block report reach
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set failed [catch {tee -variable output {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1}} message]
+    if {!$failed} return
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error "ECO detailed route stopped: $message"
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO pin $name without access point is not on a net of the block"
+      }
+      set net [$iterm getNet]
+      route_again $net
+      set box [$iterm getBBox]
+      open_guides $net [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+      puts "ECO pin $name has no access point: net [$net getName] routed again"
+    }
+  }
+  error "ECO detailed route still stops on pin access after five attempts"
+}
+
 set_routing_layers -signal M2-M7 -clock M2-M7
 file mkdir $build/reports
 set report $build/reports/eco_route_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 3 -verbose 1
+route 3
 
 # MARKER ROUNDS
 # A marker left after these passes sits at a kept net, which the router cannot move while it has no guides. In
@@ -165,24 +212,13 @@ for {set round 1} {$round <= 2} {incr round} {
     error "ECO [llength $markers] markers in $report name no signal net"
   }
   foreach name $again {
-    set net [$block findNet $name]
-    if {[dict exists $kept $name]} {
-      restore_guides $net [dict get $kept $name]
-      dict unset kept $name
-    }
-    if {[dict exists $rules $name]} {
-      $net setNonDefaultRule [dict get $rules $name]
-      dict unset rules $name
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    route_again [$block findNet $name]
   }
   foreach item $widened {
     open_guides {*}$item
   }
   puts "ECO marker round $round: [llength $markers] markers, [llength $again] nets routed again"
-  detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
+  route 8
 }
 
 # FULL SEARCH
@@ -200,7 +236,7 @@ if {[llength $markers] > 0} {
   }
   set kept [dict create]
   set rules [dict create]
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  route 64
   set markers [read_markers $report]
 }
 if {[llength $markers] > 0} {
