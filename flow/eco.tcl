@@ -147,7 +147,8 @@ proc route_again {net} {
 proc route {iterations} {
   global block report reach
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set failed [catch {tee -variable output {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1}} message]
+    set command [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]
+    set failed [catch {tee -variable output $command} message]
     if {!$failed} return
     set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
     if {$message ne "DRT-1231" || [llength $pins] == 0} {
