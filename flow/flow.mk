@@ -69,7 +69,7 @@ FLOW_INPUTS_repair_shift = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_global_route = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_route_repair = $(FLOW_SDCS) flow/corners.tcl
 FLOW_INPUTS_detail_route = $(FLOW_SDCS) flow/corners.tcl
-FLOW_INPUTS_eco = $(FLOW_SDCS) flow/corners.tcl $(sort $(wildcard flow/eco*.tcl))
+FLOW_INPUTS_eco = $(FLOW_SDCS) flow/corners.tcl flow/eco.mk $(sort $(wildcard flow/eco*.tcl))
 FLOW_INPUTS_final = $(FLOW_SDCS)
 
 FLOW_CHAIN = 1_synth:floorplan floorplan:macros macros:pins pins:taps taps:pdn pdn:scan scan:place_columns \
