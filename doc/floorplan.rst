@@ -370,6 +370,12 @@ Capacitance margin 20%    FF loads 15% above SS, which the resize stage alone lo
 Fanout limit       40     every net routed above 200 ps of slew had 48 loads or more
 ================== ====== =================================================================
 
+The ECO stage on the routed database reads the extraction that sign-off reads, equal to sign-off at every endpoint
+(run record "Timing correlation with sign-off"), so it needs no allowance for a spread. Its hold margin of 10 ps at
+FF in each mode is what the block hands off: timing of the block flat inside a top, with the top's own clock tree and
+parasitics, can read a path inside the block a few ps worse than the block alone. Its slew and capacitance margins
+are 10% of the Liberty limits.
+
 The fanout limit is set in the repair sessions only, not in the SDC, and the shift repair leaves it out. The repair
 on the global routes keeps a hold margin of 15 ps, because at 20 ps this OpenROAD's hold repair there inserted
 nothing. Figures at the register-file pins rest on their typical-only timing model and are estimates.
