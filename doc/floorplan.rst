@@ -340,7 +340,7 @@ repair_shift    shift: ``scan_en`` tree, setup, hold, legalization
 global_route    global route on M2 to M7, antenna check
 route_repair    setup and hold repair on the global routes, incremental route
 detail_route    detailed route on M2 to M7
-eco             hold, slew and capacitance at FF, one mode a session, on the routed database
+eco             FF hold, slew and capacitance per mode; every net routed again on its guides
 final           fill in every row, final database, DEF and netlist
 =============== =============================================================================
 

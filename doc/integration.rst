@@ -6,8 +6,8 @@ Sawfly-MET is delivered as one flat hard block, ``sawfly_met``, for the top of t
 These notes give the integrator what the views themselves do not say. How the ports behave is specified in
 "Sawfly-MET interface", and the floorplan is described in "Sawfly-MET floorplan".
 
-The block is signed off: ``make signoff`` from a clean checkout at commit 55d0d3d ended SIGNOFF PASS, and the
-project's own checks passed on the same database. Every figure below names the run that produced it.
+The block is signed off: ``make signoff`` from a clean checkout, resumed at commit 7961fe0, ended SIGNOFF PASS,
+and the project's own checks passed on the same database. Every figure below names the run that produced it.
 
 Views
 -----
@@ -156,7 +156,7 @@ node number 7'h01 (RTL parameter ``RING_NODE``, set before synthesis).
 The nine scan chains start and end on the north edge. Every scan flop is an ``SDFH``, which has only an inverted
 output, so whether a chain's output is inverted depends on its stitching and is given below. In shift mode
 ``scan_en`` is high, both clocks run at 100 MHz and ``test_mode`` is low. The lengths were measured by the scan flush
-on the final netlist of the run of ``make signoff`` at 55d0d3d.
+on the final netlist of the run of ``make signoff`` at 7961fe0.
 
 ===== ========== ======= ==================
 Chain Clock      Flops   Output
@@ -197,12 +197,13 @@ and nothing else may sit in it. The LEF closes it on every layer, as it closes t
 that no top-level wire crosses it. The integrator lifts that obstruction for the sensor and the monitor and their own
 wiring only.
 
-Figures of ``make signoff`` at 55d0d3d
+Figures of ``make signoff`` at 7961fe0
 --------------------------------------
 
-The figures in this section come from the run of ``make signoff`` at commit 55d0d3d in a clean checkout (run record
-"Sign-off from a clean checkout"). That run wrote the views of the flow variant ``base`` and signed off its routed
-database. Power, IR drop and every timing figure that involves the register files rest on their typical-only Liberty
+The figures in this section come from the run of ``make signoff`` resumed at commit 7961fe0 in a clean checkout (run
+record "ECO with a real repair, signed off"), whose database is that of the ECO at d735d36. That run wrote the views
+of the flow variant ``base`` and signed off its routed database. The port figures below are the flat timing that
+``flow/views_ports.tcl`` writes to ``build/views/base/check/ports_*.tsv``, rounded to the ps. Power, IR drop and every timing figure that involves the register files rest on their typical-only Liberty
 model and are estimates. Static IR drop is now within the 3% limit on both rails (0.58% on ``VDD``).
 
 ========================================== ==================== ======================================================
@@ -216,10 +217,10 @@ Static IR drop, VSS                        0.52%, 3.64 mV       sign-off ``ir``,
                                            (estimate)
 Mean ``clk_core`` arrival, SS and FF       261 ps, 159 ps       sign-off ``clocks``
 Mean ``clk_ring`` arrival, SS and FF       137 ps, 88 ps        sign-off ``clocks``
-``clk_core`` insertion in the models       193 to 311 ps (SS),  ``clock_tree_path`` arcs
-                                           120 to 191 ps (FF)
-``clk_ring`` insertion in the models       111 to 142 ps (SS),  ``clock_tree_path`` arcs
-                                           74 to 97 ps (FF)
+``clk_core`` insertion in the models       192 to 312 ps (SS),  ``clock_tree_path`` arcs
+                                           119 to 193 ps (FF)
+``clk_ring`` insertion in the models       111 to 141 ps (SS),  ``clock_tree_path`` arcs
+                                           73 to 96 ps (FF)
 ========================================== ==================== ======================================================
 
 Port timing in the models, nominal, with each output loaded by its SDC load and its own pin capacitance (5 fF, 10 fF
@@ -228,16 +229,16 @@ on the MET bus). A negative setup lets the data arrive after the clock edge at t
 ======================= ==================== ==================== ====================== ======================
 Ports                   Setup, SS (ps)       Hold, SS (ps)        Setup, FF (ps)         Hold, FF (ps)
 ======================= ==================== ==================== ====================== ======================
-link inputs             -111 to 102          71 to 147            -84 to 20              78 to 107
-ring inputs             268 to 476           -32 to 30            111 to 231             6 to 39
+link inputs             -112 to 103          73 to 147            -85 to 19              79 to 108
+ring inputs             270 to 477           -34 to 30            109 to 232             5 to 39
 ======================= ==================== ==================== ====================== ======================
 
 ======================= ============================== ==============================
 Ports                   Clock to output, SS (ps)       Clock to output, FF (ps)
 ======================= ============================== ==============================
-``link*_ready``         588 to 651                     340 to 373
-``met_*``               390 to 572                     227 to 326
-``ring_out_*``          249 to 357                     147 to 202
+``link*_ready``         593 to 648                     343 to 370
+``met_*``               390 to 573                     228 to 327
+``ring_out_*``          249 to 358                     147 to 203
 ======================= ============================== ==============================
 
 Rebuilding the views

@@ -24,8 +24,16 @@ grid-ir             route-2 routing, new macro grid  sign-off ir only   -       
 synth-3             freeze RTL, 59,582 cells         synthesis          -        -        -         -        -        -          10_synthesis_gates
 place-5             gated RTL, 58,897 cells          global placement   +48.7    0        +21.6     -        -        -          10_synthesis_gates
 route-3 (signoff)   gated RTL, 58,897 cells          sign-off           +36.8    0        +8.7      0        0        11,199     11_signoff_clean
+eco-2               route-3 database, 1 buffer       ECO detailed route -        -        -         -        2        -          07_eco_stage
+eco-3               route-3 database, 27 cells       ECO detailed route -        -        -         -        46       -          07_eco_stage
+route-4 (ECO)       route-3 database, 2 buffers      sign-off           +34.7    0        +10.3     0        0        11,199     12_eco_signoff
+eco-4               route-3 database, 32 cells       ECO detailed route -        -        -         -        0        -          12_eco_signoff
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
 (cells without fill and taps, plus macros) after routing. The netlists
 differ because the RTL was still being tuned between runs.
+
+eco-2 and eco-3 routed only the nets that the ECO repair touched, around the kept wires of all others: eco-2 ended
+with 2 markers after every round, eco-3 was stopped at 46. route-4 and eco-4 route every net again on its guides
+after the repair.

@@ -1,16 +1,16 @@
 name,figure,value
 sawfly_met,bench_event_interval_cycles,450
 sawfly_met,bench_latency_cycles,491
-sawfly_met,cell_area_um2,9092.22
+sawfly_met,cell_area_um2,9092.37
 sawfly_met,core_area_um2,19396.6
 sawfly_met,die_area_um2,20643.5
 sawfly_met,excepted_endpoints,9247
 sawfly_met,exceptions,11
-sawfly_met,hold_slack_ns,0.008734
+sawfly_met,hold_slack_ns,0.010294
 sawfly_met,max_delays_ns,1
 sawfly_met,period_ns,1
-sawfly_met,power_mw,46.8358
-sawfly_met,setup_slack_ns,0.036778
+sawfly_met,power_mw,46.8375
+sawfly_met,setup_slack_ns,0.034701
 sawfly_met,synth_cells,58897
 sawfly_met,timed_endpoints,43688
-sawfly_met,wire_length_um,273738
+sawfly_met,wire_length_um,273662

@@ -8,8 +8,9 @@ and returns the MET magnitude and angle on a 32-bit valid bus. Configuration and
 ring. The block is one flat level, `sawfly_met`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine 64 x 64
 register-file macros.
 
-It is **signed off**: `make signoff` from a clean checkout, last run at commit 32b801e, ended SIGNOFF PASS, and the
-project's own checks passed on the same database (run record runs/11_signoff_clean.rst).
+It is **signed off**: `make signoff` from a clean checkout, last resumed at commit 7961fe0, ended SIGNOFF PASS, and
+the project's own checks passed on the same database (run records runs/11_signoff_clean.rst and
+runs/12_eco_signoff.rst). One target of the ECO stage is open (see "Open items").
 
 ![layout](doc/layout.png)
 
@@ -31,12 +32,13 @@ gating"; review rows R14 to R16). The outline was fixed at the freeze and is a l
 
 ## Targets and results
 
-Figures come from `make signoff` in one clean clone (runs/11_signoff_clean.rst). It ran the flow at commit 857303d
-through detailed routing and was resumed at each later commit, where the stage signatures redid only what had
-changed: the ECO stage and the views at 50ab580 (the first SIGNOFF PASS), the views' `[[rebuilt]]` comparison at
-55d0d3d, and the ECO scripts again at 32b801e, whose run gave the verdict above. The routed database is the same in
-all of them, because the ECO found nothing to repair. `runs/signoff.csv` holds the recorded figures. Power, IR drop
-and every timing figure that involves the register files rest on their typical-only timing view and are estimates.
+Figures come from `make signoff` in one clean clone, on eight threads. It ran the flow at commit 857303d through
+detailed routing (runs/11_signoff_clean.rst) and was resumed at each later commit, where the stage signatures redid
+only what had changed. At d735d36 the ECO stage repaired hold at FF to its 10 ps margin (one buffer in each mode) and
+routed every net again; at 7961fe0, with the views of that database committed, only the views, sign-off and our own
+checks ran, and gave the verdict above (runs/12_eco_signoff.rst). `runs/signoff.csv` holds the recorded figures.
+Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,16 +48,16 @@ and every timing figure that involves the register files rest on their typical-o
 | Coverage, lines and branches | 90% each | 99.7% and 99.2% | sign-off coverage |
 | Mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off mutants |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off equiv, rtl, crossings, structure |
-| Setup, func at SS | no negative slack | +36.8 ps | sign-off slack |
-| Setup, shift at SS | no negative slack | +792.7 ps | sign-off slack |
-| Hold, both modes at FF and SS | no negative slack | +8.7 ps (shift FF), +8.9 ps (func FF), +39.6 ps (SS) | sign-off slack |
-| Clock skew, latency, port skew, clock slew | sign-off's clocks check | 75.8 ps, 261 ps at SS, 29.8 ps, 38.9 ps at TT | sign-off clocks |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 222.8 ps at SS, 153.6 ps at FF (limit 320); worst load 12.9 of 23.0 fF | sign-off electrical |
+| Setup, func at SS | no negative slack | +34.7 ps | sign-off slack |
+| Setup, shift at SS | no negative slack | +791.6 ps | sign-off slack |
+| Hold, both modes at FF and SS | no negative slack | +10.3 ps (shift FF), +11.8 ps (func FF), +38.7 ps (SS) | sign-off slack |
+| Clock skew, latency, port skew, clock slew | sign-off's clocks check | 78.0 ps, 261 ps at SS, 30.8 ps, 38.8 ps at TT | sign-off clocks |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 214.5 ps at SS, 154.0 ps at FF (limit 320); worst load 12.9 of 23.0 fF | sign-off electrical |
 | Static IR drop | 3% per rail | VDD 0.58% (4.05 mV), VSS 0.52%, at 46.8 mW | sign-off ir |
 | DRC and LVS | clean | no new-rule marker, LVS clean | sign-off drc, lvs |
 | Router markers | none | 0 | sign-off routing |
 | Outline | die 20,643.5 um2, fixed at freeze | 174.960 x 117.990 um | sign-off goals |
-| Cells | the count at LANES=8 (first estimate 49,000) | 67,549 placed, 58,897 synthesized (86,971 at 16 before the clean-up) | sign-off placement, size |
+| Cells | the count at LANES=8 (first estimate 49,000) | 67,551 placed, 58,897 synthesized (86,971 at 16 before the clean-up) | sign-off placement, size |
 | SLVT share | at most 32% of cells | 9.7% placed (16.0% after synthesis) | `make slvt-share` |
 | Utilization | 54% at start with flops at scan-flop area | 53.0% at start in the frozen core, 58.2% routed | floorplan check, sign-off placement |
 | Column placement | every scripted register within 1 um | 1,577 registers, 0.000 um after placement, repair, the ECO and routing | `flow/check_columns.tcl` |
@@ -97,8 +99,8 @@ It runs the model tests, checks the generated files, runs `signoff run signoff/s
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
 synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
 floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early` and the
-SLVT share. At commit 32b801e `.ci/run` passed in 20 minutes from a clean clone with an empty
-`HOME`, on four flow threads while a sign-off run shared the machine.
+SLVT share. At commit d735d36 `.ci/run` passed in 14 minutes from a clean clone with an empty
+`HOME`, on four flow threads while the ECO route of a sign-off run shared the machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
@@ -112,13 +114,15 @@ Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-route`,
 - Mutant survivors that cannot reach the ports: the ring's status acknowledge, and a register-file clock gate with
   its enable stuck at 1 (the macro's own write enable still gates the write, so only its clock power changes).
   doc/verification.rst gives the reasoning for both.
-- The ECO stage found nothing to repair on the signed-off database. Its repair and reroute have so far run only on a
-  copy of the freeze database, where the route of two touched nets went from 60 markers to 1 and was still in its
-  marker rounds after an hour (runs/07_eco_stage.rst). A clean end of such a route, and sign-off of an ECO result,
-  are not shown yet.
+- ECO route of the touched nets alone (pending row `eco:touched_route` in signoff/pending). The ECO stage keeps every
+  unchanged cell in place but routes every net again on its guides (41 minutes on eight threads, ending with no
+  marker; runs/12_eco_signoff.rst). Routing only the touched nets around the kept wires was tried three ways and
+  ended at 1, 2 and 46 markers that no further pass removed, probably because the router computes pin access with
+  the kept wires in place (runs/07_eco_stage.rst). A wire that sign-off already passed can therefore change in an
+  ECO, and setup at SS moved by 2.1 ps in the run above.
 - Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
 - The north-east and south-east corners stay sparse: the spread follows the fixed CORDIC and lane columns, and a
   lower density target cost 6% of wire length for no gain (runs/09_grid_density.rst).
-- The hold margin at FF is 8.7 ps against the flow's 20 ps repair margin: the repair met its target on estimates,
-  and extraction took the rest. The margins are derived in doc/floorplan.rst.
+- Hold at FF is +10.3 ps: the placement and route repairs aim at 20 and 15 ps on estimates, which extraction cut to
+  +8.7 ps, and the ECO stage then repaired to 10 ps on the extraction. The margins are derived in doc/floorplan.rst.
 - The locked limits hold the outline only as a die-area goal; the keep-out and core are held by the floorplan check.
