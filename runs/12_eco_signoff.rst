@@ -118,10 +118,10 @@ set to 15 ps and the committed ``flow/eco.tcl``. This run is not signed off::
     ECO shift: 5 cells added, 10 nets touched
     ECO 64 nets touched by the repair
 
-The func session's incremental global route reported congestion (GRT-0115), which the route at 32b801e and the
-one-buffer repair above did not. The 27 new cells are 21 hold buffers and 6 more cells that the hold repair added
-without listing them as buffers; they were not looked at one by one. The route of every net took 58 minutes on six
-threads (peak 19.9 GB) and ended clean, and the column check passed::
+The func session's incremental global route reported congestion (GRT-0115), which the global route stages of the
+32b801e run and the one-buffer repair above did not. The 27 new cells are all ``BUFx2`` named ``hold*`` (listed by
+comparing the instance names of the two databases), although the repair's summary counts 21 hold buffers. The route
+of every net took 58 minutes on six threads (peak 19.9 GB) and ended clean, and the column check passed::
 
     ECO wires of 68239 nets removed; every net is routed again on its guides
     [INFO DRT-0199]   Number of violations = 19985.
