@@ -13,30 +13,59 @@ Views
 -----
 
 ``make views`` writes every view from the routed database of a flow variant into ``build/views/<variant>/``. The LEF
-abstract and the two timing models are also kept in the repository under ``views/``, and sign-off fails when they
-differ from the ones just built from the database that it judges.
+abstract, the four timing models and the SDC are also kept in the repository under ``views/``, and sign-off fails
+when they differ from the ones just built from the database that it judges.
 
-================ ============================== ================================================================
-View             Files                          Content
-================ ============================== ================================================================
-GDS              ``gds/sawfly_met.gds``         final layout with fill, as sign-off reads it (the register files
-                                                are empty cells, because the kit has no layout for them)
-LEF              ``lef/sawfly_met.lef``         outline, every pin as routed, obstructions
-Netlist          ``netlist/sawfly_met.v``       final Verilog with the scan chains, without fill and taps
-Netlist for LVS  ``netlist/sawfly_met_pg.v``    the same with ``VDD`` and ``VSS`` on every cell
-SPEF             ``spef/sawfly_met_ss.spef``    parasitics extracted with the platform's rules
+================ ==================================== ==========================================================
+View             Files                                Content
+================ ==================================== ==========================================================
+GDS              ``gds/sawfly_met.gds``               final layout with fill, as sign-off reads it (the register
+                                                      files are empty cells, because the kit has no layout for
+                                                      them)
+LEF              ``lef/sawfly_met.lef``               outline, every pin as routed, obstructions
+Netlist          ``netlist/sawfly_met.v``             final Verilog with the scan chains, without fill and taps
+Netlist for LVS  ``netlist/sawfly_met_pg.v``          the same with ``VDD`` and ``VSS`` on every cell
+SPEF             ``spef/sawfly_met_ss.spef``          parasitics extracted with the platform's rules
                  ``spef/sawfly_met_ff.spef``
-Liberty          ``liberty/sawfly_met_ss.lib``  timing models in mode ``func``, one corner each
-                 ``liberty/sawfly_met_ff.lib``
-SDC              ``sdc/func.sdc``               constraints of both modes in ps and fF, which state the port
-                 ``sdc/shift.sdc``              budgets
+Liberty, late    ``liberty/sawfly_met_ss.lib``        timing models in mode ``func``, one corner each, with the
+                 ``liberty/sawfly_met_ff.lib``        latest clock-to-output of each output
+Liberty, early   ``liberty/sawfly_met_ss_early.lib``  the same with the earliest clock-to-output, for hold
+                 ``liberty/sawfly_met_ff_early.lib``
+SDC              ``sdc/func.sdc``                     constraints of both modes in ps and fF, with the port
+                 ``sdc/shift.sdc``                    budgets
                  ``sdc/common.sdc``
-Placement script ``placement/``                 column placement script, what it reads, and the floorplan
-================ ============================== ================================================================
+Placement script ``placement/``                       column placement script, what it reads, and the floorplan
+================ ==================================== ==========================================================
 
-ASAP7 ships one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC sources the
-procedures that the sign-off command installs in ``/opt/signoff/sdc.tcl``, which count the port budgets from the mean
-clock arrival at the registers.
+ASAP7 ships one set of extraction rules, so the two SPEF files hold the same parasitics.
+
+Timing at the top
+-----------------
+
+A top that times the block from its models reads, at each corner, the late model for the latest delays and the
+early model for the earliest. In OpenSTA this is
+
+.. code-block:: tcl
+
+   read_liberty -corner ff -max sawfly_met_ff.lib
+   read_liberty -corner ff -min sawfly_met_ff_early.lib
+
+The two models differ only in their clock-to-output arcs. Setup and hold arcs of the inputs and the clock insertion
+arcs are the same in both. A top that reads the late model alone checks hold on the block's outputs too late by the
+spread between the latest and the earliest path to each output (see "Clock-to-output spread" below).
+
+The SDC in ``views/sdc/`` stands alone: ``func.sdc`` and ``shift.sdc`` each read ``common.sdc`` beside them and
+nothing else. It is the integrator's copy of ``constraints/`` and differs from it in two places. The clocks are
+always propagated, and each clock's port budgets count from the clock pin of one named register instead of from
+the mean arrival that sign-off's procedure ``at_mean_arrival`` computes when ``constraints/`` are read.
+``flow/views_sdc.tcl`` loads the routed database with its SS and FF parasitics, reads ``constraints/func.sdc`` and
+writes the register that the procedure picked as nearest the mean at both corners, with the mean and that register's
+arrival at each corner as a comment. Sign-off itself reads ``constraints/``.
+
+To time the block alone, as sign-off does, read ``netlist/sawfly_met.v``, the SPEF of the corner and
+``sdc/func.sdc`` or ``sdc/shift.sdc``. ``make views`` does exactly that for both modes at both corners and compares
+every port's worst setup and hold slack with those of ``constraints/`` on the routed database (see "Rebuilding the
+views").
 
 Pins
 ----
@@ -252,23 +281,32 @@ The views are written from a routed database, so the flow must have reached GDS 
    make views FLOW_VARIANT=base FLOW_THREADS=8
 
 ``make views`` runs one OpenROAD session for the LEF, the netlists and the floorplan of the column script, then one
-session a corner that extracts the SPEF and writes the timing model from it, from a copy of the func constraints
-without ``set_driving_cell``. It then checks its own output:
+session a corner that extracts the SPEF and writes the late timing model from it, from a copy of the func
+constraints without ``set_driving_cell``. The same session times the latest and earliest path to every output at
+each load of the model's tables, and ``scripts/write_early_model.py`` writes the early model by lowering each
+clock-to-output table of the late model by that spread. A last session writes the SDC. It then checks its own
+output:
 
 * ``scripts/check_lef_pins.py`` reads the LEF back into the routed database and requires every pin with the same
   direction, use, layer, edge and shapes as routed, supply pins on M9 only, M1 to M8 closed over the block and the
   keep-out closed on every layer.
 * ``flow/views_ports.tcl`` times the flat routed design at each corner with its SPEF and without derates, as the
-  model is written, and ``scripts/check_liberty_ports.py`` requires every setup, hold and clock-to-output arc of that
-  corner's model to agree with it within 3 ps. Setup and hold agree exactly. The clock-to-output of the model is up
-  to 2 ps early, because it lumps the wire from the output buffer to the pin into the load. The reset ports are
-  listed but not compared.
+  models are written, and ``scripts/check_liberty_ports.py`` requires every setup, hold and clock-to-output arc of
+  that corner's late model to agree with the latest arrival within 3 ps, and those of the early model with the
+  earliest. Setup and hold agree exactly. A clock-to-output of a model is up to 2 ps early, because the model lumps
+  the wire from the output buffer to the pin into the load. The reset ports are listed but not compared.
+* ``flow/views_sdc_ports.tcl`` times every port at SS and FF in both modes, once with ``constraints/`` on the routed
+  database and once with the hand-off SDC on ``netlist/sawfly_met.v``, both with the SPEF of the corner, derates
+  and uncertainty, one corner a session as sign-off times the block. ``scripts/check_view_sdc.py`` requires the
+  worst setup and hold slack of every port and edge to agree within 2 ps.
 * The column script is run on the netlist for LVS and the floorplan, as an integrator would run it, and must give
   every register the site that the flow gave it.
 
 ``make views-check-test`` shows each check failing on a damaged copy: a LEF with one pin removed, one on the wrong
-layer and one on the wrong edge, the SS model offered as the FF view, and a floorplan with the keep-out moved.
-``make views-refresh`` copies the LEF and the models of a variant over the ones kept under ``views/``.
+layer and one on the wrong edge, the SS model offered as the FF view, the late FF model offered as the early one, a
+hand-off SDC whose core budgets count from the clock port instead of the reference register, and a floorplan with
+the keep-out moved. ``make views-refresh`` copies the LEF, the four models
+and the SDC of a variant over the ones kept under ``views/``.
 
 The column script ``placement/place_columns.tcl`` reads ``load.tcl`` beside it and a database ``scan.odb``, which
 ``placement/views_placement.tcl`` builds from a netlist and ``placement/floorplan.def`` (outline, rows, pins,
@@ -283,7 +321,7 @@ Limits of this hand-off
 
 * The register files have a typical timing view only, which stands in at SS and FF. Every arc through them is an
   estimate.
-* The models hold one clock-to-output per arc, the latest at their corner. Where several registers reach one output,
-  a hold check at the top reads that output too late, so hold at the receivers of the block's outputs is best judged
-  by flat timing with the netlist and SPEF.
+* Each model holds one clock-to-output per output and edge, the latest (late model) or the earliest (early model)
+  at its corner, at the port's own output buffer. The early tables are the late ones lowered by the spread measured
+  at each load, so the slope with load is that of the latest path.
 * We have not timed a top with these views, nor run LVS of the block inside a top.

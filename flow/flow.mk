@@ -228,7 +228,7 @@ ci-flow: flow-check flow-check-test flow-early
 # even when an earlier one fails, so that one pass lists every miss.
 SIGNOFF_OUT ?= build/signoff/full
 
-.PHONY: flow-columns flow-final-check flow-picture-final signoff
+.PHONY: flow-columns flow-final-check flow-picture-final signoff signoff-record
 flow-columns: $(FLOW_BUILD)/final.odb
 	$(call column_check,detail_place)
 	$(call column_check,repair_shift)
@@ -244,14 +244,21 @@ flow-picture-final: $(FLOW_BUILD)/final.gds
 	rm -f doc/layout.png
 	$(MAKE) doc/layout.png
 
-# The views come first, because sign-off compares the committed LEF and Liberty with the ones just built.
+# The views come first, because sign-off compares the committed LEF, Liberty and SDC with the ones just built.
+# Sign-off compares the run's figures with runs/signoff.csv; make signoff-record rewrites that file instead.
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/sawfly_met.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sawfly_met.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) flow-columns || status=1; \
 	$(MAKE) flow-final-check || status=1; \
 	$(MAKE) flow-timing-final || status=1; \
 	$(MAKE) flow-picture-final || status=1; \
 	$(MAKE) scan-flush xcheck slvt-share VERIF_DB=$(FLOW_BUILD)/final.odb VERIF_SYNTH=$(FLOW_BUILD)/1_synth.v || status=1; \
 	exit $$status
+
+# RECORD
+# Only after a change whose figures are meant to move: sign-off runs again on the finished build and rewrites
+# runs/signoff.csv, which is then committed with the change.
+signoff-record: $(FLOW_BUILD)/final.gds
+	signoff run signoff/sawfly_met.toml --record --out build/signoff/record

@@ -13,10 +13,10 @@ define views_session
 	grep -h "^VIEWS" $(VIEWS_BUILD)/logs/$(3).log
 endef
 
-.PHONY: views views-routed views-abstract views-corners views-placement views-copies views-check views-check-test \
-	views-refresh
+.PHONY: views views-routed views-abstract views-corners views-sdc views-placement views-copies views-check \
+	views-check-test views-refresh
 
-views: views-abstract views-corners views-placement views-copies views-check
+views: views-abstract views-corners views-sdc views-placement views-copies views-check
 
 views-routed:
 	@test -f $(FLOW_BUILD)/final.odb -a -f $(FLOW_BUILD)/final.gds -a -f $(FLOW_BUILD)/columns.tsv \
@@ -31,7 +31,9 @@ views-abstract: views-routed
 
 # SPEF AND LIBERTY
 # write_timing_model would count the drive of the clock port into every arc, so the models are written from a copy
-# of the func constraints without set_driving_cell. One session a corner, one after the other.
+# of the func constraints without set_driving_cell. One session a corner, one after the other. Each session also
+# measures the spread between the latest and earliest clock-to-output of every output, from which the early (hold)
+# model of that corner is written.
 VIEWS_MODEL_SDC = $(VIEWS_BUILD)/model_sdc
 
 views-corners: views-routed constraints/func.sdc constraints/common.sdc
@@ -45,7 +47,18 @@ views-corners: views-routed constraints/func.sdc constraints/common.sdc
 			flow/views_corner.tcl > $(VIEWS_BUILD)/logs/corner_$$process.log 2>&1 \
 			|| (tail -20 $(VIEWS_BUILD)/logs/corner_$$process.log; exit 1); \
 		grep -h "^VIEWS" $(VIEWS_BUILD)/logs/corner_$$process.log; \
+		corner=$$(echo $$process | tr A-Z a-z); \
+		python3 scripts/write_early_model.py $(VIEWS_BUILD)/liberty/sawfly_met_$$corner.lib \
+			$(VIEWS_BUILD)/liberty/spread_$$corner.tsv $(VIEWS_BUILD)/liberty/sawfly_met_$${corner}_early.lib \
+			--library sawfly_met_$${corner}_early || exit 1; \
 	done
+
+# HAND-OFF SDC
+# constraints/ take their port references from a procedure of the sign-off command, which the integrator lacks. The
+# hand-off copy names the register clock pins that the procedure picks on this database, and stands alone.
+views-sdc: views-corners constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	rm -rf $(VIEWS_BUILD)/sdc
+	$(call views_session,views_sdc,VIEWS_SOURCES=$(CURDIR)/constraints,sdc)
 
 # PLACEMENT SCRIPT
 # The column script runs as the integrator would run it, on the supply netlist and the floorplan, and must give
@@ -70,16 +83,15 @@ views-placement: views-abstract
 		|| (echo "VIEWS FAIL: the column script on the netlist gives other sites than the flow"; exit 1)
 	@echo "VIEWS placement: $$(wc -l < $(FLOW_BUILD)/columns.tsv) registers on the flow's own sites"
 
-# GDS AND CONSTRAINTS
+# GDS
 views-copies: views-routed
-	mkdir -p $(VIEWS_BUILD)/gds $(VIEWS_BUILD)/sdc
+	mkdir -p $(VIEWS_BUILD)/gds
 	cp $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/gds/sawfly_met.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS_BUILD)/sdc/
 
 # CHECKS
-# The LEF against the routed pins, and each timing model against the flat routed design at its corner, timed
-# with its own SPEF in a session of its own.
-views-check: views-abstract views-corners
+# The LEF against the routed pins, each timing model against the flat routed design at its corner, timed with its
+# own SPEF in a session of its own, and the hand-off SDC against constraints/.
+views-check: views-abstract views-corners views-sdc
 	openroad -python -exit scripts/check_lef_pins.py $(FLOW_BUILD)/final.odb $(VIEWS_BUILD)/lef/sawfly_met.lef \
 		> $(VIEWS_BUILD)/logs/lef_pins.log 2>&1; status=$$?; \
 		grep "^LEF PINS \(PASS\|FAIL\)" $(VIEWS_BUILD)/logs/lef_pins.log || tail -5 $(VIEWS_BUILD)/logs/lef_pins.log; \
@@ -93,13 +105,48 @@ views-check: views-abstract views-corners
 	status=0; for corner in ss ff; do \
 		python3 scripts/check_liberty_ports.py $(VIEWS_BUILD)/liberty/sawfly_met_$$corner.lib \
 			$(VIEWS_BUILD)/check/ports_$$corner.tsv > $(VIEWS_BUILD)/logs/liberty_ports_$$corner.log 2>&1 || status=1; \
-		grep "^LIBERTY PORTS \(PASS\|FAIL\)" $(VIEWS_BUILD)/logs/liberty_ports_$$corner.log \
+		grep "^clock-to-output spread\|^LIBERTY PORTS \(PASS\|FAIL\)" $(VIEWS_BUILD)/logs/liberty_ports_$$corner.log \
 			|| tail -5 $(VIEWS_BUILD)/logs/liberty_ports_$$corner.log; \
-	done; exit $$status
+		python3 scripts/check_liberty_ports.py --early $(VIEWS_BUILD)/liberty/sawfly_met_$${corner}_early.lib \
+			$(VIEWS_BUILD)/check/ports_$$corner.tsv > $(VIEWS_BUILD)/logs/liberty_ports_$${corner}_early.log 2>&1 \
+			|| status=1; \
+		grep "^LIBERTY PORTS \(PASS\|FAIL\)" $(VIEWS_BUILD)/logs/liberty_ports_$${corner}_early.log \
+			|| tail -5 $(VIEWS_BUILD)/logs/liberty_ports_$${corner}_early.log; \
+	done; $(MAKE) views-sdc-check || status=1; exit $$status
+
+# The routed design is timed as sign-off times it, one corner a session, under each mode of constraints/ on the
+# database and of the hand-off SDC on the netlist view, four sessions at a time, with the same SPEF, and every
+# port's worst setup and hold slack must agree.
+VIEWS_SDC_CHECK = $(VIEWS_BUILD)/check/sdc
+VIEWS_SDC_TABLES = $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach source,constraints view,\
+	$(VIEWS_SDC_CHECK)/$(source)_$(mode)_$(corner).tsv)))
+VIEWS_SDC_SOURCE_constraints = $(CURDIR)/constraints
+VIEWS_SDC_SOURCE_view = $(CURDIR)/$(VIEWS_BUILD)/sdc
+
+VIEWS_SDC_NETLIST_view = VIEWS_NETLIST=$(CURDIR)/$(VIEWS_BUILD)/netlist/sawfly_met.v
+
+# The stem is SOURCE_MODE_CORNER.
+$(VIEWS_SDC_CHECK)/%.tsv: FORCE
+	$(VIEWS_ENV) $(VIEWS_SDC_NETLIST_$(word 1,$(subst _, ,$*))) \
+		VIEWS_PROCESS=$(if $(filter ss,$(word 3,$(subst _, ,$*))),SS,FF) \
+		VIEWS_SDC=$(VIEWS_SDC_SOURCE_$(word 1,$(subst _, ,$*)))/$(word 2,$(subst _, ,$*)).sdc \
+		VIEWS_TABLE=$(CURDIR)/$@ FLOW_THREADS=2 openroad -no_init -no_splash -threads 2 -exit \
+		flow/views_sdc_ports.tcl > $(VIEWS_SDC_CHECK)/$*.log 2>&1 || (tail -20 $(VIEWS_SDC_CHECK)/$*.log; exit 1)
+
+.PHONY: views-sdc-check
+views-sdc-check:
+	rm -rf $(VIEWS_SDC_CHECK)
+	mkdir -p $(VIEWS_SDC_CHECK)
+	$(MAKE) --no-print-directory -j4 $(VIEWS_SDC_TABLES)
+	python3 scripts/check_view_sdc.py $(VIEWS_SDC_TABLES) > $(VIEWS_BUILD)/logs/view_sdc.log 2>&1; status=$$?; \
+		grep "^VIEW SDC \(PASS\|FAIL\)" $(VIEWS_BUILD)/logs/view_sdc.log || tail -5 $(VIEWS_BUILD)/logs/view_sdc.log; \
+		exit $$status
 
 # Each check must fail on a damaged copy: a LEF with one pin dropped, one on the wrong layer and one on the wrong
-# edge; the SS model offered as the FF view, as a session with both corners loaded would write it; and a floorplan
-# whose keep-out lies 0.432 um further east, on which the column script gives other sites.
+# edge; the SS model offered as the FF view, as a session with both corners loaded would write it; the late FF
+# model offered as the early one; a hand-off SDC whose core budgets count from the clock port instead of the
+# register nearest the mean arrival; and a floorplan whose keep-out lies 0.432 um further east, on which the column
+# script gives other sites.
 VIEWS_FAULTS = $(VIEWS_BUILD)/faults
 
 views-check-test:
@@ -126,6 +173,26 @@ views-check-test:
 	grep -q "^output met_valid rise from clk_core: model [0-9.]* ps, flat timing [0-9.]* ps" \
 		$(VIEWS_FAULTS)/liberty_ports.log
 	@echo "Liberty port check failed on the SS model offered as the FF view"
+	cp $(VIEWS_BUILD)/liberty/sawfly_met_ff.lib $(VIEWS_FAULTS)/sawfly_met_ff_early.lib
+	! python3 scripts/check_liberty_ports.py --early $(VIEWS_FAULTS)/sawfly_met_ff_early.lib \
+		$(VIEWS_BUILD)/check/ports_ff.tsv > $(VIEWS_FAULTS)/liberty_ports_early.log 2>&1
+	grep "^LIBERTY PORTS FAIL" $(VIEWS_FAULTS)/liberty_ports_early.log
+	grep -q "^output .* from clk_core: model [0-9.]* ps, flat timing [0-9.]* ps" $(VIEWS_FAULTS)/liberty_ports_early.log
+	@echo "Liberty port check failed on the late FF model offered as the early one"
+	test -f $(VIEWS_SDC_CHECK)/constraints_func_ff.tsv \
+		|| (echo "VIEWS FAIL: no port slacks under constraints/ to compare with (make views-sdc-check)"; exit 1)
+	mkdir -p $(VIEWS_FAULTS)/sdc
+	cp $(VIEWS_BUILD)/sdc/*.sdc $(VIEWS_FAULTS)/sdc/
+	sed -i 's/^set core_reference .*/set core_reference [list -clock clk_core]/' $(VIEWS_FAULTS)/sdc/common.sdc
+	! cmp -s $(VIEWS_BUILD)/sdc/common.sdc $(VIEWS_FAULTS)/sdc/common.sdc
+	$(VIEWS_ENV) $(VIEWS_SDC_NETLIST_view) VIEWS_PROCESS=FF VIEWS_SDC=$(CURDIR)/$(VIEWS_FAULTS)/sdc/func.sdc \
+		VIEWS_TABLE=$(CURDIR)/$(VIEWS_FAULTS)/view_func_ff.tsv $(VIEWS_OPENROAD) flow/views_sdc_ports.tcl \
+		> $(VIEWS_FAULTS)/view_func_ff.log 2>&1 || (tail -20 $(VIEWS_FAULTS)/view_func_ff.log; exit 1)
+	! python3 scripts/check_view_sdc.py $(VIEWS_SDC_CHECK)/constraints_func_ff.tsv $(VIEWS_FAULTS)/view_func_ff.tsv \
+		> $(VIEWS_FAULTS)/view_sdc.log 2>&1
+	grep "^VIEW SDC FAIL" $(VIEWS_FAULTS)/view_sdc.log
+	grep -q "^view_func_ff: link0_valid rise max: slack [-0-9.]* ps with constraints/" $(VIEWS_FAULTS)/view_sdc.log
+	@echo "hand-off SDC check failed on the copy whose core budgets count from the clock port"
 	cp $(VIEWS_PLACEMENT)/*.tcl $(VIEWS_FAULTS)/placement/
 	awk '/^BLOCKAGES/ {inside = 1} /^END BLOCKAGES/ {inside = 0} inside && /RECT/ {for (i = 1; i < NF; i++) \
 		if ($$i == "(") $$(i + 1) += 432} {print}' $(VIEWS_PLACEMENT)/floorplan.def > $(VIEWS_FAULTS)/placement/floorplan.def
@@ -135,12 +202,15 @@ views-check-test:
 	@echo "column sites differ on the floorplan with the keep-out moved"
 
 # COMMITTED VIEWS
-# The LEF and the timing models are kept under views/, and sign-off compares them with the ones built from the
-# database that it judges. Only views whose checks passed are copied there.
+# The LEF, the timing models and the hand-off SDC are kept under views/, and sign-off compares them with the ones
+# built from the database that it judges. Only views whose checks passed are copied there.
 views-refresh:
 	grep -q "^LEF PINS PASS" $(VIEWS_BUILD)/logs/lef_pins.log
-	grep -q "^LIBERTY PORTS PASS" $(VIEWS_BUILD)/logs/liberty_ports_ss.log
-	grep -q "^LIBERTY PORTS PASS" $(VIEWS_BUILD)/logs/liberty_ports_ff.log
-	mkdir -p views
+	for model in ss ff ss_early ff_early; do grep -q "^LIBERTY PORTS PASS" $(VIEWS_BUILD)/logs/liberty_ports_$$model.log \
+		|| exit 1; done
+	! grep -q "^VIEW SDC FAIL" $(VIEWS_BUILD)/logs/view_sdc.log
+	test $$(grep -c "^VIEW SDC PASS" $(VIEWS_BUILD)/logs/view_sdc.log) = 4
+	mkdir -p views/sdc
 	cp $(VIEWS_BUILD)/lef/sawfly_met.lef views/
-	cp $(VIEWS_BUILD)/liberty/sawfly_met_ss.lib $(VIEWS_BUILD)/liberty/sawfly_met_ff.lib views/
+	cp $(foreach model,ss ff ss_early ff_early,$(VIEWS_BUILD)/liberty/sawfly_met_$(model).lib) views/
+	cp $(VIEWS_BUILD)/sdc/func.sdc $(VIEWS_BUILD)/sdc/shift.sdc $(VIEWS_BUILD)/sdc/common.sdc views/sdc/

@@ -62,3 +62,54 @@ set file [open $model w]
 puts -nonewline $file $text
 close $file
 puts "VIEWS liberty $corner [file size $model] bytes, spef [file size $spef] bytes"
+
+# EARLY CLOCK-TO-OUTPUT
+# The model holds the latest clock-to-output of each output. A hold check at the top needs the earliest, so the
+# latest and earliest arrival and transition at each output are measured here, as the model is written (no
+# derates, no uncertainty, the scan outputs' false path dropped), with no load and with each load of the model's
+# tables. scripts/write_early_model.py takes the difference off the model's tables to write the early model.
+set indices [lsort -unique [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{\s*index_1\("[^"]*"\)} $text]]
+set loads {}
+foreach table $indices {
+  regexp {index_1\("([^"]*)"\)} $table -> values
+  lappend loads [join [lmap value [split $values ,] {string trim $value}] " "]
+}
+set loads [lsort -unique $loads]
+if {[llength $loads] != 1} {
+  error "the output tables of $model have [llength $loads] load indices, one expected"
+}
+set loads [concat 0 [lindex $loads 0]]
+unset_timing_derate
+unset_path_exceptions -to [get_ports scan_out*]
+set outputs [get_ports -filter "direction == output" *]
+proc ps {seconds} {
+  return [format %.5f [expr {$seconds * 1e12}]]
+}
+set spread [open $views/liberty/spread_$corner.tsv w]
+foreach load $loads {
+  set_load $load $outputs
+  foreach port $outputs {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      set figures {}
+      foreach side {max min} {
+        set end [lindex [sta::find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 \
+          -endpoint_path_count 1] 0]
+        if {$end eq "" || [$end target_clk] eq "NULL"} {
+          break
+        }
+        set start [get_full_name [[[$end path] start_path] pin]]
+        if {[string first / $start] < 0} {
+          error "the $side path to [get_full_name $port] starts at the port $start, not at a register"
+        }
+        lappend figures [sta::get_full_name [sta::get_property $end startpoint_clock]] \
+          [ps [$end data_arrival_time]] [ps [$vertex slew $edge $side]]
+      }
+      if {[llength $figures] == 6} {
+        puts $spread [join [concat [get_full_name $port] $edge $load $figures] \t]
+      }
+    }
+  }
+}
+close $spread
+puts "VIEWS early clock-to-output $corner at [llength $loads] loads for [llength $outputs] outputs"

@@ -42,7 +42,8 @@ proc worst {side edge direction port} {
 
 # PORT FIGURES
 # Inputs give the setup and hold that the model's constraint arcs hold, outputs the latest arrival after the
-# launching edge at time 0, which is the model's clock-to-output at the port's load. The asynchronous resets end
+# launching edge at time 0, which is the model's clock-to-output at the port's load, and the earliest, which is the
+# early model's. The asynchronous resets end
 # on their set_max_delay bound, which no constraint arc of a model can state, so they are only listed.
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -83,6 +84,12 @@ foreach port [get_ports *] {
       set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
       set clock [sta::get_full_name [sta::get_property $end startpoint_clock]]
       puts $figures "output\t$name\t$edge\t$clock\t[ps [$end data_arrival_time]]\t[format %.3f $load]"
+      # The earliest arrival, which the early (hold) model holds.
+      set end [worst min $edge $direction $port]
+      if {$end ne "" && [$end target_clk] ne "NULL"} {
+        set clock [sta::get_full_name [sta::get_property $end startpoint_clock]]
+        puts $figures "early\t$name\t$edge\t$clock\t[ps [$end data_arrival_time]]\t[format %.3f $load]"
+      }
     }
   }
 }

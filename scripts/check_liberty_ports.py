@@ -122,7 +122,7 @@ def flat_figures(path):
             ports[fields[1]] = fields[2]
         elif fields[0] in ("setup", "hold") and len(fields) == 6:
             figures[(fields[0], fields[1], fields[2])] = (fields[3], float(fields[4]), None)
-        elif fields[0] == "output" and len(fields) == 6:
+        elif fields[0] in ("output", "early") and len(fields) == 6:
             figures[(fields[0], fields[1], fields[2])] = (fields[3], float(fields[4]), float(fields[5]))
         elif fields[0] == "bounded" and len(fields) == 6:
             bounded.add(fields[1])
@@ -134,10 +134,23 @@ def flat_figures(path):
 
 
 # COMPARISON
-def compare(liberty, flat, tolerance):
+def spreads(figures):
+    """(late - early clock-to-output, port edge) of every output edge with both figures."""
+    found = []
+    for (kind, port, edge), (clock, value, load) in sorted(figures.items()):
+        if kind == "output" and ("early", port, edge) in figures:
+            found.append((value - figures[("early", port, edge)][1], "%s %s" % (port, edge)))
+    return found
+
+
+def compare(liberty, flat, tolerance, early=False):
     failures = []
     library, cell, pins, pg_pins = model_arcs(liberty)
     ports, figures, bounded = flat_figures(flat)
+    # The early model's clock-to-output arcs stand for the earliest arrival, the late model's for the latest.
+    own, other = ("early", "output") if early else ("output", "early")
+    figures = {("output",) + key[1:] if key[0] == own else key: value
+               for key, value in figures.items() if key[0] != other}
 
     for name, direction in sorted(ports.items()):
         if name not in pins:
@@ -193,15 +206,28 @@ def compare(liberty, flat, tolerance):
     return library, compared, worst, latencies, sorted(pg_pins), sorted(bounded), failures
 
 
+def report_spread(flat, tolerance):
+    found = spreads(flat_figures(flat)[1])
+    if not found:
+        raise ValueError("%s holds no output with both a latest and an earliest clock-to-output" % flat)
+    largest = max(found)
+    over = [label for value, label in found if value > tolerance]
+    print("clock-to-output spread (latest - earliest): %d output edges, largest %.1f ps (%s), %d over %.1f ps"
+          % (len(found), largest[0], largest[1], len(over), tolerance))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a block timing model with the flat timing at its ports.")
     parser.add_argument("liberty")
     parser.add_argument("flat")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
+    parser.add_argument("--early", action="store_true",
+                        help="the model is the early (hold) model: its clock-to-output is the earliest arrival")
     arguments = parser.parse_args()
     try:
         library, compared, worst, latencies, pg_pins, bounded, failures = compare(arguments.liberty, arguments.flat,
-                                                                         arguments.tolerance)
+                                                                         arguments.tolerance, arguments.early)
+        report_spread(arguments.flat, arguments.tolerance)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print("LIBERTY PORTS FAIL: %s" % error)
         return 1
@@ -209,7 +235,9 @@ def main():
         print(failure)
     summary = "%s: %s, tolerance %.1f ps" % (library, ", ".join(
         "%d %s, worst %+.2f ps (%s)" % (compared[kind], label, worst[kind][0], worst[kind][1] or "none")
-        for kind, label in (("setup", "setup"), ("hold", "hold"), ("output", "clock-to-output"))), arguments.tolerance)
+        for kind, label in (("setup", "setup"), ("hold", "hold"),
+                            ("output", "earliest clock-to-output" if arguments.early else "clock-to-output"))),
+        arguments.tolerance)
     print("clock latency in the model: %s" % (", ".join(latencies) or "none"))
     print("supply pins: %s" % (" ".join(pg_pins) or "none"))
     print("not compared, bounded by set_max_delay alone: %s" % (" ".join(bounded) or "none"))

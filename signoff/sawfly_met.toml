@@ -73,7 +73,8 @@ from = ["u_config.status_hold_q*"]
 reason = "status counts held still while status_req is high, captured by the ring on the synchronized request"
 
 # HAND-OFF VIEWS
-# The abstract and the timing models kept under views/ must be those that make views writes from this database.
+# The abstract, the late and early timing models and the hand-off SDC kept under views/ must be those that make views
+# writes from this database.
 [[rebuilt]]
 committed = "views/sawfly_met.lef"
 built = "build/views/$variant/lef/sawfly_met.lef"
@@ -81,3 +82,7 @@ built = "build/views/$variant/lef/sawfly_met.lef"
 [[rebuilt]]
 committed = "views/sawfly_met_*.lib"
 built = "build/views/$variant/liberty/sawfly_met_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/$variant/sdc/*.sdc"
