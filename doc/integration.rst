@@ -56,11 +56,40 @@ spread between the latest and the earliest path to each output (see "Clock-to-ou
 
 The SDC in ``views/sdc/`` stands alone: ``func.sdc`` and ``shift.sdc`` each read ``common.sdc`` beside them and
 nothing else. It is the integrator's copy of ``constraints/`` and differs from it in two places. The clocks are
-always propagated, and each clock's port budgets count from the clock pin of one named register instead of from
-the mean arrival that sign-off's procedure ``at_mean_arrival`` computes when ``constraints/`` are read.
-``flow/views_sdc.tcl`` loads the routed database with its SS and FF parasitics, reads ``constraints/func.sdc`` and
-writes the register that the procedure picked as nearest the mean at both corners, with the mean and that register's
-arrival at each corner as a comment. Sign-off itself reads ``constraints/``.
+always propagated, and each clock's port budgets count from the clock pin of one named register. ``constraints/``
+count them instead from the register that sign-off's procedure ``at_mean_arrival`` picks as nearest the mean
+arrival when the SDC is read, one corner at a time, so the pick can differ between SS and FF. ``flow/views_sdc.tcl``
+reads ``constraints/func.sdc`` on the routed database once at SS and once at FF and lists every register's early and
+late arrival, and ``scripts/write_view_sdc.py`` names the register whose arrivals lie nearest those of the two
+picks. The SDC states that distance in a comment (1.21 ps for ``clk_core`` and 0.17 ps for ``clk_ring`` in run
+record "Hand-off views for release 1.0"). Sign-off itself reads ``constraints/``.
+
+Clock-to-output spread
+^^^^^^^^^^^^^^^^^^^^^^
+
+The spread is the latest minus the earliest arrival at an output after the launching clock edge, nominal, with the
+output at its SDC load, the larger of the two edges. It was measured on the routed database of run record "Hand-off
+views for release 1.0", whose late models and LEF equal the committed ones.
+
+======================= ============= ============= ==========================================================
+Output                  FF (ps)       SS (ps)       Paths
+======================= ============= ============= ==========================================================
+``link0_ready``         102.3         201.8         the output is its register ANDed with the synchronized
+``link1_ready``         124.8         230.8         core reset; the latest path starts at the reset
+``link2_ready``         138.0         242.6         synchronizer's second stage (``u_core_reset.u_stage2``),
+``link3_ready``         133.9         238.5         the earliest at the output's own register
+``met_valid``           40.6          83.8          as ``link*_ready``
+``met_data[31:0]``      8.4 to 9.1    16.7 to 17.5  one register each; its clock arrives 5.7 ps apart early and
+                                                    late (``met_data[1]`` at FF), and slews add the rest
+``ring_out_valid``      64.4          123.5         as ``link*_ready``, with the ring reset
+                                                    (``u_ring_reset.u_stage2``)
+``ring_out_data[7:0]``  6.7 to 6.9    13.2 to 13.6  one register each
+``scan_out[8:0]``       7.2 to 10.6   12.7 to 18.8  one register each
+======================= ============= ============= ==========================================================
+
+Every output spreads by more than the 3 ps tolerance of the Liberty check, so the early models are needed at both
+corners. ``make views`` writes the figure of every output and edge to ``build/views/<variant>/check/ports_*.tsv``
+(rows ``output`` and ``early``).
 
 To time the block alone, as sign-off does, read ``netlist/sawfly_met.v``, the SPEF of the corner and
 ``sdc/func.sdc`` or ``sdc/shift.sdc``. ``make views`` does exactly that for both modes at both corners and compares
@@ -284,8 +313,8 @@ The views are written from a routed database, so the flow must have reached GDS 
 session a corner that extracts the SPEF and writes the late timing model from it, from a copy of the func
 constraints without ``set_driving_cell``. The same session times the latest and earliest path to every output at
 each load of the model's tables, and ``scripts/write_early_model.py`` writes the early model by lowering each
-clock-to-output table of the late model by that spread. A last session writes the SDC. It then checks its own
-output:
+clock-to-output table of the late model by that spread. Two more sessions, one a corner, and a script write the
+SDC. It then checks its own output:
 
 * ``scripts/check_lef_pins.py`` reads the LEF back into the routed database and requires every pin with the same
   direction, use, layer, edge and shapes as routed, supply pins on M9 only, M1 to M8 closed over the block and the

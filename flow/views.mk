@@ -55,10 +55,18 @@ views-corners: views-routed constraints/func.sdc constraints/common.sdc
 
 # HAND-OFF SDC
 # constraints/ take their port references from a procedure of the sign-off command, which the integrator lacks. The
-# hand-off copy names the register clock pins that the procedure picks on this database, and stands alone.
+# hand-off copy names one register clock pin for each clock, from the arrivals of one session a corner, and stands
+# alone.
 views-sdc: views-corners constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	rm -rf $(VIEWS_BUILD)/sdc
-	$(call views_session,views_sdc,VIEWS_SOURCES=$(CURDIR)/constraints,sdc)
+	for process in $(VIEWS_PROCESSES); do \
+		$(VIEWS_ENV) VIEWS_PROCESS=$$process VIEWS_SOURCES=$(CURDIR)/constraints FLOW_THREADS=4 \
+			openroad -no_init -no_splash -threads 4 -exit flow/views_sdc.tcl > $(VIEWS_BUILD)/logs/sdc_$$process.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for process in $(VIEWS_PROCESSES); do \
+		grep -h "^VIEWS" $(VIEWS_BUILD)/logs/sdc_$$process.log || tail -20 $(VIEWS_BUILD)/logs/sdc_$$process.log; \
+	done; exit $$status
+	python3 scripts/write_view_sdc.py constraints $(VIEWS_BUILD)/sdc $(shell echo $(VIEWS_PROCESSES) | tr A-Z a-z)
 
 # PLACEMENT SCRIPT
 # The column script runs as the integrator would run it, on the supply netlist and the floorplan, and must give

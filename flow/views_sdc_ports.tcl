@@ -17,6 +17,11 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 # The hand-off SDC is read as the integrator reads it, on the netlist view, and constraints/ on the database.
 if {[info exists ::env(VIEWS_NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeregfile_64x64.lef
   read_verilog $::env(VIEWS_NETLIST)
   link_design sawfly_met
 } else {

@@ -28,11 +28,16 @@ eco-2               route-3 database, 1 buffer       ECO detailed route -       
 eco-3               route-3 database, 27 cells       ECO detailed route -        -        -         -        46       -          07_eco_stage
 route-4 (ECO)       route-3 database, 2 buffers      sign-off           +34.7    0        +10.3     0        0        11,199     12_eco_signoff
 eco-4               route-3 database, 32 cells       ECO detailed route -        -        -         -        0        -          12_eco_signoff
+route-5 (views)     gated RTL, 58,897 cells          ECO route, views   -        -        -         -        0        -          13_handoff_views
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
 (cells without fill and taps, plus macros) after routing. The netlists
 differ because the RTL was still being tuned between runs.
+
+route-5 is the flow of caf906e from an empty build on a slower machine, whose database gave the views of the
+release candidate. Its ECO made the same two-buffer repair as route-4, and its LEF and late models equal route-4's,
+but sign-off did not run on it.
 
 eco-2 and eco-3 routed only the nets that the ECO repair touched, around the kept wires of all others: eco-2 ended
 with 2 markers after every round, eco-3 was stopped at 46. route-4 and eco-4 route every net again on its guides
