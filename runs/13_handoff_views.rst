@@ -115,10 +115,37 @@ Faults
     VIEW SDC FAIL view_func_ff: 339 ports, 1040 slacks timed, worst difference +171.77 ps (link0_data[10] fall max), tolerance 2.0 ps, 964 mismatches
     column sites differ on the floorplan with the keep-out moved
 
+Sign-off of the candidate on this database
+------------------------------------------
+
+With the views above committed (c142db0), ``signoff run signoff/sawfly_met.toml`` ran on this database and these
+views in the working tree, without ``--record`` (13 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... setup_slack_ns=0.034701 hold_slack_ns=0.010294 ...
+    SIGNOFF PASS sawfly_met: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Our own checks then ran on the same database by hand, each as ``make signoff`` calls it but without make's flow
+prerequisites, so that no stage could start again. The column check gave the first line below on each of the
+databases of detailed placement, repair, the ECO and the final one::
+
+    COLUMNS 1577 registers checked, worst 0.000 um from its site, 0 beyond 1 um or missing
+    FLOORPLAN PASS build/flow/base/final.odb
+    TIMING final func SS setup_wns_ps 34.7 setup_tns_ps 0.0 hold_wns_ps 38.7 hold_tns_ps 0.0
+    TIMING final shift FF setup_wns_ps 897.7 setup_tns_ps 0.0 hold_wns_ps 10.3 hold_tns_ps 0.0
+    SCAN FLUSH PASS: chains of 1016 1017 1016 1019 1017 1016 1017 1017 300 flops in final, 2067 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    SLVT SHARE PASS: 6519 of 67551 standard cells (9.7%) are SLVT in final, limit 32%
+
+(``XCHECK`` also passed on the RTL and the synthesized netlist.) The figures equal those of run record "ECO with a
+real repair, signed off".
+
 Not run
 -------
 
-Sign-off, the flow's own timing, and the column, floorplan, scan and reset checks did not run on this database in
-this session. The release run, one unbroken ``make signoff`` at the candidate from a clean checkout followed by
-``signoff run --release``, is still to be done. From the stage times above it takes about five hours on this kind
-of machine.
+This is not the release run: the flow ran at caf906e, and sign-off and our own checks ran separately on its
+database at the candidate. The release run, one unbroken ``make signoff`` at the candidate from a clean checkout
+followed by ``signoff run --release``, is still to be done. From the times above it takes about five hours on this
+kind of machine (flow 236 minutes, views about 25, sign-off 13, own checks about 10). ``--release`` was not run.

@@ -12,6 +12,14 @@ It is **signed off**: `make signoff` from a clean checkout, last resumed at comm
 the project's own checks passed on the same database (run records runs/11_signoff_clean.rst and
 runs/12_eco_signoff.rst). One target of the ECO stage is open (see "Open items").
 
+**Release 1.0 is not yet made.** Its candidate is commit c142db0, which adds an SDC view that stands alone and
+early (hold) timing models, each with its own check (runs/13_handoff_views.rst), and lets `make signoff` judge
+the recorded figures. The release run, one unbroken `make signoff` from a clean checkout of the candidate followed by
+`signoff run signoff/sawfly_met.toml --release`, has not been done, so no commit is named release 1.0 and none is
+tagged. On the database of a caf906e build, whose flow inputs are the candidate's, sign-off of the candidate passed
+with `lock`, `rebuilt` and `record` judged (SIGNOFF PASS, 30 checks) and our own checks passed, but that was not one
+unbroken run. The figures below are still those of the run at 7961fe0, which that sign-off reproduced.
+
 ![layout](doc/layout.png)
 
 The picture is the routed block from the run below (M2 to M4): the eight bank macros in back-to-back pairs at the north
@@ -65,6 +73,7 @@ are estimates.
 | Scan shift through nine chains | every bit as predicted | chains of 1,016 to 1,019 flops on clk_core and 300 on clk_ring | `make scan-flush` |
 | No control output unknown after reset | four-state, Icarus | pass on RTL, synthesized and final netlists | `make xcheck` |
 | Hand-off views | LEF pins and Liberty ports match the routed design | 341 pins; port timing within 3 ps at SS and FF | `make views` |
+| Hand-off SDC and early models (candidate c142db0) | SDC stands alone; early models hold the earliest clock-to-output | port slacks within 1.21 ps of `constraints/`; early models within 1.61 ps of flat timing | `make views`, runs/13_handoff_views.rst |
 | Power, workload | (no limit) | 46.8 mW, of which the register files 28.0 mW (22.5 mW of it the limits' 2.5 mW each) | sign-off power |
 
 ## Layout of the repository
@@ -77,9 +86,9 @@ are estimates.
 | `tests/cases/` | test inputs written by the project (generated files name their generator) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis hooks, our own OpenROAD stages (each saving a database), the ECO stage and the hand-off views |
-| `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share, LEF pins, Liberty ports) |
+| `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share, LEF pins, Liberty ports, hand-off SDC), the early model writer and a recorder of each run's session times and memory |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the LEF abstract and the SS and FF Liberty models handed to integration (rebuilt by `make views`) |
+| `views/` | the LEF abstract, the late and early SS and FF Liberty models and the SDC handed to integration (rebuilt by `make views`) |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -105,12 +114,19 @@ SLVT share. At commit d735d36 `.ci/run` passed in 14 minutes from a clean clone 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
 repair, the ECO and on the final database, the floorplan check, the flow's own timing, scan flush, four-state reset
-check, SLVT share, the LEF and Liberty checks). Each stage keeps a signature of its inputs and is redone only when
-their content changes, so a restored `build/` resumes where it ended. Other targets: `make tb` (all bench runs in
-Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-route`, `make views`.
+check, SLVT share, the LEF, Liberty and SDC checks). Sign-off compares the run's figures with `runs/signoff.csv`;
+`make signoff-record` rewrites that file after a change whose figures are meant to move. Each stage keeps a
+signature of its inputs and is redone only when their content changes, so a restored `build/` resumes where it
+ended. On the 15-core machine of run record 13 the flow alone took 3 h 56 min to the routed database. Other targets:
+`make tb` (all bench runs in Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-route`,
+`make views`, `make views-check-test` (each view check on a damaged copy).
 
 ## Open items
 
+- The release run of 1.0 (see above) is still to be done.
+- Utilization at the start of placement is 53.0%, against the 54% target. The core was sized for 54% (53.9%) on
+  the freeze netlist and is fixed, and the smaller netlist of the register-file clock gates fills less of it
+  (doc/floorplan.rst, "Outline").
 - Mutant survivors that cannot reach the ports: the ring's status acknowledge, and a register-file clock gate with
   its enable stuck at 1 (the macro's own write enable still gates the write, so only its clock power changes).
   doc/verification.rst gives the reasoning for both.
