@@ -50,7 +50,8 @@ early model for the earliest. In OpenSTA this is
    read_liberty -corner ff -max sawfly_met_ff.lib
    read_liberty -corner ff -min sawfly_met_ff_early.lib
 
-The two models differ only in their clock-to-output arcs. Setup and hold arcs of the inputs and the clock insertion
+The clock must be propagated at the top, because with an ideal clock OpenSTA leaves out the block's clock
+insertion arcs. The two models differ only in their clock-to-output arcs. Setup and hold arcs of the inputs and the clock insertion
 arcs are the same in both. A top that reads the late model alone checks hold on the block's outputs too late by the
 spread between the latest and the earliest path to each output (see "Clock-to-output spread" below).
 
@@ -80,7 +81,7 @@ Output                  FF (ps)       SS (ps)       Paths
 ``link3_ready``         133.9         238.5         the earliest at the output's own register
 ``met_valid``           40.6          83.8          as ``link*_ready``
 ``met_data[31:0]``      8.4 to 9.1    16.7 to 17.5  one register each; its clock arrives 5.7 ps apart early and
-                                                    late (``met_data[1]`` at FF), and slews add the rest
+                                                    late (``met_data[1]`` at FF), and the data path adds the rest
 ``ring_out_valid``      64.4          123.5         as ``link*_ready``, with the ring reset
                                                     (``u_ring_reset.u_stage2``)
 ``ring_out_data[7:0]``  6.7 to 6.9    13.2 to 13.6  one register each
