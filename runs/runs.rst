@@ -29,6 +29,7 @@ eco-3               route-3 database, 27 cells       ECO detailed route -       
 route-4 (ECO)       route-3 database, 2 buffers      sign-off           +34.7    0        +10.3     0        0        11,199     12_eco_signoff
 eco-4               route-3 database, 32 cells       ECO detailed route -        -        -         -        0        -          12_eco_signoff
 route-5 (views)     gated RTL, 58,897 cells          ECO route, views   -        -        -         -        0        -          13_handoff_views
+release-1 (v1.0)    gated RTL, 58,897 cells          sign-off, release  +34.7    0        +10.3     0        0        11,199     14_release_1_0
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -38,6 +39,9 @@ differ because the RTL was still being tuned between runs.
 route-5 is the flow of caf906e from an empty build on a slower machine, whose database gave the views of the
 release candidate. Its ECO made the same two-buffer repair as route-4, and its LEF and late models equal route-4's,
 but sign-off did not run on it.
+
+release-1 is the release run of commit a32d75b (tag ``v1.0``): one unbroken ``make signoff`` from an empty build,
+then ``signoff run --release``. It repeated route-5's flow exactly and gave route-4's figures.
 
 eco-2 and eco-3 routed only the nets that the ECO repair touched, around the kept wires of all others: eco-2 ended
 with 2 markers after every round, eco-3 was stopped at 46. route-4 and eco-4 route every net again on its guides

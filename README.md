@@ -8,21 +8,17 @@ and returns the MET magnitude and angle on a 32-bit valid bus. Configuration and
 ring. The block is one flat level, `sawfly_met`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine 64 x 64
 register-file macros.
 
-It is **signed off**: `make signoff` from a clean checkout, last resumed at commit 7961fe0, ended SIGNOFF PASS, and
-the project's own checks passed on the same database (run records runs/11_signoff_clean.rst and
-runs/12_eco_signoff.rst). One target of the ECO stage is open (see "Open items").
-
-**Release 1.0 is not yet made.** Its candidate is commit c142db0, which adds an SDC view that stands alone and
-early (hold) timing models, each with its own check (runs/13_handoff_views.rst), and lets `make signoff` judge
-the recorded figures. The release run, one unbroken `make signoff` from a clean checkout of the candidate followed by
-`signoff run signoff/sawfly_met.toml --release`, has not been done, so no commit is named release 1.0 and none is
-tagged. On the database of a caf906e build, whose flow inputs are the candidate's, sign-off of the candidate passed
-with `lock`, `rebuilt` and `record` judged (SIGNOFF PASS, 30 checks) and our own checks passed, but that was not one
-unbroken run. The figures below are still those of the run at 7961fe0, which that sign-off reproduced.
+**Release 1.0 is commit a32d75b, tagged `v1.0`.** From a clean clone of that commit, with `build/` empty, one
+unbroken `make signoff` (5 h 02 min on eight flow threads) ended `SIGNOFF PASS sawfly_met: 30 passed` with `lock`,
+`rebuilt` and `record` judged, and every one of the project's own checks passed on the same database.
+`signoff run signoff/sawfly_met.toml --release` on that database then passed as well (run record
+runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the LEF abstract, late and early
+(hold) Liberty models at SS and FF, and an SDC that stands alone (doc/integration.rst). Some items stay open (see
+"Open items"), among them one target of the ECO stage.
 
 ![layout](doc/layout.png)
 
-The picture is the routed block from the run below (M2 to M4): the eight bank macros in back-to-back pairs at the north
+The picture is the routed block of the release run (M2 to M4): the eight bank macros in back-to-back pairs at the north
 and south edges of the western third, the 12 x 12 um keep-out a third of the width from the west edge, and the queue
 macro east of the lanes.
 
@@ -40,11 +36,10 @@ gating"; review rows R14 to R16). The outline was fixed at the freeze and is a l
 
 ## Targets and results
 
-Figures come from `make signoff` in one clean clone, on eight threads. It ran the flow at commit 857303d through
-detailed routing (runs/11_signoff_clean.rst) and was resumed at each later commit, where the stage signatures redid
-only what had changed. At d735d36 the ECO stage repaired hold at FF to its 10 ps margin (one buffer in each mode) and
-routed every net again; at 7961fe0, with the views of that database committed, only the views, sign-off and our own
-checks ran, and gave the verdict above (runs/12_eco_signoff.rst). `runs/signoff.csv` holds the recorded figures.
+Figures come from the release run of commit a32d75b: `make signoff` from a clean clone with `build/` empty, on
+eight flow threads, without a resume (runs/14_release_1_0.rst). Every figure equals that of the resumed run of
+run record runs/12_eco_signoff.rst, whose figures `runs/signoff.csv` holds and which sign-off's `record` check
+compared. The ECO stage repaired hold at FF to its 10 ps margin (one buffer in each mode) and routed every net again.
 Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
 are estimates.
 
@@ -73,7 +68,7 @@ are estimates.
 | Scan shift through nine chains | every bit as predicted | chains of 1,016 to 1,019 flops on clk_core and 300 on clk_ring | `make scan-flush` |
 | No control output unknown after reset | four-state, Icarus | pass on RTL, synthesized and final netlists | `make xcheck` |
 | Hand-off views | LEF pins and Liberty ports match the routed design | 341 pins; port timing within 3 ps at SS and FF | `make views` |
-| Hand-off SDC and early models (candidate c142db0) | SDC stands alone; early models hold the earliest clock-to-output | port slacks within 1.21 ps of `constraints/`; early models within 1.61 ps of flat timing | `make views`, runs/13_handoff_views.rst |
+| Hand-off SDC and early models | SDC stands alone; early models hold the earliest clock-to-output | port slacks within 1.21 ps of `constraints/` (tolerance 2 ps); early models within 1.61 ps of flat timing (3 ps) | `make views`; faults in `make views-check-test` (runs/13_handoff_views.rst) |
 | Power, workload | (no limit) | 46.8 mW, of which the register files 28.0 mW (22.5 mW of it the limits' 2.5 mW each) | sign-off power |
 
 ## Layout of the repository
@@ -108,8 +103,8 @@ It runs the model tests, checks the generated files, runs `signoff run signoff/s
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
 synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
 floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early` and the
-SLVT share. At commit d735d36 `.ci/run` passed in 14 minutes from a clean clone with an empty
-`HOME`, on four flow threads while the ECO route of a sign-off run shared the machine.
+SLVT share. At commit 3da223a `.ci/run` passed in 23 minutes from a clean clone with an empty `HOME`, on eight
+flow threads on the 15-core machine of run records 13 and 14, over the 20-minute aim.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
@@ -117,28 +112,31 @@ repair, the ECO and on the final database, the floorplan check, the flow's own t
 check, SLVT share, the LEF, Liberty and SDC checks). Sign-off compares the run's figures with `runs/signoff.csv`;
 `make signoff-record` rewrites that file after a change whose figures are meant to move. Each stage keeps a
 signature of its inputs and is redone only when their content changes, so a restored `build/` resumes where it
-ended. On the 15-core machine of run record 13 the flow alone took 3 h 56 min to the routed database. Other targets:
+ended. On the 15-core machine of run record 14 it took 5 h 02 min from an empty `build/`: 4 h 15 min of flow to
+GDS (detailed route and the ECO route about 100 minutes each, peak 20.4 GiB), 24 minutes of views and their checks,
+13 of sign-off and 10 of our own checks. Other targets:
 `make tb` (all bench runs in Verilator), `make latency-lanes` (latency at LANES=8 and 16), `make flow-route`,
 `make views`, `make views-check-test` (each view check on a damaged copy).
 
 ## Open items
 
-- The release run of 1.0 (see above) is still to be done.
-- Utilization at the start of placement is 53.0%, against the 54% target. The core was sized for 54% (53.9%) on
-  the freeze netlist and is fixed, and the smaller netlist of the register-file clock gates fills less of it
-  (doc/floorplan.rst, "Outline").
+- Utilization at the start of placement is 53.0% in the outline fixed at the freeze, against the 54% target. The
+  core was sized for 54% (53.9%) on the freeze netlist and is fixed, and the smaller netlist of the register-file
+  clock gates fills less of it (doc/floorplan.rst, "Outline").
 - Mutant survivors that cannot reach the ports: the ring's status acknowledge, and a register-file clock gate with
   its enable stuck at 1 (the macro's own write enable still gates the write, so only its clock power changes).
   doc/verification.rst gives the reasoning for both.
 - ECO route of the touched nets alone (pending row `eco:touched_route` in signoff/pending). The ECO stage keeps every
-  unchanged cell in place but routes every net again on its guides (41 minutes on eight threads, ending with no
-  marker; runs/12_eco_signoff.rst). Routing only the touched nets around the kept wires was tried three ways and
+  unchanged cell in place but routes every net again on its guides (41 minutes on eight threads in run record 12,
+  105 in the release run on a slower machine, each ending with no marker). Routing only the touched nets around the kept wires was tried three ways and
   ended at 1, 2 and 46 markers that no further pass removed, probably because the router computes pin access with
   the kept wires in place (runs/07_eco_stage.rst). A wire that sign-off already passed can therefore change in an
-  ECO, and setup at SS moved by 2.1 ps in the run above.
+  ECO, and setup at SS moved by 2.1 ps in run record 12 (runs/12_eco_signoff.rst).
 - Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
 - The north-east and south-east corners stay sparse: the spread follows the fixed CORDIC and lane columns, and a
   lower density target cost 6% of wire length for no gain (runs/09_grid_density.rst).
 - Hold at FF is +10.3 ps: the placement and route repairs aim at 20 and 15 ps on estimates, which extraction cut to
   +8.7 ps, and the ECO stage then repaired to 10 ps on the extraction. The margins are derived in doc/floorplan.rst.
 - The locked limits hold the outline only as a die-area goal; the keep-out and core are held by the floorplan check.
+- `make views-check-test`, which shows each view check failing on a damaged copy, is not part of `make signoff`; it
+  was run on the database of run record 13, which equals the release database, and not in the release run.
