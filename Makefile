@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # MODEL AND GENERATED FILES
 model-test:
@@ -30,4 +31,4 @@ function:
 	signoff run signoff/sawfly_met.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: model-test tables-check function xcheck-rtl xcheck-test ci-flow slvt-share
+ci: model-test tables-check function eco1-function xcheck-rtl xcheck-test ci-flow slvt-share
