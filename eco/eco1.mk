@@ -46,72 +46,67 @@ $(ECO1_BUILD)/edit.odb: $(ECO1_BUILD)/edit.sig | $(ECO1_BASE)/final.odb
 		|| (tail -20 $(ECO1_BUILD)/logs/eco1_edit.log; exit 1)
 	grep "^ECO1 lane\|^ECO1 [0-9]" $(ECO1_BUILD)/logs/eco1_edit.log
 
-# ROUTE OF THE TOUCHED NETS
+# ROUTE
+# The ECO is routed as the ECO stage of release 1.0 routes (flow/eco.tcl): every unchanged cell stays in place and
+# every net is routed again on its guides, the touched ones on the new guides of the edit session. A route of the
+# touched nets alone is make eco1-route-touched below, which still leaves markers (runs/15_eco1.rst).
+$(ECO1_BUILD)/route.sig: $(ECO1_BUILD)/edit.sig FORCE
+	$(call signature,$(ECO1_BUILD)/edit.sig flow/eco.tcl flow/load.tcl,$(FLOW_THREADS))
+
+$(ECO1_BUILD)/route.odb: $(ECO1_BUILD)/route.sig $(ECO1_BUILD)/edit.odb
+	$(ECO1_ENV) ECO_INPUT=$(CURDIR)/$(ECO1_BUILD)/edit.odb ECO_NETS=$(CURDIR)/$(ECO1_BUILD)/edit.odb.nets \
+		ECO_OUTPUT=$(CURDIR)/$@ $(ECO1_OPENROAD) flow/eco.tcl \
+		> $(ECO1_BUILD)/logs/eco1_route.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/eco1_route.log; rm -f $@; exit 1)
+	grep "^ECO\|DRT-0199" $(ECO1_BUILD)/logs/eco1_route.log | tail -3
+
+# ROUTE OF THE TOUCHED NETS ALONE
 # Each round routes the touched nets, and the kept nets that earlier rounds named, around the kept wires. A round
 # without router markers is spliced into the edited database's DEF and checked in each lane's window against the
-# start database. A marker of either kind names kept nets for the next round. After the last round, or when a round
-# names no new net, the ECO is routed as the ECO stage of release 1.0 routes (flow/eco.tcl): every net again on its
-# guides.
-$(ECO1_BUILD)/route.sig: $(ECO1_BUILD)/edit.sig FORCE
-	$(call signature,$(ECO1_BUILD)/edit.sig eco/eco1_route.tcl eco/eco1_splice.py eco/eco1_check.tcl flow/eco.tcl \
-		flow/load.tcl,$(FLOW_THREADS) $(ECO1_ROUNDS))
-
-$(ECO1_BUILD)/route.done: $(ECO1_BUILD)/route.sig $(ECO1_BUILD)/edit.odb
-	rm -f $@ $(ECO1_BUILD)/route_* $(ECO1_BUILD)/check_* $(ECO1_BUILD)/baseline* $(ECO1_BUILD)/route.def \
-		$(ECO1_BUILD)/route.odb
+# start database. A marker of either kind names kept nets for the next round. The result is not used by make eco1.
+ECO1_TOUCHED = $(ECO1_BUILD)/touched
+.PHONY: eco1-route-touched
+eco1-route-touched: $(ECO1_BUILD)/edit.odb
+	rm -rf $(ECO1_TOUCHED)
+	mkdir -p $(ECO1_TOUCHED)/logs
 	$(ECO1_ENV) ECO1_ODB=$(CURDIR)/$(ECO1_BASE)/final.odb ECO1_BOXES=$(CURDIR)/$(ECO1_BUILD)/edit.odb.boxes \
-		ECO1_OUTPUT=$(CURDIR)/$(ECO1_BUILD)/baseline $(ECO1_OPENROAD) eco/eco1_check.tcl \
-		> $(ECO1_BUILD)/logs/eco1_check_start.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/eco1_check_start.log; exit 1)
-	grep "^ECO1" $(ECO1_BUILD)/logs/eco1_check_start.log
-	cp $(ECO1_BUILD)/edit.odb.nets $(ECO1_BUILD)/route_nets_1.txt
-	routed=""; \
+		ECO1_OUTPUT=$(CURDIR)/$(ECO1_TOUCHED)/baseline $(ECO1_OPENROAD) eco/eco1_check.tcl \
+		> $(ECO1_TOUCHED)/logs/check_start.log 2>&1 || (tail -20 $(ECO1_TOUCHED)/logs/check_start.log; exit 1)
+	grep "^ECO1" $(ECO1_TOUCHED)/logs/check_start.log
+	cp $(ECO1_BUILD)/edit.odb.nets $(ECO1_TOUCHED)/nets_1.txt
 	for round in $$(seq 1 $(ECO1_ROUNDS)); do \
 		next=$$((round + 1)); \
-		$(ECO1_ENV) ECO1_DEF=$(CURDIR)/$(ECO1_BUILD)/edit.def ECO1_NETS=$(CURDIR)/$(ECO1_BUILD)/route_nets_$$round.txt \
-			ECO1_REPORT=$(CURDIR)/$(ECO1_BUILD)/route_drc_$$round.rpt \
-			ECO1_ROUTED=$(CURDIR)/$(ECO1_BUILD)/route_$$round.def \
-			ECO1_NEXT=$(CURDIR)/$(ECO1_BUILD)/route_nets_$$next.txt \
-			$(ECO1_OPENROAD) eco/eco1_route.tcl > $(ECO1_BUILD)/logs/eco1_route_$$round.log 2>&1; \
+		$(ECO1_ENV) ECO1_DEF=$(CURDIR)/$(ECO1_BUILD)/edit.def ECO1_NETS=$(CURDIR)/$(ECO1_TOUCHED)/nets_$$round.txt \
+			ECO1_REPORT=$(CURDIR)/$(ECO1_TOUCHED)/drc_$$round.rpt ECO1_ROUTED=$(CURDIR)/$(ECO1_TOUCHED)/route_$$round.def \
+			ECO1_NEXT=$(CURDIR)/$(ECO1_TOUCHED)/nets_$$next.txt \
+			$(ECO1_OPENROAD) eco/eco1_route.tcl > $(ECO1_TOUCHED)/logs/route_$$round.log 2>&1; \
 		status=$$?; \
-		grep "^ECO1" $(ECO1_BUILD)/logs/eco1_route_$$round.log; \
-		if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then tail -20 $(ECO1_BUILD)/logs/eco1_route_$$round.log; exit 1; fi; \
-		if [ $$status -eq 0 ] && grep -q "^ECO1 route: 0 markers" $(ECO1_BUILD)/logs/eco1_route_$$round.log; then \
-			python3 eco/eco1_splice.py $(ECO1_BUILD)/edit.def $(ECO1_BUILD)/route_$$round.def \
-				$(ECO1_BUILD)/route_nets_$$round.txt --output $(ECO1_BUILD)/route.def || exit 1; \
-			$(ECO1_ENV) ECO1_DEF=$(CURDIR)/$(ECO1_BUILD)/route.def ECO1_BOXES=$(CURDIR)/$(ECO1_BUILD)/edit.odb.boxes \
-				ECO1_OUTPUT=$(CURDIR)/$(ECO1_BUILD)/check_$$round ECO1_BASELINE=$(CURDIR)/$(ECO1_BUILD)/baseline.txt \
-				ECO1_NETS=$(CURDIR)/$(ECO1_BUILD)/route_nets_$$round.txt \
-				ECO1_NEXT=$(CURDIR)/$(ECO1_BUILD)/route_nets_$$next.txt \
-				$(ECO1_OPENROAD) eco/eco1_check.tcl > $(ECO1_BUILD)/logs/eco1_check_$$round.log 2>&1; \
+		grep "^ECO1" $(ECO1_TOUCHED)/logs/route_$$round.log; \
+		if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then tail -20 $(ECO1_TOUCHED)/logs/route_$$round.log; exit 1; fi; \
+		if [ $$status -eq 0 ] && grep -q "^ECO1 route: 0 markers" $(ECO1_TOUCHED)/logs/route_$$round.log; then \
+			python3 eco/eco1_splice.py $(ECO1_BUILD)/edit.def $(ECO1_TOUCHED)/route_$$round.def \
+				$(ECO1_TOUCHED)/nets_$$round.txt --output $(ECO1_TOUCHED)/spliced_$$round.def || exit 1; \
+			$(ECO1_ENV) ECO1_DEF=$(CURDIR)/$(ECO1_TOUCHED)/spliced_$$round.def \
+				ECO1_BOXES=$(CURDIR)/$(ECO1_BUILD)/edit.odb.boxes ECO1_OUTPUT=$(CURDIR)/$(ECO1_TOUCHED)/check_$$round \
+				ECO1_BASELINE=$(CURDIR)/$(ECO1_TOUCHED)/baseline.txt ECO1_NETS=$(CURDIR)/$(ECO1_TOUCHED)/nets_$$round.txt \
+				ECO1_NEXT=$(CURDIR)/$(ECO1_TOUCHED)/nets_$$next.txt \
+				$(ECO1_OPENROAD) eco/eco1_check.tcl > $(ECO1_TOUCHED)/logs/check_$$round.log 2>&1; \
 			status=$$?; \
-			grep "^ECO1" $(ECO1_BUILD)/logs/eco1_check_$$round.log; \
-			if [ $$status -eq 0 ]; then routed=$$round; break; fi; \
-			if [ $$status -ne 3 ]; then tail -20 $(ECO1_BUILD)/logs/eco1_check_$$round.log; exit 1; fi; \
+			grep "^ECO1 check:" $(ECO1_TOUCHED)/logs/check_$$round.log; \
+			if [ $$status -eq 0 ]; then echo "ECO1 touched nets routed alone in round $$round"; exit 0; fi; \
+			if [ $$status -ne 3 ]; then tail -20 $(ECO1_TOUCHED)/logs/check_$$round.log; exit 1; fi; \
 		fi; \
-		if cmp -s $(ECO1_BUILD)/route_nets_$$round.txt $(ECO1_BUILD)/route_nets_$$next.txt; then break; fi; \
+		if cmp -s $(ECO1_TOUCHED)/nets_$$round.txt $(ECO1_TOUCHED)/nets_$$next.txt; then break; fi; \
 	done; \
-	if [ -n "$$routed" ]; then \
-		echo "ECO1 touched nets routed alone in round $$routed"; \
-		echo "ECO1_DEF=$(CURDIR)/$(ECO1_BUILD)/route.def" > $@; \
-	else \
-		echo "ECO1 markers remain; every net is routed again on its guides"; \
-		$(ECO1_ENV) ECO_INPUT=$(CURDIR)/$(ECO1_BUILD)/edit.odb ECO_NETS=$(CURDIR)/$(ECO1_BUILD)/edit.odb.nets \
-			ECO_OUTPUT=$(CURDIR)/$(ECO1_BUILD)/route.odb $(ECO1_OPENROAD) flow/eco.tcl \
-			> $(ECO1_BUILD)/logs/eco1_route_all.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/eco1_route_all.log; exit 1); \
-		grep "^ECO" $(ECO1_BUILD)/logs/eco1_route_all.log; \
-		echo "ECO1_ODB=$(CURDIR)/$(ECO1_BUILD)/route.odb" > $@; \
-	fi
+	echo "ECO1 markers remain after the route of the touched nets alone"; exit 1
 
 # A failed finish leaves no database behind, so that make does not take it for a finished one.
 $(ECO1_BUILD)/final.sig: $(ECO1_BUILD)/route.sig FORCE
 	$(call signature,$(ECO1_BUILD)/route.sig eco/eco1_finish.tcl,$(FLOW_THREADS))
 
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.sig $(ECO1_BUILD)/route.done
-	env $$(cat $(ECO1_BUILD)/route.done) $(ECO1_ENV) ECO1_OUTPUT=$(CURDIR)/$(ECO1_BUILD)/final \
-		$(ECO1_OPENROAD) eco/eco1_finish.tcl \
-		> $(ECO1_BUILD)/logs/eco1_finish.log 2>&1 \
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/final.sig $(ECO1_BUILD)/route.odb
+	$(ECO1_ENV) ECO1_ODB=$(CURDIR)/$(ECO1_BUILD)/route.odb ECO1_OUTPUT=$(CURDIR)/$(ECO1_BUILD)/final \
+		$(ECO1_OPENROAD) eco/eco1_finish.tcl > $(ECO1_BUILD)/logs/eco1_finish.log 2>&1 \
 		|| (tail -20 $(ECO1_BUILD)/logs/eco1_finish.log; rm -f $(ECO1_BUILD)/final.odb; exit 1)
-	grep "^ECO1" $(ECO1_BUILD)/logs/eco1_finish.log
 	cp $(ECO1_BASE)/columns.tsv $(ECO1_BUILD)/columns.tsv
 	$(call column_check_eco1)
 
