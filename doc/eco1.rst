@@ -36,20 +36,25 @@ lives in ``eco/`` and is built by ``make eco1`` from the routed 1.0 database ``b
   old gates are removed and the other new gates are created, named ``eco1_lane<i>_window_<n>``, and placed where the
   removed gates stood. Every start cell is locked during the legalization, so only new gates move, then the rows
   are filled again. The nets whose pins changed lose their wires and get guides from an incremental global route.
-* ``eco/eco1_route.tcl`` routes the touched nets alone, on a block read from the edited database's DEF in which every
-  other net is made special, with its wire copied into special wires of the same shapes. The router then takes the
+* The ECO is routed as the ECO stage of release 1.0 routes (``flow/eco.tcl``). Every unchanged cell stays where it
+  is and every net is routed again on its guides, the touched ones on the new guides of the edit.
+  ``eco/eco1_finish.tcl`` then writes the ECO database, its DEF and its netlist.
+* ``make eco1-route-touched`` is the route of the touched nets alone, which does not yet reach a clean database
+  (run record "ECO 1: alpha window dR^2 < 0.09"). ``eco/eco1_route.tcl`` reads the edited database's DEF and makes
+  every kept net special, with its wire copied into special wires of the same shapes, so that the router takes the
   kept wires as fixed metal and computes no pin access for their pins. A round that ends with markers names the
-  kept nets in them, and the next round routes those again with the touched ones, for at most four rounds.
-  ``eco/eco1_splice.py`` puts the routed nets of a clean round into the edited DEF, and ``eco/eco1_finish.tcl``
-  reads it back, writes the ECO database and runs the router's own rule check over the whole block. If every round
-  leaves markers, the ECO is routed as the 1.0 ECO stage routes (``flow/eco.tcl``), every net again on its guides.
+  kept nets in them for the next round. ``eco/eco1_splice.py`` puts the routed nets of a round without router
+  markers into the edited DEF, and ``eco/eco1_check.tcl`` runs the router's own check in a window around each
+  lane's new gates, against the same windows of the 1.0 database. Corner spacing to a kept wire is not seen by the
+  router while that wire is special, and the check finds it.
 * ``eco/eco1_timing.tcl`` times every path through a touched net on the extracted ECO database, one mode and corner
   a session, against the margins of the ECO stage in "Sawfly-MET floorplan", section "Repair margins": hold at
   least 10 ps at FF, and no negative setup slack at SS.
 
-The ECO database is the flow variant ``eco1`` (``build/flow/eco1``), so the flow's own timing, check and view
-targets take ``FLOW_VARIANT=eco1``. ``make eco1-views`` writes its hand-off views into ``build/views/eco1``, kept
-under ``views/eco1/``.
+The ECO database is the flow variant ``eco1`` (``build/flow/eco1``). ``make eco1-views`` runs the view targets with
+``FLOW_VARIANT=eco1`` and writes the hand-off views into ``build/views/eco1``, kept under ``views/eco1/``. The flow's
+own check and timing targets are not run with that variant, because their rules would rebuild the variant from
+synthesis. ``make eco1-checks`` runs the same scripts on the ECO database instead.
 
 Sign-off
 --------

@@ -1,7 +1,7 @@
 # ECO 1: ALPHA WINDOW dR^2 < 0.09
 # Built from the routed database of release 1.0 in build/flow/base, which make signoff leaves there or rebuilds. The
 # patch goes into a copy of the tree under build/eco1, never into the checkout, and the ECO's database is the flow
-# variant eco1, so that the timing, view and check targets take FLOW_VARIANT=eco1.
+# variant eco1, so that the view targets take FLOW_VARIANT=eco1.
 ECO1_BASE = build/flow/base
 ECO1_TREE = build/eco1/tree
 ECO1_BUILD = build/flow/eco1
@@ -172,7 +172,19 @@ eco1-views-refresh:
 eco1-checks: $(ECO1_BUILD)/final.gds
 	mkdir -p $(ECO1_VERIF)
 	status=0; \
-	$(MAKE) flow-final-check flow-timing-final FLOW_VARIANT=eco1 || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(ECO1_BUILD)/final.odb > $(ECO1_VERIF)/check_floorplan.log 2>&1 \
+		|| status=1; \
+	grep "^FLOORPLAN" $(ECO1_VERIF)/check_floorplan.log || status=1; \
+	for mode in func shift; do \
+		for process in SS FF; do \
+			$(ECO1_ENV) REPORT_STAGE=final REPORT_MODE=$$mode REPORT_PROCESS=$$process REPORT_PARASITICS=extract \
+				openroad -no_init -no_splash -threads 2 -exit flow/report_timing.tcl \
+				> $(ECO1_VERIF)/timing_$${mode}_$$process.log 2>&1 & \
+		done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^TIMING" $(ECO1_VERIF)/timing_*.log; \
+	test $$(cat $(ECO1_VERIF)/timing_*.log | grep -c "^TIMING") -eq 4 || status=1; \
 	($(call column_check_eco1)) || status=1; \
 	($(call eco1_verdict,python3 scripts/scan_flush.py $(ECO1_BUILD)/final.odb,scan_flush,SCAN FLUSH)) || status=1; \
 	($(call eco1_verdict,python3 scripts/xcheck.py $(ECO1_TREE)/rtl,xcheck_rtl,XCHECK)) || status=1; \

@@ -1,0 +1,76 @@
+ECO 1: alpha window dR^2 < 0.09
+===============================
+
+ECO 1 narrows the alpha window to ``526 <= d <= 4727`` (doc/eco1.rst) on the routed database of release 1.0
+(``build/flow/base/final.odb`` of run record "Release 1.0"). This record gives the edit, the fourth attempt at
+routing the touched nets alone, and the ECO as built and signed off. Every run used 8 threads unless its line
+says otherwise.
+
+The patched copy
+----------------
+
+The copy of the tree synthesises to 59,309 cells (58,897 for release 1.0). ``eco/eco1_cone.py`` finds 19 gates in
+the cone of each lane's ``log_d_live_q`` register (20 in lane 4), of which 11 are not buffers. In the ECO's own
+configuration the copy passed ``lock``, ``design`` and ``bench`` (16 of 16 items), ``coverage`` (3 of 3),
+``mutants`` (the same two survivors as release 1.0) and ``faults``: with the old bound planted in the copy, 11 of
+the 12 bench runs fail, ``edges`` among them::
+
+    MET word 42632704 for event 44 (case event 4), expected one of 425e2555 (configuration 0 at position 1)
+
+The edit
+--------
+
+``eco/eco1_edit.tcl`` on the 1.0 database, from ``build/flow/eco1/logs/eco1_edit.log``::
+
+    ECO1 lane 0: old cone 13 gates, 12 of its own, 4 kept, 8 removed, 7 added at (41.958, 32.4)
+    ECO1 lane 2: old cone 15 gates, 11 of its own, 4 kept, 7 removed, 7 added at (52.434, 24.57)
+    ECO1 63 gates removed, 56 added, 185 nets touched
+    ECO1 248 fillers of the start database removed or changed
+
+In every lane the four gates of the lower bound and the near flag (an OR3, an AND5, an AO21 and an inverter) have
+the same function of the same registers in both netlists and are kept. Legalization moved only the 56 new gates,
+by 1.2 um at most, and no start cell. On placement estimates the paths through the touched nets had at least
+176.2 ps of setup slack at SS, and 18.2 ps of hold at FF on a scan path from ``g_lane[7].u_lane.distance_q[10]_reg``
+that the ECO only loads further.
+
+Route of the touched nets alone: the fourth attempt
+---------------------------------------------------
+
+The three earlier attempts (run record "ECO stage on the routed database") kept every other net as a routed net
+without guides, and the router still computed pin access for its pins and could not move its wires. This attempt
+holds them another way. The edited database goes out as DEF, and a scratch session reads it, turns every kept net
+into a special net with its wire copied into special wires of the same shapes (68,081 nets), and routes the
+touched nets alone. The router then takes the kept wires as fixed metal and computes pin access only for the 4,786
+pins of the routed nets. Each round that ends with markers names the kept nets in them, which the next round routes
+as well. A round with no router marker is spliced into the edited DEF, and the result is checked with the router's
+own ``check_drc`` in a window around each lane's new gates (5 um on every side) against the same windows of the
+1.0 database. A check of the whole block at once was killed at 46 GB.
+
+========= ============ ============================== ============================================================
+Round     Routed nets  Router markers, pass by pass   Window check of the spliced database
+========= ============ ============================== ============================================================
+1         185          352, 41, 39, 24, 24, 19, 19,   not spliced
+                       19 (10 min)
+2         190          363, 45, 20, 0 (4 min)         85 markers, 20 as in the 1.0 database, 65 new
+3         251          329, 33, 15, 1, 1, 0           58 markers, 20 as in the 1.0 database, 38 new
+========= ============ ============================== ============================================================
+
+The 19 markers of round 1 sit at five OA211x2 cells of lanes 2, 4, 5 and 6 that the ECO did not touch. Their pin C
+is on a distance register net that the ECO loads and rerouted, and their pin B, 0.05 um away, on a kept net whose
+M2 landing blocks the new access::
+
+    ECO1 marker: Metal Spacing on M2 at (87.0980, 23.0940) - (87.1150, 23.1120), nets _000285_ _036260_
+        _000285_  touched, _081646_/C at (87.13, 23.09)
+        _036260_  kept,    _081646_/B at (87.08, 23.07), from _081645_/Y
+
+With those five kept nets routed again, round 2 ended with no router marker. Every one of the 65 new window markers
+is a corner spacing on M2 or M3 between a routed net and a kept one (``_036915_`` and ``net2565`` at (38.165,
+31.716) um, for example), which the router did not report while the kept wire was a special wire, and which the
+check reports once both are ordinary nets again. Routing the 61 kept nets named there (round 3) left 38 new
+markers, 33 of them corner spacing against the next kept wires. We read this as the router leaving corner spacing
+to special wires unchecked, so each round moves the misses one ring of kept wires outwards. At about 10 minutes a
+round the attempt does not converge within a build, and ``make eco1-route-touched`` keeps it as a target of its
+own. The window check covers 5 um around the new gates, not the whole length of the rerouted nets.
+
+The best figure of the attempt is no router marker with 190 nets routed (round 2), and 38 markers that the start
+database lacks in the lane windows (round 3). The pending row ``eco:touched_route`` keeps it.
