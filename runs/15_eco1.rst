@@ -47,13 +47,32 @@ own ``check_drc`` in a window around each lane's new gates (5 um on every side) 
 1.0 database. A check of the whole block at once was killed at 46 GB.
 
 ========= ============ ============================== ============================================================
-Round     Routed nets  Router markers, pass by pass   Window check of the spliced database
+Round     Routed nets  Router markers, pass by pass   Window check of the spliced database (markers not in 1.0)
 ========= ============ ============================== ============================================================
 1         185          352, 41, 39, 24, 24, 19, 19,   not spliced
                        19 (10 min)
-2         190          363, 45, 20, 0 (4 min)         85 markers, 20 as in the 1.0 database, 65 new
-3         251          329, 33, 15, 1, 1, 0           58 markers, 20 as in the 1.0 database, 38 new
+2         190          363, 45, 20, 0 (4 min)         65, all corner spacing
+3         251          329, 33, 15, 1, 1, 0           38, 33 of them corner spacing
+4         281          351, 25, 10, 0 (6 threads)     26, all corner spacing
+5         306          365, 31, 14, 0 (6 threads)     25
+6         322          434, 46, 24, 7, 2, 2, 1, 1, 1  not spliced
+7         323          397, 25, 24, 10, 6, 6, 0       12, 9 of them corner spacing
+8         332          431, 24, 18, 9, 5, 5, 0        27, 11 of them corner spacing
 ========= ============ ============================== ============================================================
+
+Rounds 1 and 2 ran in the route stage of commit 8dca005, rounds 3 to 8 by hand with the same scripts (4 to 8 on 6
+threads). ``make eco1-route-touched`` as committed runs four such rounds and has not been run whole. Sign-off judged the spliced database of round 7, the best of the window checks
+(``signoff run --only routing,antenna,drc,lvs,frozen,goals`` on a copy of the ECO configuration)::
+
+    PASS  frozen       7 of 7 items passed, 290 s
+    PASS  lvs          7 of 7 items passed, 368 s
+    FAIL  drc          3 of 5 items passed, 678 s
+            fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (23.27, 46.81) ...
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (68.10, 30.84) ...
+    FAIL  routing      5 of 7 items passed, 878 s
+            fail rules/Corner_Spacing/M2: 9 ... _000238_ and _000248_ at 25.695 45.225 um and 6 more
+            fail rules/Corner_Spacing/M3: 6 ... _000253_ and _000264_ at 52.155 24.711 um ...
+            fail nets_rerouted: 339 (at most 240)
 
 The 19 markers of round 1 sit at five OA211x2 cells of lanes 2, 4, 5 and 6 that the ECO did not touch. Their pin C
 is on a distance register net that the ECO loads and rerouted, and their pin B, 0.05 um away, on a kept net whose
@@ -63,14 +82,18 @@ M2 landing blocks the new access::
         _000285_  touched, _081646_/C at (87.13, 23.09)
         _036260_  kept,    _081646_/B at (87.08, 23.07), from _081645_/Y
 
-With those five kept nets routed again, round 2 ended with no router marker. Every one of the 65 new window markers
-is a corner spacing on M2 or M3 between a routed net and a kept one (``_036915_`` and ``net2565`` at (38.165,
-31.716) um, for example), which the router did not report while the kept wire was a special wire, and which the
-check reports once both are ordinary nets again. Routing the 61 kept nets named there (round 3) left 38 new
-markers, 33 of them corner spacing against the next kept wires. We read this as the router leaving corner spacing
-to special wires unchecked, so each round moves the misses one ring of kept wires outwards. At about 10 minutes a
-round the attempt does not converge within a build, and ``make eco1-route-touched`` keeps it as a target of its
-own. The window check covers 5 um around the new gates, not the whole length of the rerouted nets.
+With those five kept nets routed again, round 2 ended with no router marker. The window check of the spliced
+database then found corner spacing markers on M2 and M3, first between a routed net and a kept one (``_036915_``
+and ``net2565`` at (38.165, 31.716) um, for example), later also between two routed nets (``_000238_`` and
+``_000248_`` in round 7). The router reported none of them in its own passes, and sign-off's routing check and the
+kit's deck both confirm them on round 7 (rule M2.S.6 and M3.S.6, corner-to-corner spacing of 20 nm). Each round
+routes the nets that the check names, and the misses move to their neighbours, so the count does not converge: 65,
+38, 26, 25, 12 and 27 over the spliced rounds. The window check covers 5 um around the new gates, not the whole
+length of the rerouted nets, and on the 1.0 database itself it finds 20 markers in the same windows that sign-off
+does not, which it therefore leaves out.
 
-The best figure of the attempt is no router marker with 190 nets routed (round 2), and 38 markers that the start
-database lacks in the lane windows (round 3). The pending row ``eco:touched_route`` keeps it.
+The best figure of the attempt is round 7: no router marker with 323 nets routed, and 15 corner spacing markers in
+sign-off's routing check (8 in its deck's windows). The pending row ``eco:touched_route`` keeps it. We have not
+found why the router passes these corners here while its full routes of the block end clean at sign-off.
+``make eco1-route-touched`` keeps the attempt as a target of its own, and ``make eco1`` routes every net again on
+its guides.
