@@ -138,6 +138,17 @@ eco1-timing: $(ECO1_BUILD)/final.odb
 	grep -h "^ECO1 TIMING" $(ECO1_BUILD)/logs/eco1_timing_*.log; \
 	test $$status -eq 0 && test $$(cat $(ECO1_BUILD)/logs/eco1_timing_*.log | grep -c "^ECO1 TIMING") -eq 4
 
+# The check must fail with a hold margin above the touched logic's slack.
+.PHONY: eco1-timing-test
+eco1-timing-test: $(ECO1_BUILD)/final.odb
+	mkdir -p $(ECO1_BUILD)/reports
+	! $(ECO1_ENV) FLOW_THREADS=2 ECO1_DB=$(CURDIR)/$(ECO1_BUILD)/final.odb ECO1_MODE=func ECO1_PROCESS=FF \
+		ECO1_HOLD_MARGIN=100 ECO1_NETS=$(CURDIR)/$(ECO1_BUILD)/edit.odb.nets \
+		ECO1_SPEF=$(CURDIR)/$(ECO1_BUILD)/reports/eco1_test.spef ECO1_REPORT=$(CURDIR)/$(ECO1_BUILD)/reports/eco1_test.rpt \
+		openroad -no_init -no_splash -threads 2 -exit eco/eco1_timing.tcl > $(ECO1_BUILD)/logs/eco1_timing_test.log 2>&1
+	grep "^ECO1 TIMING func FF hold: .* (margin 100.0)" $(ECO1_BUILD)/logs/eco1_timing_test.log
+	@echo "ECO1 TIMING TEST PASS: the check failed with a hold margin of 100 ps"
+
 eco1-route: $(ECO1_BUILD)/final.odb
 eco1: $(ECO1_BUILD)/final.gds
 	$(MAKE) eco1-timing
@@ -172,6 +183,7 @@ eco1-views-refresh:
 eco1-checks: $(ECO1_BUILD)/final.gds
 	mkdir -p $(ECO1_VERIF)
 	status=0; \
+	$(MAKE) eco1-timing eco1-timing-test || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(ECO1_BUILD)/final.odb > $(ECO1_VERIF)/check_floorplan.log 2>&1 \
 		|| status=1; \
 	grep "^FLOORPLAN" $(ECO1_VERIF)/check_floorplan.log || status=1; \

@@ -37,19 +37,21 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 set through [get_nets $names]
+# A larger margin can be given for a test of the check itself.
 if {$process eq "FF"} {
   set kind min
-  set margin 10.0
+  set margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 10.0}]
 } else {
   set kind max
-  set margin 0.0
+  set margin [expr {[info exists ::env(ECO1_SETUP_MARGIN)] ? $::env(ECO1_SETUP_MARGIN) : 0.0}]
 }
 set paths [find_timing_paths -through $through -path_delay $kind -group_path_count 1]
 if {[llength $paths] == 0} {
   puts "ECO1 TIMING $mode $process: no path through the touched nets"
   exit 1
 }
-set worst [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+# The path's slack property is already in the SDC's unit (ps).
+set worst [get_property [lindex $paths 0] slack]
 report_checks -through $through -path_delay $kind -group_path_count 3 -digits 1 > $::env(ECO1_REPORT)
 set whole [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 puts [format "ECO1 TIMING %s %s %s: touched logic %.1f ps (margin %.1f), whole block %.1f ps" $mode $process \
