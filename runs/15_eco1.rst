@@ -97,3 +97,74 @@ sign-off's routing check (8 in its deck's windows). The pending row ``eco:touche
 found why the router passes these corners here while its full routes of the block end clean at sign-off.
 ``make eco1-route-touched`` keeps the attempt as a target of its own, and ``make eco1`` routes every net again on
 its guides.
+
+The ECO as built and signed off
+-------------------------------
+
+``make eco1`` in a clean clone of commit 7744612, with ``build/flow/base`` a copy of the 1.0 build of run record
+"Release 1.0" and nothing else in ``build/``, ran 102.3 minutes: synthesis of the copy 4.4, the edit 2.2, the route
+of every net on its guides 92.3 (21.0 GiB peak, no marker at the end), the GDS and the timing check of the touched
+logic. ``make eco1-views`` took 22.9 minutes. The clone was then moved to commit 9d186c2 (documents, the ECO check
+targets and a fix of the timing check's print, none of them an input of the build) for sign-off and our own
+checks.
+
+``signoff run signoff/sawfly_met_eco1.toml --record``, lines as printed::
+
+    PASS  frozen       7 of 7 items passed, 300 s
+            note: placement: frozen.except allows 63 changes
+    PASS  routing      6 of 6 items passed, 760 s
+    PASS  drc          3 of 3 items passed, 778 s
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 27725 (at most 240) [open: ...]
+    PASS  faults       1 of 1 items passed, 106 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sawfly_met_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
+
+``cells_added=56 cells_removed=63 cells_resized=0 cells_moved=0``. The bound on rerouted nets is the ECO's own
+estimate for a route of its touched nets. The route of every net on its guides changed the wire of 27,725 nets, so
+the goal stays open with the touched-net route.
+
+Our own checks on the ECO database (``make eco1-checks``)::
+
+    ECO1 TIMING func FF hold: touched logic 16.9 ps (margin 10.0), whole block 10.5 ps
+    ECO1 TIMING func SS setup: touched logic 175.4 ps (margin 0.0), whole block 34.7 ps
+    ECO1 TIMING shift FF hold: touched logic 16.9 ps (margin 10.0), whole block 10.5 ps
+    ECO1 TIMING shift SS setup: touched logic 9175.4 ps (margin 0.0), whole block 794.3 ps
+    ECO1 TIMING TEST PASS: the check failed with a hold margin of 100 ps
+    FLOORPLAN PASS build/flow/eco1/final.odb
+    COLUMNS 1577 registers checked, worst 0.000 um from its site, 0 beyond 1 um or missing
+    SCAN FLUSH PASS: chains of 1016 1017 1016 1019 1017 1016 1017 1017 300 flops in final, 2067 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in rtl, ring read bytes 01 00 53 46 4d 31
+    XCHECK PASS: no control output unknown after its reset in 1_synth, ring read bytes 01 00 53 46 4d 31
+
+The four-state reset check of the final netlist and the SLVT share were still running when the machine that ran
+them was shut down. Their lines were not seen and their log was lost with the machine, so ``make eco1-checks`` has
+not been seen to end, and those two checks of the ECO database stay open. The lost log was
+``eco1_checks.log`` in the build cache of that machine. Every line above was read from it before the shutdown.
+
+The touched logic met both margins, so the ECO needed no hold or setup repair. The first run of the timing check
+printed its touched-logic slack scaled twice (16.9 ps as 1.69e13 ps), so it could not have failed; 9d186c2 fixed
+the print and added the test above, and the figures are from the fixed check on the same database.
+
+===================== ================= ================= =====================================
+Figure                Release 1.0       ECO 1             Source
+===================== ================= ================= =====================================
+Setup, func SS        +34.7 ps          +34.7 ps          sign-off slack
+Hold, func FF         +11.8 ps          +10.5 ps          sign-off slack
+Hold, shift FF        +10.3 ps          +10.5 ps          sign-off slack
+Placed cells          67,551            67,544            sign-off placement
+Synthesised cells     58,897            59,309            sign-off size
+Wire length           273,662 um        273,670 um        sign-off routing
+Power (estimate)      46.8 mW           46.8 mW           sign-off power
+===================== ================= ================= =====================================
+
+The views of the ECO database passed their checks (LEF pins, the four Liberty models within 1.63 ps of flat
+timing, the view SDC within 0.40 ps of ``constraints/``). Its LEF and SDC equal those of release 1.0, and its
+Liberty models differ in their timing figures only.
+
+Release 1.0 still signs off: ``make signoff`` in the release clone moved to commit 92bb7ce resumed on its build (no
+flow stage redone, 45.8 minutes of views, sign-off and checks) and ended ``SIGNOFF PASS sawfly_met: 30 passed`` with
+``record`` judged (17 of 17), and every one of our own checks passed.
+
+Not run: ``make eco1-route-touched`` as a whole (its rounds ran as described above), ``make views-check-test`` on
+the ECO views, and ``signoff --release`` on the ECO, which would fail on the open goal.

@@ -30,6 +30,8 @@ route-4 (ECO)       route-3 database, 2 buffers      sign-off           +34.7   
 eco-4               route-3 database, 32 cells       ECO detailed route -        -        -         -        0        -          12_eco_signoff
 route-5 (views)     gated RTL, 58,897 cells          ECO route, views   -        -        -         -        0        -          13_handoff_views
 release-1 (v1.0)    gated RTL, 58,897 cells          sign-off, release  +34.7    0        +10.3     0        0        11,199     14_release_1_0
+eco1-touched        ECO 1 on release-1, 56 cells     touched-net route  -        -        -         -        0 (15)   -          15_eco1
+eco1 (v1.1)         ECO 1 on release-1, 56 cells     sign-off (open)    +34.7    0        +10.5     0        0        11,198     15_eco1
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -46,3 +48,7 @@ then ``signoff run --release``. It repeated route-5's flow exactly and gave rout
 eco-2 and eco-3 routed only the nets that the ECO repair touched, around the kept wires of all others: eco-2 ended
 with 2 markers after every round, eco-3 was stopped at 46. route-4 and eco-4 route every net again on its guides
 after the repair.
+
+eco1-touched is round 7 of the fourth attempt at routing only the touched nets: the router ended with no marker,
+and sign-off's routing check found the 15 corner spacing markers in brackets. eco1 is ECO 1 as ``make eco1`` builds
+it, every net routed again on its guides; its sign-off is open only on the ECO's own bound on rerouted nets.

@@ -14,3 +14,18 @@ sawfly_met,setup_slack_ns,0.034701
 sawfly_met,synth_cells,58897
 sawfly_met,timed_endpoints,43688
 sawfly_met,wire_length_um,273662
+sawfly_met_eco1,bench_event_interval_cycles,450
+sawfly_met_eco1,bench_latency_cycles,491
+sawfly_met_eco1,cell_area_um2,9091.85
+sawfly_met_eco1,core_area_um2,19396.6
+sawfly_met_eco1,die_area_um2,20643.5
+sawfly_met_eco1,excepted_endpoints,9247
+sawfly_met_eco1,exceptions,11
+sawfly_met_eco1,hold_slack_ns,0.010473
+sawfly_met_eco1,max_delays_ns,1
+sawfly_met_eco1,period_ns,1
+sawfly_met_eco1,power_mw,46.7676
+sawfly_met_eco1,setup_slack_ns,0.034677
+sawfly_met_eco1,synth_cells,59309
+sawfly_met_eco1,timed_endpoints,43688
+sawfly_met_eco1,wire_length_um,273670

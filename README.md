@@ -16,6 +16,10 @@ runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the 
 (hold) Liberty models at SS and FF, and an SDC that stands alone (doc/integration.rst). Some items stay open (see
 "Open items"), among them one target of the ECO stage.
 
+**Release 1.1 adds ECO 1**, which narrows the alpha window to dR^2 < 0.09 on the routed 1.0 database (see "ECO 1"
+below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets,
+and two of our own checks of its database did not finish.
+
 ![layout](doc/layout.png)
 
 The picture is the routed block of the release run (M2 to M4): the eight bank macros in back-to-back pairs at the north
@@ -71,6 +75,52 @@ are estimates.
 | Hand-off SDC and early models | SDC stands alone; early models hold the earliest clock-to-output | port slacks within 1.21 ps of `constraints/` (tolerance 2 ps); early models within 1.61 ps of flat timing (3 ps) | `make views`; faults in `make views-check-test` (runs/13_handoff_views.rst) |
 | Power, workload | (no limit) | 46.8 mW, of which the register files 28.0 mW (22.5 mW of it the limits' 2.5 mW each) | sign-off power |
 
+## ECO 1: alpha window dR^2 < 0.09 (release 1.1)
+
+ECO 1 narrows the window in which an alpha lane counts a charged neighbour from dR^2 < 0.16 to dR^2 < 0.09, so the
+lane's compare becomes `526 <= d <= 4727` in (pi/720)^2 units (doc/eco1.rst). The frozen 1.0 RTL and scripts are
+unchanged, and `make signoff` still rebuilds and signs off release 1.0. The RTL, model, specification text and bench
+cases of the change are one patch, `eco/eco1.patch`, which make applies to a copy of the tree in `build/eco1/tree`.
+`make eco1` works on the routed 1.0 database: a script finds each lane's window compare by name, removes 63 gates,
+adds 56 and keeps the four old gates of each lane that the new compare shares, then the ECO is routed as the 1.0 ECO
+stage routes, every net again on its guides. `make eco1-signoff` builds the views of the ECO database (kept in
+`views/eco1/`), runs `signoff/sawfly_met_eco1.toml` and then our own checks.
+
+**Release 1.1 is commit RELEASE_COMMIT, tagged `v1.1`, and it is not signed off.** `make eco1` from a clean clone of
+commit 7744612, with the 1.0 build of run record 14 in `build/flow/base`, took 102 minutes (92 of them the route, 21
+GiB peak). Sign-off of that database at commit 9d186c2 ended `SIGNOFF OPEN sawfly_met_eco1: 30 passed; open:
+goals`: the ECO's own bound on rerouted nets is missed, because every net was routed again (27,725 nets changed their
+wire, against a bound of 240). Routing the touched nets alone was tried a fourth way and still leaves corner spacing
+markers (run record runs/15_eco1.rst). Every other check of sign-off passed. Of our own checks on the same database
+(`make eco1-checks`), all that ended passed; the four-state reset check of the final netlist and the SLVT share had not
+ended when the machine was shut down, and stay open until the ECO database is rebuilt and checked.
+The same sign-off of release 1.0 at commit 92bb7ce passed again (`SIGNOFF PASS sawfly_met: 30 passed`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Window compare | `526 <= d <= 4727`, nearest distances 4724 in and 4729 out | bench `edges` with d = 4724, 4729, 4761, 6001, 8402 | sign-off bench, 16 of 16 items |
+| Old bound planted in the patched copy | the bench fails | the bench fails (11 of its 12 runs, `edges` among them) | sign-off faults, 1 of 1 items |
+| Coverage and mutants on the patched RTL | 90% each; 85% and 70% | 99.2% and 98.3%; 29 of 30, 19 of 20 | sign-off coverage, mutants |
+| Equivalence with the patched synthesis, RTL match | pass | pass | sign-off equiv, rtl |
+| Frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but the 63 removed gates | pass | sign-off frozen |
+| Start cells moved | 0 | 0 | sign-off goals |
+| Cells added, removed | at most 64 and 96 | 56 and 63 | sign-off goals |
+| Nets rerouted | at most 240 | 27,725 (every net routed again) | sign-off goals, **open** |
+| Touched nets routed alone | no marker | 15 corner spacing markers in the best of eight rounds | runs/15_eco1.rst, **open** |
+| Touched logic, hold at FF and setup at SS | 10 ps and 0 ps | +16.9 ps, +175.4 ps (func) | `make eco1-timing` |
+| Setup, func at SS | no negative slack | +34.7 ps (release 1.0: +34.7) | sign-off slack |
+| Hold, both modes at FF | no negative slack | +10.5 ps (release 1.0: +10.3) | sign-off slack |
+| Router markers, DRC, LVS | clean | 0, no new-rule marker, LVS clean | sign-off routing, drc, lvs |
+| Cells | | 67,544 placed (release 1.0: 67,551), 59,309 synthesized | sign-off placement, size |
+| Power, IR drop | 3% per rail | 46.8 mW, VDD 0.58% | sign-off power, ir |
+| Column placement | every scripted register within 1 um | 1,577 registers, 0.000 um | `make eco1-checks` |
+| Floorplan, scan flush, four-state reset | pass | floorplan pass; scan flush pass (9 chains, 2,067 cycles); reset check pass on the RTL and the synthesized netlist, not finished on the final netlist | `make eco1-checks`, **open** |
+| SLVT share | at most 32% | not finished | `make eco1-checks`, **open** |
+| Hand-off views | rebuilt from the ECO database | LEF and SDC equal to 1.0's, Liberty within 1.63 ps of flat timing | `make eco1-views`, sign-off rebuilt |
+
+Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
+are estimates.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -83,7 +133,8 @@ are estimates.
 | `flow/` | synthesis hooks, our own OpenROAD stages (each saving a database), the ECO stage and the hand-off views |
 | `scripts/` | the project's own checks (floorplan, scan flush, four-state reset check, SLVT share, LEF pins, Liberty ports, hand-off SDC), the early model writer and a recorder of each run's session times and memory |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the LEF abstract, the late and early SS and FF Liberty models and the SDC handed to integration (rebuilt by `make views`) |
+| `views/` | the LEF abstract, the late and early SS and FF Liberty models and the SDC handed to integration (rebuilt by `make views`); `views/eco1/` the same for ECO 1 (`make eco1-views-refresh`) |
+| `eco/` | ECO 1: the patch of the tree, the cone, edit, route and finish scripts, its make fragment and design file |
 | `doc/` | specification, interface, floorplan, integration notes, verification plan and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -102,8 +153,8 @@ The test command, which `.ci/run` calls:
 It runs the model tests, checks the generated files, runs `signoff run signoff/sawfly_met.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
 synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
-floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early` and the
-SLVT share. At commit 3da223a `.ci/run` passed in 23 minutes from a clean clone with an empty `HOME`, on eight
+floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early`, the
+SLVT share, and `signoff run signoff/sawfly_met_eco1.toml --only lock,design,bench` on the patched copy of ECO 1. At commit 3da223a `.ci/run` passed in 23 minutes from a clean clone with an empty `HOME`, on eight
 flow threads on the 15-core machine of run records 13 and 14, over the 20-minute aim.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
@@ -130,8 +181,16 @@ GDS (detailed route and the ECO route about 100 minutes each, peak 20.4 GiB), 24
   unchanged cell in place but routes every net again on its guides (41 minutes on eight threads in run record 12,
   105 in the release run on a slower machine, each ending with no marker). Routing only the touched nets around the kept wires was tried three ways and
   ended at 1, 2 and 46 markers that no further pass removed, probably because the router computes pin access with
-  the kept wires in place (runs/07_eco_stage.rst). A wire that sign-off already passed can therefore change in an
+  the kept wires in place (runs/07_eco_stage.rst). A fourth attempt in ECO 1 held the kept wires as special wires
+  and routed the kept nets named by markers in rounds: the router then ended with no marker, but sign-off's routing
+  check found 15 corner spacing markers on M2 and M3 in the best of eight rounds, and the count did not converge
+  (runs/15_eco1.rst). A wire that sign-off already passed can therefore change in an
   ECO, and setup at SS moved by 2.1 ps in run record 12 (runs/12_eco_signoff.rst).
+- ECO 1 sign-off is open on `nets_rerouted` (27,725 against its bound of 240), because it is routed as the ECO
+  stage routes (pending row `sawfly_met_eco1:goals:nets_rerouted`). The four-state reset check of its final netlist
+  and its SLVT share did not finish before the machine that ran them was shut down; `make eco1-checks` has not been
+  seen to end. `make eco1-route-touched` has not been run whole, `make views-check-test` not on the ECO views, and
+  `signoff run --release` not on the ECO configuration (it would fail on the open goal).
 - Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
 - The north-east and south-east corners stay sparse: the spread follows the fixed CORDIC and lane columns, and a
   lower density target cost 6% of wire length for no gain (runs/09_grid_density.rst).
