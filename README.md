@@ -154,8 +154,10 @@ It runs the model tests, checks the generated files, runs `signoff run signoff/s
 lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
 synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
 floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early`, the
-SLVT share, and `signoff run signoff/sawfly_met_eco1.toml --only lock,design,bench` on the patched copy of ECO 1. At commit 3da223a `.ci/run` passed in 23 minutes from a clean clone with an empty `HOME`, on eight
-flow threads on the 15-core machine of run records 13 and 14, over the 20-minute aim.
+SLVT share, and `signoff run signoff/sawfly_met_eco1.toml --only lock,design,bench` on the patched copy of ECO 1. At commit e1ce273 `.ci/run` passed in 29 minutes from a clean clone with an empty `HOME`, on eight
+flow threads, while a `make signoff` ran beside it on the same 15 cores (global placement took 13 of the 29
+minutes, the ECO 1 function checks 2). At commit 3da223a, alone on the machine of run records 13 and 14, it took 23
+minutes. Both are over the 20-minute aim.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
