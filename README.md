@@ -86,7 +86,7 @@ adds 56 and keeps the four old gates of each lane that the new compare shares, t
 stage routes, every net again on its guides. `make eco1-signoff` builds the views of the ECO database (kept in
 `views/eco1/`), runs `signoff/sawfly_met_eco1.toml` and then our own checks.
 
-**Release 1.1 is the commit tagged `v1.1`, and it is not signed off.** `make eco1` from a clean clone of
+**Release 1.1 is commit 43b7c82, tagged `v1.1`, and it is not signed off.** `make eco1` from a clean clone of
 commit 7744612, with the 1.0 build of run record 14 in `build/flow/base`, took 102 minutes (92 of them the route, 21
 GiB peak). Sign-off of that database at commit 9d186c2 ended `SIGNOFF OPEN sawfly_met_eco1: 30 passed; open:
 goals`: the ECO's own bound on rerouted nets is missed, because every net was routed again (27,725 nets changed their
