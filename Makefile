@@ -10,6 +10,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/speed.mk
 include scripts/checks.mk
 include eco/eco1.mk
 

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # it, as sign-off reads them.
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
 read_spef $::env(ECO_SPEF)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 

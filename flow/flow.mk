@@ -5,6 +5,13 @@ FLOW_BUILD = build/flow/$(FLOW_VARIANT)
 FLOW_RESULTS = $(CURDIR)/build/flow/orfs/results/asap7/sawfly_met/$(FLOW_VARIANT)
 FLOW_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+# SPEED GRADE
+# The design file names the grade's constraints folder, its defines and the core clock, which synthesis targets.
+# The design file is an input of synthesis, so these need no signature of their own.
+FLOW_CONSTRAINTS := $(shell python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["flow"]["sdc"][0]))' $(DESIGN_JSON))
+FLOW_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
+FLOW_CORE_PS := $(shell python3 -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN_JSON))
+
 # The platform overwrites DONT_USE_CELLS, so the full list goes on make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -14,7 +21,10 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
 	WORK_HOME=$(CURDIR)/build/flow/orfs \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	ABC_CLOCK_PERIOD_IN_PS=$(FLOW_CORE_PS) \
+	VERILOG_DEFINES="$(FLOW_DEFINES)" \
+	SDC_FILE=$(CURDIR)/$(FLOW_CONSTRAINTS)/func.sdc
 
 # STAGE SIGNATURES
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a signature of its
@@ -48,7 +58,8 @@ flow-synth: $(FLOW_BUILD)/1_synth.v
 # Each stage reads the database of the one before and writes its own, so any stage can be run again alone with
 # make flow-stage-NAME.
 FLOW_STAGE_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(CURDIR)/constraints/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+	FLOW_HOME=$(FLOW_HOME) FLOW_CONSTRAINTS=$(CURDIR)/$(FLOW_CONSTRAINTS) \
+	FLOW_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/shift.sdc
 FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 define flow_stage
@@ -58,7 +69,7 @@ define flow_stage
 endef
 
 # The stages in order, and the inputs of each beyond its own script and flow/load.tcl.
-FLOW_SDCS = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FLOW_SDCS = $(FLOW_CONSTRAINTS)/func.sdc $(FLOW_CONSTRAINTS)/shift.sdc $(FLOW_CONSTRAINTS)/common.sdc
 FLOW_INPUTS_global_place = $(FLOW_SDCS)
 FLOW_INPUTS_stitch = $(FLOW_SDCS)
 FLOW_INPUTS_resize = $(FLOW_SDCS)
@@ -167,7 +178,7 @@ endef
 .PHONY: flow-check
 flow-check: $(FLOW_PLACED)
 	for mode in func shift; do \
-		$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$< CHECK_SDC=constraints/$$mode.sdc openroad -no_init -no_splash -exit \
+		$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$< CHECK_SDC=$(FLOW_CONSTRAINTS)/$$mode.sdc openroad -no_init -no_splash -exit \
 			flow/check_constraints.tcl > $(FLOW_BUILD)/logs/check_constraints_$$mode.log 2>&1; \
 		status=$$?; grep "^CONSTRAINTS" $(FLOW_BUILD)/logs/check_constraints_$$mode.log || tail -20 $(FLOW_BUILD)/logs/check_constraints_$$mode.log; \
 		test $$status -eq 0 || exit 1; \
@@ -227,6 +238,7 @@ ci-flow: flow-check flow-check-test flow-early
 # check on the final database and the project's own checks. It runs for hours, outside CI, and every part runs
 # even when an earlier one fails, so that one pass lists every miss.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CONFIG ?= signoff/sawfly_met.toml
 
 .PHONY: flow-columns flow-final-check flow-picture-final signoff signoff-record
 flow-columns: $(FLOW_BUILD)/final.odb
@@ -249,7 +261,7 @@ flow-picture-final: $(FLOW_BUILD)/final.gds
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/sawfly_met.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) flow-columns || status=1; \
 	$(MAKE) flow-final-check || status=1; \
 	$(MAKE) flow-timing-final || status=1; \
@@ -261,4 +273,4 @@ signoff: $(FLOW_BUILD)/final.gds
 # Only after a change whose figures are meant to move: sign-off runs again on the finished build and rewrites
 # runs/signoff.csv, which is then committed with the change.
 signoff-record: $(FLOW_BUILD)/final.gds
-	signoff run signoff/sawfly_met.toml --record --out build/signoff/record
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record

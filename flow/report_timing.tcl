@@ -38,7 +38,7 @@ if {$::env(REPORT_PARASITICS) eq "extract"} {
 # it stands, so parasitics go in before it and again after it, when the clocks are known.
 annotate
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
 annotate
 if {$::env(REPORT_PARASITICS) eq "extract"} {
   file delete $spef
