@@ -32,4 +32,35 @@ function:
 	signoff run signoff/sawfly_met.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: model-test tables-check function eco1-function xcheck-rtl xcheck-test ci-flow slvt-share
+# The checks on the sources and the flow through global placement share no files, so they run side by side unless
+# CI_SERIAL=1. Each step keeps its output in build/ci/ and prints it whole when it ends, with its wall time on a
+# line of its own. A step that fails stops its group.
+CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function eco1-function xcheck-rtl xcheck-test
+CI_FLOW_STEPS = ci-flow slvt-share
+CI_SERIAL ?= 0
+
+.PHONY: ci ci-group
+ci:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@start=$$(date +%s); \
+	if [ "$(CI_SERIAL)" = 1 ]; then \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)"; status=$$?; \
+	else \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_FLOW_STEPS)" & flow=$$!; \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)"; status=$$?; \
+		wait $$flow || status=1; \
+	fi; \
+	echo "CI STEPS"; cat build/ci/times.txt; \
+	printf 'CI TOTAL %d s, %s\n' $$(( $$(date +%s) - start )) $$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	exit $$status
+
+ci-group:
+	@for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; status=$$?; \
+		line=$$(printf 'CI STEP %-24s %5d s %s' $$step $$(( $$(date +%s) - start )) $$([ $$status -eq 0 ] && echo pass || echo FAIL)); \
+		{ echo "== $$step"; cat build/ci/$$step.log; echo "$$line"; } > build/ci/$$step.out; \
+		flock build/ci/print.lock sh -c "cat build/ci/$$step.out; echo '$$line' >> build/ci/times.txt"; \
+		[ $$status -eq 0 ] || exit 1; \
+	done

@@ -46,7 +46,7 @@ $(FLOW_BUILD)/1_synth.sig: FORCE
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sig
 	$(FLOW_ORFS) clean_synth
-	$(FLOW_ORFS) $(FLOW_RESULTS)/1_2_yosys.v
+	start=$$(date +%s); $(FLOW_ORFS) $(FLOW_RESULTS)/1_2_yosys.v; echo "STAGE synth $$(( $$(date +%s) - start )) s"
 	mkdir -p $(FLOW_BUILD)
 	cp $(CURDIR)/build/flow/orfs/reports/asap7/sawfly_met/$(FLOW_VARIANT)/synth_counts.txt $(FLOW_BUILD)/
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
@@ -64,7 +64,8 @@ FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_T
 
 define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
-	$(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+	start=$$(date +%s); $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; echo "STAGE $(1) $$(( $$(date +%s) - start )) s"
 	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE\|^ECO" $(FLOW_BUILD)/logs/$(1).log || true
 endef
 
