@@ -308,7 +308,7 @@ placement:
   pins.
 * Chain 8 holds the ``clk_ring`` flops of the ring node.
 * A synchronizer's first stage is always followed by its second stage, so no chain ends on a first stage.
-* The four ``reset_sync`` flops (``DFFASRHQNx1``) are in no chain.
+* The ``reset_sync`` flops (``DFFASRHQNx1``) are in no chain: four in release 1.0, fourteen with ``EDGE_RESETS``.
 
 With this netlist chains 0 to 7 hold 1,017 or 1,018 flops each, and chain 8 holds 302. ``SDFH`` has only an inverted output,
 so the data inverts at every flop. ``scan_chains.txt`` in the build folder lists every chain in order for the shift

@@ -15,12 +15,13 @@ plan, power grid and clock plan in doc/floorplan.rst.
 Parameters
 ----------
 
-========== ======= =====================================================================
-Name       Default Meaning
-========== ======= =====================================================================
-LANES      8       alpha lanes, 8 to 16
-RING_NODE  7'h01   node number of this block on the configuration ring
-========== ======= =====================================================================
+=========== ======= ====================================================================
+Name        Default Meaning
+=========== ======= ====================================================================
+LANES       8       alpha lanes, 8 to 16
+RING_NODE   7'h01   node number of this block on the configuration ring
+EDGE_RESETS 0       1 gives the ready and valid outputs reset synchronizers at their pins
+=========== ======= ====================================================================
 
 ``LANES`` moves the size most. The first synthesis in ASAP7 gave 86,971 cells at 16 lanes and 62,799 at 8 lanes,
 so we set 8, the count nearest the 49,000 placed cells first estimated. The block's size is therefore the one
@@ -433,6 +434,13 @@ Clocks, resets and crossings
 edges of its clock. With ``test_mode`` high the synchronizer is bypassed and the port drives the reset directly. All
 other logic uses the synchronized reset synchronously.
 
+The 1.1 GHz grade sets ``EDGE_RESETS`` (define ``SAWFLY_EDGE_RESETS``). Each ``link_rx`` and ``met_sum`` then gates
+its ``link*_ready`` or ``met_valid`` with a ``reset_sync`` of its own, ``u_port_reset``, fed by ``rst_core_n``, so
+that no output path starts at ``u_core_reset`` on the far side of the die. The gated registers are reset by the core
+reset and cannot rise before the second edge after it ends, so the outputs behave as with one synchronizer even
+when a copy resolves the release one edge apart from ``u_core_reset``. The default keeps the single synchronizer of
+release 1.0.
+
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -547,7 +555,8 @@ Register names kept for the flow
 The column placement and the constraints find registers by these names: lanes ``g_lane[N].u_lane`` with
 ``probe_eta_q``, ``probe_phi_q`` and ``acc_q``; ``u_broadcast`` with ``head_q`` and ``dist_q``; ``u_cordic`` with
 ``g_stage[N]`` holding ``x_q``, ``y_q`` and ``z_q``; ``u_ring`` for the ring node; ``bit_sync`` instances with
-``stage1_q`` and ``stage2_q``; ``u_core_reset`` and ``u_ring_reset``.
+``stage1_q`` and ``stage2_q``; ``u_core_reset`` and ``u_ring_reset``, and with ``EDGE_RESETS`` the copies
+``g_link[N].u_link_rx.g_port_reset.u_port_reset`` and ``u_met_sum.g_port_reset.u_port_reset``.
 
 RTL freeze
 ----------

@@ -62,9 +62,12 @@ FLOW_STAGE_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW
 	FLOW_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/shift.sdc
 FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# A variant may replace a stage's script with its own copy in flow/<variant>/.
+flow_script = $(or $(wildcard flow/$(FLOW_VARIANT)/$(1).tcl),flow/$(1).tcl)
+
 define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
-	start=$$(date +%s); $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	start=$$(date +%s); $(FLOW_OPENROAD) $(call flow_script,$(1)) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; echo "STAGE $(1) $$(( $$(date +%s) - start )) s"
 	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE\|^ECO" $(FLOW_BUILD)/logs/$(1).log || true
 endef
@@ -90,7 +93,7 @@ FLOW_CHAIN = 1_synth:floorplan floorplan:macros macros:pins pins:taps taps:pdn p
 
 define flow_stage_rules
 $(FLOW_BUILD)/$(1).sig: $(FLOW_BUILD)/$(2).sig FORCE
-	$$(call signature,$(FLOW_BUILD)/$(2).sig flow/$(1).tcl flow/load.tcl $(FLOW_INPUTS_$(1)),$(FLOW_THREADS))
+	$$(call signature,$(FLOW_BUILD)/$(2).sig $(call flow_script,$(1)) flow/load.tcl $(FLOW_INPUTS_$(1)),$(FLOW_THREADS))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sig | $(if $(filter 1_synth,$(2)),$(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/$(2).odb)
 	$$(call flow_stage,$(1))

@@ -1,7 +1,11 @@
 // Receiver for one regional link with a two-entry skid buffer, framing check and first-word hold-off.
-module link_rx (
+module link_rx #(
+  parameter bit PORT_RESET = 1'b0       // link_ready gated by a reset synchronizer of its own
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,      // reset port, for PORT_RESET
+  input  logic        test_mode,
   input  logic        link_valid,
   input  logic [63:0] link_data,
   input  logic        accept_enable,
@@ -39,7 +43,23 @@ module link_rx (
   logic        period_start;
   logic        place_open;
 
-  assign link_ready = ready_q & rst_n;
+  // With PORT_RESET the ready output is gated by a reset synchronizer beside the link's pins, so that its path does
+  // not start at the core's shared synchronizer across the die. Both release two clock edges after the port.
+  if (PORT_RESET) begin : g_port_reset
+    logic port_rst_n;
+
+    reset_sync u_port_reset (
+      .clk(clk),
+      .rst_in_n(rst_async_n),
+      .test_mode(test_mode),
+      .rst_out_n(port_rst_n)
+    );
+
+    assign link_ready = ready_q & port_rst_n;
+  end else begin : g_core_reset
+    assign link_ready = ready_q & rst_n;
+  end
+
   assign push = link_valid & link_ready;
   assign push_first = push & link_data[FIRST_BIT];
 

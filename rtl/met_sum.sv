@@ -1,7 +1,11 @@
 // Saturating projection sums, vectoring request and MET word.
-module met_sum (
+module met_sum #(
+  parameter bit PORT_RESET = 1'b0                 // met_valid gated by a reset synchronizer of its own
+) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_async_n,    // reset port, for PORT_RESET
+  input  logic                  test_mode,
   input  logic                  out_valid,
   input  logic                  out_mode,
   input  logic signed [17:0]    out_px,
@@ -133,7 +137,20 @@ module met_sum (
   end
 
   // The valid output falls with the reset itself, not a cycle after it.
-  assign met_valid = met_valid_q & rst_n;
+  if (PORT_RESET) begin : g_port_reset
+    logic port_rst_n;
+
+    reset_sync u_port_reset (
+      .clk(clk),
+      .rst_in_n(rst_async_n),
+      .test_mode(test_mode),
+      .rst_out_n(port_rst_n)
+    );
+
+    assign met_valid = met_valid_q & port_rst_n;
+  end else begin : g_core_reset
+    assign met_valid = met_valid_q & rst_n;
+  end
   assign met_data = met_data_q;
   assign met_sent = met_valid;
   assign met_sent_slot = met_slot_q;

@@ -1,7 +1,12 @@
 // Pileup-weighted missing transverse energy unit, top level.
 module sawfly_met #(
   parameter int         LANES = 8,
-  parameter logic [6:0] RING_NODE = 7'h01
+  parameter logic [6:0] RING_NODE = 7'h01,
+`ifdef SAWFLY_EDGE_RESETS
+  parameter bit         EDGE_RESETS = 1'b1
+`else
+  parameter bit         EDGE_RESETS = 1'b0
+`endif
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
@@ -76,9 +81,13 @@ module sawfly_met #(
   logic [3:0]       framing_error;
 
   for (genvar k = 0; k < 4; k++) begin : g_link
-    link_rx u_link_rx (
+    link_rx #(
+      .PORT_RESET(EDGE_RESETS)
+    ) u_link_rx (
       .clk(clk_core),
       .rst_n(core_rst_n),
+      .rst_async_n(rst_core_n),
+      .test_mode(test_mode),
       .link_valid(link_valid[k]),
       .link_data(link_data[k]),
       .accept_enable(config_valid),
@@ -573,9 +582,13 @@ module sawfly_met #(
   );
 
   // MET SUMS
-  met_sum u_met_sum (
+  met_sum #(
+    .PORT_RESET(EDGE_RESETS)
+  ) u_met_sum (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .rst_async_n(rst_core_n),
+    .test_mode(test_mode),
     .out_valid(out_valid),
     .out_mode(out_mode),
     .out_px(out_px),

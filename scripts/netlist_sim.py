@@ -56,13 +56,14 @@ def cell_models(out_dir):
     return out
 
 
-def simulate(name, out_dir, sources, top, plusargs):
+def simulate(name, out_dir, sources, top, plusargs, defines=()):
     """Compile with Icarus and run; return the simulation's output lines."""
     binary = os.path.join(out_dir, name + ".vvp")
     compile_log = os.path.join(out_dir, name + "_compile.log")
     if os.path.exists(binary):
         os.remove(binary)
-    status = run(["iverilog", "-g2012", "-o", binary, "-s", top] + sources, compile_log)
+    options = ["-D" + define for define in defines]
+    status = run(["iverilog", "-g2012", "-o", binary, "-s", top] + options + sources, compile_log)
     if status != 0:
         raise CheckError("Icarus could not compile %s (see %s)" % (name, compile_log))
     sim_log = os.path.join(out_dir, name + ".log")
