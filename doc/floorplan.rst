@@ -16,7 +16,8 @@ Outline
 
 The core is sized for 54% utilization of cells and macros, with every flop counted at the area of the scan flop that
 replaces it (``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), because the scan swap comes after the
-outline is drawn. The four reset synchronizer flops have no scan twin and keep their own area.
+outline is drawn. The reset synchronizer flops (four, or fourteen with ``EDGE_RESETS``) have no scan twin and keep
+their own area.
 
 * Cells and macros with scan flops: 10,462 um2, of which the nine macros are 2,107 um2 (8.36 x 28 um each) and the
   8,441 swapped flops 3,077 um2.

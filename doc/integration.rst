@@ -201,7 +201,7 @@ ring registers     not affected                                   back to their 
 ================== ============================================== ==============================================
 
 The top must keep two rules. No ring packet may start within three ``clk_ring`` cycles after ``rst_ring_n`` rises, and
-``test_mode`` must stay low in functional use, because it bypasses both reset synchronizers. Link words offered during
+``test_mode`` must stay low in functional use, because it bypasses every reset synchronizer. Link words offered during
 a core reset or before the transfer after it are not taken. The full behaviour is specified in "Sawfly-MET
 interface", section "Resets".
 
@@ -231,7 +231,7 @@ Chain Clock      Flops   Output
 8     clk_ring   300     not inverted
 ===== ========== ======= ==================
 
-The four reset synchronizer flops are in no chain.
+The reset synchronizer flops are in no chain (four in release 1.0, fourteen in the 1.1 GHz grade).
 
 Supplies
 --------

@@ -436,10 +436,12 @@ other logic uses the synchronized reset synchronously.
 
 The 1.1 GHz grade sets ``EDGE_RESETS`` (define ``SAWFLY_EDGE_RESETS``). Each ``link_rx`` and ``met_sum`` then gates
 its ``link*_ready`` or ``met_valid`` with a ``reset_sync`` of its own, ``u_port_reset``, fed by ``rst_core_n``, so
-that no output path starts at ``u_core_reset`` on the far side of the die. The gated registers are reset by the core
-reset and cannot rise before the second edge after it ends, so the outputs behave as with one synchronizer even
-when a copy resolves the release one edge apart from ``u_core_reset``. The default keeps the single synchronizer of
-release 1.0.
+that no output path starts at ``u_core_reset`` on the far side of the die. The registers behind the gates
+(``ready_q``, ``met_valid_q``) are reset by ``core_rst_n`` and load no earlier than the third clock edge after
+``rst_core_n`` rises, or the fourth when ``u_core_reset`` resolves the release late, while each copy ends its reset
+after the second or third edge. The outputs therefore behave as with one synchronizer, whichever edge each
+synchronizer resolves to, and ``link*_ready`` also waits for the configuration transfer. The default keeps the
+single synchronizer of release 1.0.
 
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,8 +557,7 @@ Register names kept for the flow
 The column placement and the constraints find registers by these names: lanes ``g_lane[N].u_lane`` with
 ``probe_eta_q``, ``probe_phi_q`` and ``acc_q``; ``u_broadcast`` with ``head_q`` and ``dist_q``; ``u_cordic`` with
 ``g_stage[N]`` holding ``x_q``, ``y_q`` and ``z_q``; ``u_ring`` for the ring node; ``bit_sync`` instances with
-``stage1_q`` and ``stage2_q``; ``u_core_reset`` and ``u_ring_reset``, and with ``EDGE_RESETS`` the copies
-``g_link[N].u_link_rx.g_port_reset.u_port_reset`` and ``u_met_sum.g_port_reset.u_port_reset``.
+``stage1_q`` and ``stage2_q``; ``u_core_reset`` and ``u_ring_reset``.
 
 RTL freeze
 ----------

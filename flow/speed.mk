@@ -13,6 +13,11 @@ constraints-1100:
 constraints-1100-check:
 	python3 scripts/gen_sdc_1100.py --check
 
+# The grade's bench, coverage and mutants run on its own setting of the RTL.
+.PHONY: function-1100
+function-1100:
+	signoff run signoff/sawfly_met_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_1100
+
 grade-1100:
 	$(MAKE) $(TARGET) $(GRADE_1100)
 
@@ -53,3 +58,39 @@ xcheck-test-1100:
 		|| (echo "XCHECK TEST FAIL: the unknown ready outputs were not reported"; \
 		tail -5 $(VERIF)/logs/xcheck_test_1100.log; exit 1)
 	@echo "XCHECK TEST PASS: the check failed on RTL whose link port reset is unconnected"
+
+# RESET COPIES
+# The 1.0 gating and EDGE_RESETS side by side on the same traffic, with every pattern of copies releasing one edge
+# late. A copy held in reset for 200 edges at the end must show, or the comparison is void.
+EDGE_RESET_SOURCES = tb/kit_cells.svh rtl/models/fakeregfile_64x64.sv $(FLOW_SOURCES) scripts/edge_reset_tb.sv
+
+.PHONY: edge-reset-check
+edge-reset-check:
+	@mkdir -p $(VERIF)/logs
+	@iverilog -g2012 -o $(VERIF)/edge_reset.vvp -s edge_reset_tb $(EDGE_RESET_SOURCES) \
+		> $(VERIF)/logs/edge_reset_compile.log 2>&1 || (tail -5 $(VERIF)/logs/edge_reset_compile.log; exit 1)
+	$(call verdict,vvp -n $(VERIF)/edge_reset.vvp +seed=1,edge_reset,EDGE RESET)
+	@grep "^SUMMARY" $(VERIF)/logs/edge_reset.log
+	@grep -q "^EDGE RESET PASS" $(VERIF)/logs/edge_reset.log
+
+# The faulty copy of the RTL leaves link_ready ungated by the link receivers' own reset copy. The outputs are compared
+# once a cycle, so the fault shows only where a reset falls before the sample while a link is ready (twice in 64).
+EDGE_RESET_FAULT = $(VERIF)/edge_reset_fault
+.PHONY: edge-reset-test
+edge-reset-test:
+	@rm -rf $(EDGE_RESET_FAULT)
+	@mkdir -p $(EDGE_RESET_FAULT)/rtl/models $(VERIF)/logs
+	@cp rtl/*.sv $(EDGE_RESET_FAULT)/rtl/
+	@cp rtl/models/*.sv $(EDGE_RESET_FAULT)/rtl/models/
+	@sed -i "s/assign link_ready = ready_q & port_rst_n;/assign link_ready = ready_q;/" $(EDGE_RESET_FAULT)/rtl/link_rx.sv
+	@! cmp -s rtl/link_rx.sv $(EDGE_RESET_FAULT)/rtl/link_rx.sv \
+		|| (echo "EDGE RESET TEST FAIL: the gate of link_ready was not found in rtl/link_rx.sv"; exit 1)
+	@iverilog -g2012 -o $(EDGE_RESET_FAULT)/edge_reset.vvp -s edge_reset_tb \
+		$(patsubst rtl/%,$(EDGE_RESET_FAULT)/rtl/%,$(filter rtl/%,$(EDGE_RESET_SOURCES))) tb/kit_cells.svh \
+		scripts/edge_reset_tb.sv > $(VERIF)/logs/edge_reset_test_compile.log 2>&1 \
+		|| (tail -5 $(VERIF)/logs/edge_reset_test_compile.log; exit 1)
+	@vvp -n $(EDGE_RESET_FAULT)/edge_reset.vvp +seed=1 > $(VERIF)/logs/edge_reset_test.log 2>&1 || true
+	@grep -q "^EDGE RESET FAIL: [1-9][0-9]* mismatches before the control" $(VERIF)/logs/edge_reset_test.log \
+		|| (echo "EDGE RESET TEST FAIL: the comparison passed RTL whose link_ready ignores its reset"; \
+		tail -5 $(VERIF)/logs/edge_reset_test.log; exit 1)
+	@echo "EDGE RESET TEST PASS: the comparison failed on RTL whose link_ready ignores its reset"
