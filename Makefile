@@ -36,7 +36,7 @@ function:
 # CI_SERIAL=1. Each step keeps its output in build/ci/ and prints it whole when it ends, with its wall time on a
 # line of its own. A step that fails stops its group.
 CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function function-1100 eco1-function xcheck-rtl \
-	xcheck-test xcheck-rtl-1100 xcheck-test-1100 edge-reset-check edge-reset-test
+	xcheck-test xcheck-rtl-1100 xcheck-test-1100 edge-reset-check edge-reset-test dropin-test
 CI_FLOW_STEPS = ci-flow slvt-share
 CI_SERIAL ?= 0
 

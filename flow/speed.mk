@@ -94,3 +94,23 @@ edge-reset-test:
 		|| (echo "EDGE RESET TEST FAIL: the comparison passed RTL whose link_ready ignores its reset"; \
 		tail -5 $(VERIF)/logs/edge_reset_test.log; exit 1)
 	@echo "EDGE RESET TEST PASS: the comparison failed on RTL whose link_ready ignores its reset"
+
+# DROP-IN
+# The grade's abstract must have release 1.0's outline and every pin shape of it, the supply straps included.
+GRADE_1100_LEF ?= build/views/1100/lef/sawfly_met.lef
+.PHONY: dropin-check dropin-test
+dropin-check:
+	$(call verdict,openroad -python -exit scripts/check_lef_dropin.py views/sawfly_met.lef $(GRADE_1100_LEF),dropin,DROPIN)
+
+# The faulty copy of the 1.0 abstract has met_valid moved up by 72 nm.
+dropin-test:
+	@mkdir -p $(VERIF)/logs
+	@sed '/^  PIN met_valid$$/,/^  END met_valid$$/ s/RECT 174.876 60.528 174.960 60.552/RECT 174.876 60.600 174.960 60.624/' \
+		views/sawfly_met.lef > $(VERIF)/dropin_fault.lef
+	@! cmp -s views/sawfly_met.lef $(VERIF)/dropin_fault.lef \
+		|| (echo "DROPIN TEST FAIL: the met_valid shape was not found in views/sawfly_met.lef"; exit 1)
+	@! openroad -python -exit scripts/check_lef_dropin.py views/sawfly_met.lef $(VERIF)/dropin_fault.lef \
+		> $(VERIF)/logs/dropin_test.log 2>&1 || (echo "DROPIN TEST FAIL: the check passed a moved pin"; exit 1)
+	@grep -q "^met_valid: 2 of its shapes differ" $(VERIF)/logs/dropin_test.log \
+		|| (echo "DROPIN TEST FAIL: the moved pin was not named"; tail -5 $(VERIF)/logs/dropin_test.log; exit 1)
+	@echo "DROPIN TEST PASS: the check failed on an abstract with met_valid moved"
