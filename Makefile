@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/speed.mk
+include flow/speed_read.mk
 include scripts/checks.mk
 include eco/eco1.mk
 
