@@ -139,6 +139,24 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "CLOCKSKEW $delay_count delay buffers ahead of clock gates"
 
+# CLOCK CELLS HELD
+# The legalization of the shift repair moved 957 of the 1,039 clock drivers by up to 3 um, which moved arrivals by
+# up to 21 ps after the functional repair had timed them. Every cell that drives a clock net stays where it is from
+# here on.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+puts "CLOCKSKEW $held clock drivers held in place"
+
 check_placement -verbose
 global_connect
 
