@@ -36,10 +36,10 @@ views-abstract: views-routed
 # model of that corner is written.
 VIEWS_MODEL_SDC = $(VIEWS_BUILD)/model_sdc
 
-views-corners: views-routed constraints/func.sdc constraints/common.sdc
+views-corners: views-routed $(FLOW_CONSTRAINTS)/func.sdc $(FLOW_CONSTRAINTS)/common.sdc
 	rm -rf $(VIEWS_MODEL_SDC)
 	mkdir -p $(VIEWS_MODEL_SDC)
-	cp constraints/func.sdc constraints/common.sdc $(VIEWS_MODEL_SDC)/
+	cp $(FLOW_CONSTRAINTS)/func.sdc $(FLOW_CONSTRAINTS)/common.sdc $(VIEWS_MODEL_SDC)/
 	sed -i '/^set_driving_cell /d' $(VIEWS_MODEL_SDC)/common.sdc
 	! grep -q set_driving_cell $(VIEWS_MODEL_SDC)/*.sdc
 	for process in $(VIEWS_PROCESSES); do \
@@ -57,16 +57,16 @@ views-corners: views-routed constraints/func.sdc constraints/common.sdc
 # constraints/ take their port references from a procedure of the sign-off command, which the integrator lacks. The
 # hand-off copy names one register clock pin for each clock, from the arrivals of one session a corner, and stands
 # alone.
-views-sdc: views-corners constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+views-sdc: views-corners $(FLOW_CONSTRAINTS)/func.sdc $(FLOW_CONSTRAINTS)/shift.sdc $(FLOW_CONSTRAINTS)/common.sdc
 	rm -rf $(VIEWS_BUILD)/sdc
 	for process in $(VIEWS_PROCESSES); do \
-		$(VIEWS_ENV) VIEWS_PROCESS=$$process VIEWS_SOURCES=$(CURDIR)/constraints FLOW_THREADS=4 \
+		$(VIEWS_ENV) VIEWS_PROCESS=$$process VIEWS_SOURCES=$(CURDIR)/$(FLOW_CONSTRAINTS) FLOW_THREADS=4 \
 			openroad -no_init -no_splash -threads 4 -exit flow/views_sdc.tcl > $(VIEWS_BUILD)/logs/sdc_$$process.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for process in $(VIEWS_PROCESSES); do \
 		grep -h "^VIEWS" $(VIEWS_BUILD)/logs/sdc_$$process.log || tail -20 $(VIEWS_BUILD)/logs/sdc_$$process.log; \
 	done; exit $$status
-	python3 scripts/write_view_sdc.py constraints $(VIEWS_BUILD)/sdc $(shell echo $(VIEWS_PROCESSES) | tr A-Z a-z)
+	python3 scripts/write_view_sdc.py $(FLOW_CONSTRAINTS) $(VIEWS_BUILD)/sdc $(shell echo $(VIEWS_PROCESSES) | tr A-Z a-z)
 
 # PLACEMENT SCRIPT
 # The column script runs as the integrator would run it, on the supply netlist and the floorplan, and must give
@@ -128,7 +128,7 @@ views-check: views-abstract views-corners views-sdc
 VIEWS_SDC_CHECK = $(VIEWS_BUILD)/check/sdc
 VIEWS_SDC_TABLES = $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach source,constraints view,\
 	$(VIEWS_SDC_CHECK)/$(source)_$(mode)_$(corner).tsv)))
-VIEWS_SDC_SOURCE_constraints = $(CURDIR)/constraints
+VIEWS_SDC_SOURCE_constraints = $(CURDIR)/$(FLOW_CONSTRAINTS)
 VIEWS_SDC_SOURCE_view = $(CURDIR)/$(VIEWS_BUILD)/sdc
 
 VIEWS_SDC_NETLIST_view = VIEWS_NETLIST=$(CURDIR)/$(VIEWS_BUILD)/netlist/sawfly_met.v

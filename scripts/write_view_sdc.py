@@ -79,8 +79,8 @@ def main():
         print("VIEWS SDC FAIL: %s" % error)
         return 1
     with open(os.path.join(arguments.output, "common.sdc"), "w") as handle:
-        handle.write("# Written by make views (flow/views_sdc.tcl, scripts/write_view_sdc.py) from constraints/common.sdc "
-                     "and the routed database.\n\n")
+        handle.write("# Written by make views (flow/views_sdc.tcl, scripts/write_view_sdc.py) from %s/common.sdc "
+                     "and the routed database.\n\n" % os.path.normpath(arguments.sources))
         handle.write(text)
     for mode in ("func", "shift"):
         shutil.copyfile(os.path.join(arguments.sources, "%s.sdc" % mode), os.path.join(arguments.output, "%s.sdc" % mode))
