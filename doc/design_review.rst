@@ -18,6 +18,10 @@ Tests named ``+test=NAME`` are runs of the top-level testbench. Model tests are 
 The floorplan check is scripts/check_floorplan.py, and the other checks named are those of the ``signoff`` command.
 This table says which check covers each finding. Whether the check passes is recorded by the run itself.
 
+S1 to S3 come from the review of the 1.1 GHz grade's plan against its budgets and the 1.0 records. S4 is a fresh
+review of the change that S1 asked for (``EDGE_RESETS``), made from the specification and the change by a reviewer
+who had no part in it, who worked the reset cases through it and probed them by simulation.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 5 26 24
@@ -189,4 +193,44 @@ This table says which check covers each finding. Whether the check passes is rec
      - none
      - bench ``+test=core_reset`` and every run, four-state reset check, gate-level simulation, scan flush, sign-off
        power and IR drop
-
+   * - S1
+     - At 0.909 ns the latest ``met_valid`` and ``link*_ready`` outputs miss their unchanged 550 ps and 450 ps budgets
+       once derated (about -15 to -25 ps and 0 to -5 ps estimated from the 1.0 model). Both start at
+       ``u_core_reset.u_stage2``, one register that gates outputs on the west and the east edge.
+     - high
+     - yes
+     - With ``EDGE_RESETS`` each link receiver and the MET sums gate their output with a reset synchronizer of their
+       own beside their pins (specification, "Clocks, resets and crossings"). The budgets stay as locked.
+     - run record "Release 1.0 timed at 909 ps" (``met_valid`` -12.4 ps, ``link3_ready`` +9.2 ps from
+       ``u_core_reset.u_stage2`` on the 1.0 database); sign-off's port budgets on the grade's database
+   * - S2
+     - The 1.0 database reads about -56 ps at 0.909 ns. A gate of "placed WNS within 5% of the period" would accept
+       -45 ps, extraction then costs 8 to 15 ps, and the ECO stage repairs hold, slew and capacitance only.
+     - high
+     - yes
+     - An attempt is routed only with WNS at SS of at least +15 ps after the placement repairs and at least 0 after
+       the repair on global routes. The ECO stage is not counted on for setup.
+     - the run table's placed and global-route WNS of every attempt (runs/runs.rst, run record "The 1.1 GHz grade
+       at placement and global route")
+   * - S3
+     - The supply pins are 1.0's M9 straps (18 VDD and 17 VSS shapes), so any change on M9 fails the drop-in and
+       the chip's straps no longer land on the block's.
+     - low
+     - no
+     - The grid is 1.0's; metal added for IR goes below M9.
+     - ``make dropin-check`` (the grade's LEF against ``views/sawfly_met.lef``, every pin shape; ``make
+       dropin-test`` shows it failing on a moved pin); sign-off's IR drop on the grade's database
+   * - S4
+     - Reset cases through ``EDGE_RESETS``: assertion in traffic, release clear of an edge and near it with each
+       synchronizer resolving one edge early or late, ``test_mode``, ``scan_en`` and a ring reset alone. All held:
+       ``ready_q`` and ``met_valid_q`` load no earlier than the third edge after ``rst_core_n`` rises, after every
+       copy has released. Three low findings: the specification's bound was worded wrongly, four documents still
+       gave 1.0's synchronizer counts, and the default build leaves two inputs of ``link_rx`` and ``met_sum``
+       unread (Verilator lint only).
+     - low
+     - no
+     - The specification gives the bound as above and the counts of both settings. The unread inputs stay, since
+       no project check reads lint warnings.
+     - ``make edge-reset-check`` (the 1.0 gating and ``EDGE_RESETS`` side by side through 64 core resets with
+       every pattern of late copies, ending with a held copy that must show) and ``make edge-reset-test``; the
+       bench on both settings (``make function``, ``make function-1100``); ``make xcheck-rtl-1100``

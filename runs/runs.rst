@@ -32,6 +32,11 @@ route-5 (views)     gated RTL, 58,897 cells          ECO route, views   -       
 release-1 (v1.0)    gated RTL, 58,897 cells          sign-off, release  +34.7    0        +10.3     0        0        11,199     14_release_1_0
 eco1-touched        ECO 1 on release-1, 56 cells     touched-net route  -        -        -         -        0 (15)   -          15_eco1
 eco1 (v1.1)         ECO 1 on release-1, 56 cells     sign-off (open)    +34.7    0        +10.5     0        0        11,198     15_eco1
+s1100-a0            1.0 RTL at 909 ps, 58,897 cells  global route       +5.4     0        +9.5      0        -        10,278     17_speed_attempts
+s1100-a1            EDGE_RESETS, 58,703 cells        global route       -10.0    -10.0    +7.9      0        -        10,264     17_speed_attempts
+s1100-a2            EDGE_RESETS, 58,703 cells        global route       -3.4     -3.4     +13.2     0        -        10,264     17_speed_attempts
+s1100-a3            EDGE_RESETS, 58,703 cells        global route       +6.2     0        +9.8      0        -        10,264     17_speed_attempts
+s1100-a4            EDGE_RESETS, 58,703 cells        global route       +4.9     0        +11.4     0        -        10,264     17_speed_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -52,3 +57,7 @@ after the repair.
 eco1-touched is round 7 of the fourth attempt at routing only the touched nets: the router ended with no marker,
 and sign-off's routing check found the 15 corner spacing markers in brackets. eco1 is ECO 1 as ``make eco1`` builds
 it, every net routed again on its guides; its sign-off is open only on the ECO's own bound on rerouted nets.
+
+The s1100 rows are the 1.1 GHz grade at 909 ps. Their WNS, TNS and hold are those after the repair on global routes;
+the WNS after the placement repairs, which the routing gate also judges, was -0.6, +13.9, +6.7, +11.5 and +18.0 ps
+(run record 17). Their area is from global placement.
