@@ -20,6 +20,17 @@ runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the 
 below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets,
 and two of our own checks of its database did not finish.
 
+**The 1.1 GHz grade, `sawfly_met_1100`, is in progress and has no release yet.** It is the same block with
+`clk_core` at 909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). Its release is to
+be 1.2.
+
+Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 in this session ended `SIGNOFF PASS
+sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/signoff.csv`), and every one of our
+own checks passed. It took 2 h 34 min on this 15-core machine. Its final DEF has the sha256
+`ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43`, kept here to compare later runs with. The
+commits after 3a95fd7 leave release 1.0's synthesized netlist unchanged apart from the source paths in its
+attributes; a `make signoff` at the latest commit has not been run.
+
 ![layout](doc/layout.png)
 
 The picture is the routed block of the release run (M2 to M4): the eight bank macros in back-to-back pairs at the north
@@ -121,6 +132,34 @@ The same sign-off of release 1.0 at commit 92bb7ce passed again (`SIGNOFF PASS s
 Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
 are estimates.
 
+## Speed grade 1.1 GHz (release 1.2, in progress)
+
+The grade runs `clk_core` at 909 ps in func and keeps everything else of 1.0 in time: the ring and shift clocks,
+the uncertainties, and the port budgets of 450 ps, 550 ps and 4 ns. Outline, keep-out, macros, pins and power grid
+are 1.0's, so that the part drops into the same slot. `design_1100.json` selects `EDGE_RESETS`, which gives the
+ready and valid outputs reset synchronizers of their own at their pins. Its constraints are written from 1.0's into
+`constraints/1100/` (`make constraints-1100`, checked in CI). The flow variant `1100` replaces three stage scripts
+with the copies in `flow/1100/`. Its sign-off configuration is `signoff/sawfly_met_1100.toml`, with the locked
+`signoff/sawfly_met_1100.limits.toml`. `make signoff-1100` builds and judges it, and `make grade-1100 TARGET=name`
+runs any flow target for it. doc/speed_grade.rst gives the plan and where the picoseconds go.
+
+**It is not signed off.** The figures below come from commits 9bba74f and 54b66ec, from the runs of run records
+16 and 17. The first attempt to meet the routing gate (a4) was being routed when this README was written.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, func at SS, 909 ps with 30 ps uncertainty | no negative slack | 1.0's database: -56.3 ps; a4: +18.0 ps placed, +4.9 ps on global routes | run records 16, 17 |
+| Hold, both modes at FF | no negative slack | a4: +11.4 ps on global routes | run record 17 |
+| Routing gate (review S2) | +15 ps placed and 0 on global routes | a4 is the first to meet both, after four that did not | run record 17 |
+| Ports `met_valid`, `link*_ready` | 550 ps and 450 ps | 1.0's database: -12.4 ps and +9.2 ps, both from `u_core_reset.u_stage2` | run record 16 |
+| Event interval, latency | 450 and 500 cycles | 450 and 491 on the grade's RTL | `make function-1100` |
+| Coverage, mutants on the grade's RTL | 90% each; 85% and 70% | 99.7% and 99.2%; 29 of 30, 19 of 20 | `make function-1100` |
+| Reset behaviour with `EDGE_RESETS` | as with one synchronizer | equal to the 1.0 gating through 64 core resets with late copies; four-state check passes | `make edge-reset-check`, `make xcheck-rtl-1100` |
+| Drop-in pins and outline | equal to `views/sawfly_met.lef` | not measured: the grade has no LEF yet (the check fails on a moved pin) | `make dropin-check`, `make dropin-test` |
+| Crossing and reset bound | 909 ps | not measured | sign-off |
+| SLVT share | at most 32% | not measured | `make slvt-share` |
+| IR drop, 2.75 mW a register file | 3% per rail | not measured | sign-off ir |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -150,14 +189,28 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model tests, checks the generated files, runs `signoff run signoff/sawfly_met.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check on the RTL and its fault case, then the flow from
-synthesis through global placement and scan stitching, with its checks on that database (constraints in both modes,
-floorplan and scan targets, column placement, each seen to fail on planted faults), `signoff run --early`, the
-SLVT share, and `signoff run signoff/sawfly_met_eco1.toml --only lock,design,bench` on the patched copy of ECO 1. At commit e1ce273 `.ci/run` passed in 29 minutes from a clean clone with an empty `HOME`, on eight
-flow threads, while a `make signoff` ran beside it on the same 15 cores (global placement took 13 of the 29
-minutes, the ECO 1 function checks 2). At commit 3da223a, alone on the machine of run records 13 and 14, it took 23
-minutes. Both are over the 20-minute aim.
+It runs two groups side by side and prints each step's output with a `CI STEP` line of its wall time. The source
+group runs the model tests, checks the generated files and the grade's constraints, runs `signoff run --only
+lock,design,bench,coverage,mutants` for release 1.0 and for the 1.1 GHz grade, `--only lock,design,bench` on the
+patched copy of ECO 1, the four-state reset check on the RTL of both settings with its fault cases, the comparison
+of the reset copies with its fault case (`make edge-reset-check`, `make edge-reset-test`) and the drop-in check's
+fault case. The flow group runs synthesis through global placement and scan stitching, with its checks on that
+database (constraints in both modes, floorplan and scan targets, column placement, each seen to fail on planted
+faults), `signoff run --early` and the SLVT share. The flow steps take 14 threads (`CI_FLOW_THREADS`), because
+global placement gave the same placement at 8 and at 14 threads, every one of 60,194 instances.
+`CI_SERIAL=1 CI_FLOW_THREADS=8` runs the old arrangement.
+
+CI's wall time, from `.ci/run` with an empty `HOME` on clean clones of commit 5c6d93c, both started at the same
+moment on this session's 15-core machine beside an ECO route, a sign-off and a flow attempt:
+
+| Arrangement | Source steps | Flow steps (global placement) | Total |
+|---|---|---|---|
+| one after the other, 8 flow threads (as before) | 549 s | 1,171 s (702 s) | 1,725 s |
+| side by side, 14 flow threads | 549 s | 1,274 s (660 s) | 1,279 s |
+
+The gain comes from running the groups side by side. Under this load the extra threads bought little in global
+placement. The last CI run on the CI machine before the change took 1,843 s (commit e1ce273), with fewer source
+steps. Both figures are over the 20-minute aim.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
