@@ -2,6 +2,7 @@
 # Every view is written from the routed database of FLOW_VARIANT into build/views/<variant>/. The database is not a
 # make prerequisite, because make would otherwise rebuild a finished variant from the RTL whenever a source is newer.
 VIEWS_BUILD = build/views/$(FLOW_VARIANT)
+VIEWS_FOLDER ?= views
 VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(CURDIR)/$(VIEWS_BUILD)
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -218,7 +219,7 @@ views-refresh:
 		|| exit 1; done
 	! grep -q "^VIEW SDC FAIL" $(VIEWS_BUILD)/logs/view_sdc.log
 	test $$(grep -c "^VIEW SDC PASS" $(VIEWS_BUILD)/logs/view_sdc.log) = 4
-	mkdir -p views/sdc
-	cp $(VIEWS_BUILD)/lef/sawfly_met.lef views/
-	cp $(foreach model,ss ff ss_early ff_early,$(VIEWS_BUILD)/liberty/sawfly_met_$(model).lib) views/
-	cp $(VIEWS_BUILD)/sdc/func.sdc $(VIEWS_BUILD)/sdc/shift.sdc $(VIEWS_BUILD)/sdc/common.sdc views/sdc/
+	mkdir -p $(VIEWS_FOLDER)/sdc
+	cp $(VIEWS_BUILD)/lef/sawfly_met.lef $(VIEWS_FOLDER)/
+	cp $(foreach model,ss ff ss_early ff_early,$(VIEWS_BUILD)/liberty/sawfly_met_$(model).lib) $(VIEWS_FOLDER)/
+	cp $(VIEWS_BUILD)/sdc/func.sdc $(VIEWS_BUILD)/sdc/shift.sdc $(VIEWS_BUILD)/sdc/common.sdc $(VIEWS_FOLDER)/sdc/

@@ -35,7 +35,7 @@ scan-flush-test:
 xcheck: xcheck-rtl xcheck-synth xcheck-place
 
 xcheck-rtl:
-	$(call verdict,python3 scripts/xcheck.py rtl,xcheck_rtl,XCHECK)
+	$(call verdict,python3 scripts/xcheck.py rtl --design-json $(notdir $(DESIGN_JSON)),xcheck_rtl,XCHECK)
 
 xcheck-synth:
 	$(call verdict,python3 scripts/xcheck.py $(VERIF_SYNTH),xcheck_synth,XCHECK)
