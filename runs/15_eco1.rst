@@ -168,3 +168,43 @@ flow stage redone, 45.8 minutes of views, sign-off and checks) and ended ``SIGNO
 
 Not run: ``make eco1-route-touched`` as a whole (its rounds ran as described above), ``make views-check-test`` on
 the ECO views, and ``signoff --release`` on the ECO, which would fail on the open goal.
+
+Rebuild and the two open checks
+-------------------------------
+
+The next machine again started with an empty cache. In a clean clone of commit 3a95fd7, ``make signoff`` rebuilt
+release 1.0 (2 h 34 min, ``SIGNOFF PASS sawfly_met: 30 passed`` with ``record`` judged). On that build ``make
+eco1`` took 54 minutes and ``make eco1-signoff`` 36 minutes, one after the other. Sign-off of the rebuilt ECO
+database, lines as printed::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 240 s
+    PASS  routing      6 of 6 items passed, 763 s
+    PASS  drc          3 of 3 items passed, 747 s
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 27725 (at most 240) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sawfly_met_eco1 (not signed off): 31 passed; open: goals; not applicable: antenna, levels
+
+The DEF of the database signed off at 9d186c2 was lost with its machine, so the two could not be compared file to
+file. This one gives every one of the 17 figures that the earlier run wrote to ``runs/signoff.csv``, and the views
+written from it equal the committed ``views/eco1/`` (``rebuilt``), so we take it to be the same database. Its final
+DEF has the sha256 ``25377c00108a818586908af9afb9c2cbc325ba40358fecba1a51f1a26dc3ad3d``.
+
+``make eco1-checks`` on it, every line of its verdicts as printed::
+
+    ECO1 TIMING func FF hold: touched logic 16.9 ps (margin 10.0), whole block 10.5 ps
+    ECO1 TIMING func SS setup: touched logic 175.4 ps (margin 0.0), whole block 34.7 ps
+    ECO1 TIMING shift FF hold: touched logic 16.9 ps (margin 10.0), whole block 10.5 ps
+    ECO1 TIMING shift SS setup: touched logic 9175.4 ps (margin 0.0), whole block 794.3 ps
+    ECO1 TIMING TEST PASS: the check failed with a hold margin of 100 ps
+    FLOORPLAN PASS build/flow/eco1/final.odb
+    COLUMNS 1577 registers checked, worst 0.000 um from its site, 0 beyond 1 um or missing
+    SCAN FLUSH PASS: chains of 1016 1017 1016 1019 1017 1016 1017 1017 300 flops in final, 2067 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in rtl, ring read bytes 01 00 53 46 4d 31
+    XCHECK PASS: no control output unknown after its reset in 1_synth, ring read bytes 01 00 53 46 4d 31
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    SLVT SHARE PASS: 6527 of 67544 standard cells (9.7%) are SLVT in final, limit 32%
+
+The make target ended with status 0. Both checks that had not been seen to end, the four-state reset check of the
+final netlist and the SLVT share, now passed. ECO 1 stays open only on its bound on rerouted nets.

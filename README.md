@@ -17,8 +17,8 @@ runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the 
 "Open items"), among them one target of the ECO stage.
 
 **Release 1.1 adds ECO 1**, which narrows the alpha window to dR^2 < 0.09 on the routed 1.0 database (see "ECO 1"
-below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets,
-and two of our own checks of its database did not finish.
+below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets.
+Every one of our own checks of its database has now passed.
 
 **The 1.1 GHz grade, `sawfly_met_1100`, is in progress and has no release yet.** It is the same block with
 `clk_core` at 909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). Its release is to
@@ -102,10 +102,14 @@ commit 7744612, with the 1.0 build of run record 14 in `build/flow/base`, took 1
 GiB peak). Sign-off of that database at commit 9d186c2 ended `SIGNOFF OPEN sawfly_met_eco1: 30 passed; open:
 goals`: the ECO's own bound on rerouted nets is missed, because every net was routed again (27,725 nets changed their
 wire, against a bound of 240). Routing the touched nets alone was tried a fourth way and still leaves corner spacing
-markers (run record runs/15_eco1.rst). Every other check of sign-off passed. Of our own checks on the same database
-(`make eco1-checks`), all that ended passed; the four-state reset check of the final netlist and the SLVT share had not
-ended when the machine was shut down, and stay open until the ECO database is rebuilt and checked.
+markers (run record runs/15_eco1.rst). Every other check of sign-off passed.
 The same sign-off of release 1.0 at commit 92bb7ce passed again (`SIGNOFF PASS sawfly_met: 30 passed`).
+
+The ECO database was rebuilt in this session from a clean clone of commit 3a95fd7: `make signoff` (release 1.0),
+then `make eco1` (54 minutes) and `make eco1-signoff` (36 minutes). Its sign-off gave `SIGNOFF OPEN
+sawfly_met_eco1: 31 passed; open: goals`, with `record` judged and equal on all 17 figures, and `make eco1-checks`
+ended with every check passed, the four-state reset check of the final netlist and the SLVT share among them
+(runs/15_eco1.rst, "Rebuild and the two open checks"). The figures in the table are those of both runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -125,8 +129,8 @@ The same sign-off of release 1.0 at commit 92bb7ce passed again (`SIGNOFF PASS s
 | Cells | | 67,544 placed (release 1.0: 67,551), 59,309 synthesized | sign-off placement, size |
 | Power, IR drop | 3% per rail | 46.8 mW, VDD 0.58% | sign-off power, ir |
 | Column placement | every scripted register within 1 um | 1,577 registers, 0.000 um | `make eco1-checks` |
-| Floorplan, scan flush, four-state reset | pass | floorplan pass; scan flush pass (9 chains, 2,067 cycles); reset check pass on the RTL and the synthesized netlist, not finished on the final netlist | `make eco1-checks`, **open** |
-| SLVT share | at most 32% | not finished | `make eco1-checks`, **open** |
+| Floorplan, scan flush, four-state reset | pass | floorplan pass; scan flush pass (9 chains, 2,067 cycles); reset check pass on the RTL, the synthesized and the final netlist | `make eco1-checks` |
+| SLVT share | at most 32% | 6,527 of 67,544 cells, 9.7% | `make eco1-checks` |
 | Hand-off views | rebuilt from the ECO database | LEF and SDC equal to 1.0's, Liberty within 1.63 ps of flat timing | `make eco1-views`, sign-off rebuilt |
 
 Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
@@ -242,10 +246,9 @@ GDS (detailed route and the ECO route about 100 minutes each, peak 20.4 GiB), 24
   (runs/15_eco1.rst). A wire that sign-off already passed can therefore change in an
   ECO, and setup at SS moved by 2.1 ps in run record 12 (runs/12_eco_signoff.rst).
 - ECO 1 sign-off is open on `nets_rerouted` (27,725 against its bound of 240), because it is routed as the ECO
-  stage routes (pending row `sawfly_met_eco1:goals:nets_rerouted`). The four-state reset check of its final netlist
-  and its SLVT share did not finish before the machine that ran them was shut down; `make eco1-checks` has not been
-  seen to end. `make eco1-route-touched` has not been run whole, `make views-check-test` not on the ECO views, and
-  `signoff run --release` not on the ECO configuration (it would fail on the open goal).
+  stage routes (pending row `sawfly_met_eco1:goals:nets_rerouted`). `make eco1-route-touched` has not been run
+  whole, `make views-check-test` not on the ECO views, and `signoff run --release` not on the ECO configuration (it
+  would fail on the open goal).
 - Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
 - The north-east and south-east corners stay sparse: the spread follows the fixed CORDIC and lane columns, and a
   lower density target cost 6% of wire length for no gain (runs/09_grid_density.rst).
