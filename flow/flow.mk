@@ -134,13 +134,15 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 flow-route: $(FLOW_BUILD)/final.gds
 
 # LAYOUT PICTURE
-doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_png.py
+FLOW_PICTURE ?= doc/layout.png
+
+$(FLOW_PICTURE): $(FLOW_BUILD)/final.gds flow/layout_png.py
 	klayout -zz -rd tech_file=$(CURDIR)/$(FLOW_BUILD)/klayout.lyt -rd in_def=$(CURDIR)/$(FLOW_BUILD)/final.def \
 		-rd layer_properties=$(FLOW_PLATFORM)/KLayout/asap7.lyp -rd out_file=$(CURDIR)/$@ -rd width=800 -rd height=540 \
 		-r flow/layout_png.py
 
 .PHONY: flow-picture
-flow-picture: doc/layout.png
+flow-picture: $(FLOW_PICTURE)
 
 # TIMING BY MODE AND CORNER
 # One session for each mode and corner, as sign-off times them. Stages before routing use estimated parasitics.
@@ -257,8 +259,8 @@ flow-final-check: $(FLOW_BUILD)/final.odb
 
 # The picture is drawn again from the database that this run signs off, whatever the dates.
 flow-picture-final: $(FLOW_BUILD)/final.gds
-	rm -f doc/layout.png
-	$(MAKE) doc/layout.png
+	rm -f $(FLOW_PICTURE)
+	$(MAKE) $(FLOW_PICTURE)
 
 # The views come first, because sign-off compares the committed LEF, Liberty and SDC with the ones just built.
 # Sign-off compares the run's figures with runs/signoff.csv; make signoff-record rewrites that file instead.

@@ -3,7 +3,7 @@
 # own constraints under constraints/1100 and its own sign-off configuration. make grade-1100 TARGET=name runs any
 # flow target for it, for example make grade-1100 TARGET=flow-timing-route.
 GRADE_1100 = FLOW_VARIANT=1100 DESIGN_JSON=$(CURDIR)/design_1100.json SIGNOFF_CONFIG=signoff/sawfly_met_1100.toml \
-	SIGNOFF_OUT=build/signoff/full_1100 VIEWS_FOLDER=views/1100
+	SIGNOFF_OUT=build/signoff/full_1100 VIEWS_FOLDER=views/1100 FLOW_PICTURE=doc/layout_1100.png
 
 .PHONY: constraints-1100 constraints-1100-check grade-1100 flow-1100 signoff-1100
 
@@ -24,8 +24,12 @@ grade-1100:
 flow-1100:
 	$(MAKE) flow-route $(GRADE_1100)
 
+# Sign-off of the grade, then the drop-in check of its abstract against 1.0's.
 signoff-1100:
-	$(MAKE) signoff $(GRADE_1100)
+	status=0; \
+	$(MAKE) signoff $(GRADE_1100) || status=1; \
+	$(MAKE) dropin-check || status=1; \
+	exit $$status
 
 # TESTBENCH AT 1.1 GHZ
 # The bench runs through its own makefile, with the grade's defines added to its Verilator command.
