@@ -29,7 +29,9 @@ sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/si
 own checks passed. It took 2 h 34 min on this 15-core machine. Its final DEF has the sha256
 `ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43`, kept here to compare later runs with. The
 commits after 3a95fd7 leave release 1.0's synthesized netlist unchanged apart from the source paths in its
-attributes; a `make signoff` at the latest commit has not been run.
+attributes. `signoff run signoff/sawfly_met.toml` from a clone of commit cbe629e, with its `EDGE_RESETS` RTL,
+bench, configuration and committed views, on that database passed as well (`SIGNOFF PASS sawfly_met: 30 passed`,
+`record` judged). A whole `make signoff` at the latest commit has not been run.
 
 ![layout](doc/layout.png)
 
