@@ -69,3 +69,10 @@ Plan
   "Repair margins") and the ECO stage repairs only hold, slew and capacitance.
 
 Run record "The 1.1 GHz grade at placement and global route" gives each attempt against these gates.
+
+Result
+------
+
+Attempt a4 met both gates, routed with no marker, and needed no ECO repair. Sign-off gives +17.8 ps of setup at SS,
++10.7 ps of hold at FF and 48.4 ps of clock skew, and the ports keep at least +57.7 ps (run record "Sign-off of the
+1.1 GHz grade").

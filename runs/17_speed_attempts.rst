@@ -85,6 +85,21 @@ route the database read +4.9 ps, hold +11.4 ps at FF, with no overflow::
 
 a4 meets both gates and goes on to detailed routing.
 
+Detailed route
+--------------
+
+The first detailed route of a4 was killed by the kernel for memory 56 minutes in, while the ECO 1 route and two
+sign-off runs shared the machine. The second ran alone with the ECO 1 sign-off and ended with no marker after 48
+minutes. The flow's own timing of ``detail_route.odb`` with the platform's extraction (flow/report_timing.tcl, one
+corner a session)::
+
+    TIMING detail_route func SS setup_wns_ps 17.8 setup_tns_ps 0.0 hold_wns_ps 41.1 hold_tns_ps 0.0
+    TIMING detail_route func FF setup_wns_ps 176.0 setup_tns_ps 0.0 hold_wns_ps 12.4 hold_tns_ps 0.0
+    TIMING detail_route shift FF setup_wns_ps 804.5 setup_tns_ps 0.0 hold_wns_ps 10.7 hold_tns_ps 0.0
+
+Setup gained 12.9 ps over the guide estimate, within the 8 to 15 ps that the floorplan note gives for extraction
+against the placement estimate, here in the other direction.
+
 Not checked
 -----------
 

@@ -37,6 +37,7 @@ s1100-a1            EDGE_RESETS, 58,703 cells        global route       -10.0   
 s1100-a2            EDGE_RESETS, 58,703 cells        global route       -3.4     -3.4     +13.2     0        -        10,264     17_speed_attempts
 s1100-a3            EDGE_RESETS, 58,703 cells        global route       +6.2     0        +9.8      0        -        10,264     17_speed_attempts
 s1100-a4            EDGE_RESETS, 58,703 cells        global route       +4.9     0        +11.4     0        -        10,264     17_speed_attempts
+s1100-a4 (route)    EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     18_speed_signoff
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off

@@ -14,6 +14,21 @@ sawfly_met,setup_slack_ns,0.034701
 sawfly_met,synth_cells,58897
 sawfly_met,timed_endpoints,43688
 sawfly_met,wire_length_um,273662
+sawfly_met_1100,bench_event_interval_cycles,450
+sawfly_met_1100,bench_latency_cycles,491
+sawfly_met_1100,cell_area_um2,9163.84
+sawfly_met_1100,core_area_um2,19396.6
+sawfly_met_1100,die_area_um2,20643.5
+sawfly_met_1100,excepted_endpoints,9287
+sawfly_met_1100,exceptions,11
+sawfly_met_1100,hold_slack_ns,0.010712
+sawfly_met_1100,max_delays_ns,0.909
+sawfly_met_1100,period_ns,0.909
+sawfly_met_1100,power_mw,51.4199
+sawfly_met_1100,setup_slack_ns,0.017847
+sawfly_met_1100,synth_cells,58703
+sawfly_met_1100,timed_endpoints,43718
+sawfly_met_1100,wire_length_um,274533
 sawfly_met_eco1,bench_event_interval_cycles,450
 sawfly_met_eco1,bench_latency_cycles,491
 sawfly_met_eco1,cell_area_um2,9091.85

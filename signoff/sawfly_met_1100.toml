@@ -71,3 +71,18 @@ reason = "configuration held still while cfg_req is high, captured by the core o
 scheme = "qualified"
 from = ["u_config.status_hold_q*"]
 reason = "status counts held still while status_req is high, captured by the ring on the synchronized request"
+
+# HAND-OFF VIEWS
+# The abstract, the late and early timing models and the hand-off SDC kept under views/1100 must be those that make
+# views writes from this database.
+[[rebuilt]]
+committed = "views/1100/sawfly_met.lef"
+built = "build/views/$variant/lef/sawfly_met.lef"
+
+[[rebuilt]]
+committed = "views/1100/sawfly_met_*.lib"
+built = "build/views/$variant/liberty/sawfly_met_*.lib"
+
+[[rebuilt]]
+committed = "views/1100/sdc/*.sdc"
+built = "build/views/$variant/sdc/*.sdc"

@@ -20,9 +20,10 @@ runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the 
 below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets.
 Every one of our own checks of its database has now passed.
 
-**The 1.1 GHz grade, `sawfly_met_1100`, is in progress and has no release yet.** It is the same block with
-`clk_core` at 909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). Its release is to
-be 1.2.
+**The 1.1 GHz grade, `sawfly_met_1100`, passed sign-off but is not yet released.** It is the same block with
+`clk_core` at 909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). Its database was
+built by resuming the flow attempt by attempt, not from an empty build, and one of our own view checks fails, so
+release 1.2 is not tagged.
 
 Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 in this session ended `SIGNOFF PASS
 sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/signoff.csv`), and every one of our
@@ -149,22 +150,34 @@ with the copies in `flow/1100/`. Its sign-off configuration is `signoff/sawfly_m
 `signoff/sawfly_met_1100.limits.toml`. `make signoff-1100` builds and judges it, and `make grade-1100 TARGET=name`
 runs any flow target for it. doc/speed_grade.rst gives the plan and where the picoseconds go.
 
-**It is not signed off.** The figures below come from commits 9bba74f and 54b66ec, from the runs of run records
-16 and 17. The first attempt to meet the routing gate (a4) was being routed when this README was written.
+`signoff run signoff/sawfly_met_1100.toml` ended `SIGNOFF PASS sawfly_met_1100: 30 passed` with `rebuilt` and
+`record` judged, on the database of attempt a4, from a clone of commit d403aa8 with the views, configuration and
+record rows that the next commit adds (run record runs/18_speed_signoff.rst). That database was not built from an
+empty folder: each attempt resumed the flow from the stage that it changed (run record 17). Our own checks passed
+on it, except the Liberty port check of the hand-off models (pending row `views_1100_liberty_ports`), so
+`make signoff-1100` ended with status 2. The hand-off views are in `views/1100/` and the layout picture is
+doc/layout_1100.png. A clean `make signoff-1100` with `build/` empty has not been run, and release 1.2 is not
+tagged. Power, IR drop and timing that involves the register files rest on their typical-only view and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func at SS, 909 ps with 30 ps uncertainty | no negative slack | 1.0's database: -56.3 ps; a4: +18.0 ps placed, +4.9 ps on global routes | run records 16, 17 |
-| Hold, both modes at FF | no negative slack | a4: +11.4 ps on global routes | run record 17 |
-| Routing gate (review S2) | +15 ps placed and 0 on global routes | a4 is the first to meet both, after four that did not | run record 17 |
-| Ports `met_valid`, `link*_ready` | 550 ps and 450 ps | 1.0's database: -12.4 ps and +9.2 ps, both from `u_core_reset.u_stage2` | run record 16 |
-| Event interval, latency | 450 and 500 cycles | 450 and 491 on the grade's RTL | `make function-1100` |
-| Coverage, mutants on the grade's RTL | 90% each; 85% and 70% | 99.7% and 99.2%; 29 of 30, 19 of 20 | `make function-1100` |
-| Reset behaviour with `EDGE_RESETS` | as with one synchronizer | equal to the 1.0 gating through 64 core resets with late copies; four-state check passes | `make edge-reset-check`, `make xcheck-rtl-1100` |
-| Drop-in pins and outline | equal to `views/sawfly_met.lef` | not measured: the grade has no LEF yet (the check fails on a moved pin) | `make dropin-check`, `make dropin-test` |
-| Crossing and reset bound | 909 ps | not measured | sign-off |
-| SLVT share | at most 32% | not measured | `make slvt-share` |
-| IR drop, 2.75 mW a register file | 3% per rail | not measured | sign-off ir |
+| Setup, func at SS, 909 ps with 30 ps uncertainty | no negative slack | +17.8 ps (release 1.0's database at 909 ps: -56.3 ps) | sign-off slack; run record 16 |
+| Setup, shift at SS | no negative slack | +698.4 ps | sign-off slack |
+| Hold, both modes at FF | no negative slack | +10.7 ps (shift), +12.4 ps (func) | sign-off slack |
+| Routing gate (review S2) | +15 ps placed and 0 on global routes | +18.0 and +4.9 ps (a4), after four attempts that missed | run record 17 |
+| Ports `met_valid`, `link*_ready` | 550 ps and 450 ps | +57.7 ps and +195.1 ps, each from its own synchronizer | sign-off; `make speed-read` |
+| Crossing and reset bound | 909 ps | pass | sign-off constrained, exceptions |
+| Event interval, latency | 450 and 500 cycles | 450 and 491 | sign-off bench |
+| Coverage, mutants on the grade's RTL | 90% each; 85% and 70% | 99.7% and 99.2%; 29 of 30, 19 of 20 | sign-off coverage, mutants |
+| Reset behaviour with `EDGE_RESETS` | as with one synchronizer | equal to the 1.0 gating through 64 core resets with late copies; four-state check passes on RTL, synthesized and final netlists | `make edge-reset-check`, `make xcheck` |
+| Clock skew, port skew | sign-off's clocks check | 48.4 ps (1.0: 78.0), 30.0 ps | sign-off clocks |
+| Outline, drop-in pins | 1.0's die; pins equal to `views/sawfly_met.lef` | 174.960 x 117.990 um; 341 pins, 374 shapes equal | sign-off goals; `make dropin-check` |
+| IR drop, 2.75 mW a register file | 3% per rail | 1.05% (7.37 mV) at 51.4 mW | sign-off ir |
+| SLVT share | at most 32% | 9.4% (6,452 of 68,512 cells) | `make slvt-share` |
+| Column placement, floorplan, scan flush | as 1.0 | pass; 9 chains, 2,065 cycles | `make signoff-1100` |
+| DRC, LVS, router markers | clean | no new-rule marker, LVS clean, 0 | sign-off drc, lvs, routing |
+| Hand-off views | checks of 1.0's views | LEF pins and hand-off SDC pass; Liberty port check fails on `rst_core_n`'s setup arc (4.54 ps at SS, 5.99 at FF, tolerance 3 ps) | `make views`, **open** |
 
 ## Layout of the repository
 
@@ -259,3 +272,9 @@ GDS (detailed route and the ECO route about 100 minutes each, peak 20.4 GiB), 24
 - The locked limits hold the outline only as a die-area goal; the keep-out and core are held by the floorplan check.
 - `make views-check-test`, which shows each view check failing on a damaged copy, is not part of `make signoff`; it
   was run on the database of run record 13, which equals the release database, and not in the release run.
+- The 1.1 GHz grade is not released. Its sign-off passed on a database built by resuming the flow attempt by
+  attempt; a clean `make signoff-1100` with `build/` empty has not been run. The Liberty port check of its hand-off
+  models fails on `rst_core_n`'s setup arc by 1.5 to 3 ps beyond its 3 ps tolerance (pending row
+  `views_1100_liberty_ports`), so `make views` stops there and the views in `views/1100/` were copied by hand.
+  `make views-check-test` and `signoff run --release` have not been run on the grade.
+- The grade's attempt a2 (a larger repair margin) made timing worse and is kept in the run table as a miss.
