@@ -152,7 +152,7 @@ runs any flow target for it. doc/speed_grade.rst gives the plan and where the pi
 
 `signoff run signoff/sawfly_met_1100.toml` ended `SIGNOFF PASS sawfly_met_1100: 30 passed` with `rebuilt` and
 `record` judged, on the database of attempt a4, from a clone of commit d403aa8 with the views, configuration and
-record rows that the next commit adds (run record runs/18_speed_signoff.rst). That database was not built from an
+record rows that commit a6772e6 adds (run record runs/18_speed_signoff.rst). The table's figures are from that run. That database was not built from an
 empty folder: each attempt resumed the flow from the stage that it changed (run record 17). Our own checks passed
 on it, except the Liberty port check of the hand-off models (pending row `views_1100_liberty_ports`), so
 `make signoff-1100` ended with status 2. The hand-off views are in `views/1100/` and the layout picture is
