@@ -18,9 +18,9 @@ Tests named ``+test=NAME`` are runs of the top-level testbench. Model tests are 
 The floorplan check is scripts/check_floorplan.py, and the other checks named are those of the ``signoff`` command.
 This table says which check covers each finding. Whether the check passes is recorded by the run itself.
 
-S1 to S3 come from the review of the 1.1 GHz grade's plan against its budgets and the 1.0 records. S4 is a fresh
-review of the change that S1 asked for (``EDGE_RESETS``), made from the specification and the change by a reviewer
-who had no part in it, who worked the reset cases through it and probed them by simulation.
+S1 to S3 come from the review of the 1.1 GHz grade's plan against its budgets and the 1.0 records. S4 is one fresh
+review of the change that S1 asked for (``EDGE_RESETS``), made apart from its design, from the specification and
+the change alone. It worked the reset cases through the change and probed them by simulation.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Release 1.0 timed at 909 ps
 ===========================
 
 The 1.1 GHz grade starts from a reading of release 1.0's routed database with the grade's constraints. The database
-is ``final.odb`` of the clean ``make signoff`` of this session at 3a95fd7, whose netlist equals release 1.0's apart
+is ``final.odb`` of a clean ``make signoff`` at 3a95fd7, whose netlist equals release 1.0's apart
 from the source paths in its attributes. ``make speed-read READ_STAGE=final`` (flow/report_speed.tcl, commit
 b93b247) times it in func at SS with the platform's extraction, the 5% derates, 30 ps of uncertainty and the port
 budgets of constraints/1100, which differ from 1.0's only in the 909 ps clock and the 909 ps crossing bound::

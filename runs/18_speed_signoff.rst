@@ -97,6 +97,6 @@ Not run
 -------
 
 - ``make signoff-1100`` from a clean checkout with an empty build. The database comes from the attempts' resumed
-  stages, which are repeatable, but a clean run of about 2 h 40 min did not fit in this session.
+  stages, which are repeatable, but a clean run, about 2 h 40 min, was not made.
 - ``make views-check-test`` on the grade's views, and ``signoff run --release`` on the grade.
 - The layout picture of the grade is doc/layout_1100.png.

@@ -25,9 +25,9 @@ Every one of our own checks of its database has now passed.
 built by resuming the flow attempt by attempt, not from an empty build, and one of our own view checks fails, so
 release 1.2 is not tagged.
 
-Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 in this session ended `SIGNOFF PASS
+Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 ended `SIGNOFF PASS
 sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/signoff.csv`), and every one of our
-own checks passed. It took 2 h 34 min on this 15-core machine. Its final DEF has the sha256
+own checks passed. It took 2 h 34 min on the 15-core machine of run records 16 to 18. Its final DEF has the sha256
 `ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43`, kept here to compare later runs with. The
 commits after 3a95fd7 leave release 1.0's synthesized netlist unchanged apart from the source paths in its
 attributes. `signoff run signoff/sawfly_met.toml` from a clone of commit cbe629e, with its `EDGE_RESETS` RTL,
@@ -108,7 +108,7 @@ wire, against a bound of 240). Routing the touched nets alone was tried a fourth
 markers (run record runs/15_eco1.rst). Every other check of sign-off passed.
 The same sign-off of release 1.0 at commit 92bb7ce passed again (`SIGNOFF PASS sawfly_met: 30 passed`).
 
-The ECO database was rebuilt in this session from a clean clone of commit 3a95fd7: `make signoff` (release 1.0),
+The ECO database was rebuilt from a clean clone of commit 3a95fd7: `make signoff` (release 1.0),
 then `make eco1` (54 minutes) and `make eco1-signoff` (36 minutes). Its sign-off gave `SIGNOFF OPEN
 sawfly_met_eco1: 31 passed; open: goals`, with `record` judged and equal on all 17 figures, and `make eco1-checks`
 ended with every check passed, the four-state reset check of the final netlist and the SLVT share among them
@@ -220,7 +220,7 @@ global placement gave the same placement at 8 and at 14 threads, every one of 60
 `CI_SERIAL=1 CI_FLOW_THREADS=8` runs the old arrangement.
 
 CI's wall time, from `.ci/run` with an empty `HOME` on clean clones of commit 5c6d93c, both started at the same
-moment on this session's 15-core machine beside an ECO route, a sign-off and a flow attempt:
+moment on the 15-core machine of run records 16 to 18 beside an ECO route, a sign-off and a flow attempt:
 
 | Arrangement | Source steps | Flow steps (global placement) | Total |
 |---|---|---|---|
