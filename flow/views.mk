@@ -153,7 +153,7 @@ views-sdc-check:
 
 # Each check must fail on a damaged copy: a LEF with one pin dropped, one on the wrong layer and one on the wrong
 # edge; the SS model offered as the FF view, as a session with both corners loaded would write it; the late FF
-# model offered as the early one; a hand-off SDC whose core budgets count from the clock port instead of the
+# model offered as the early one; the SS model with the setup arc of the reset release 5 ps later; a hand-off SDC whose core budgets count from the clock port instead of the
 # register nearest the mean arrival; and a floorplan whose keep-out lies 0.432 um further east, on which the column
 # script gives other sites.
 VIEWS_FAULTS = $(VIEWS_BUILD)/faults
@@ -188,6 +188,17 @@ views-check-test:
 	grep "^LIBERTY PORTS FAIL" $(VIEWS_FAULTS)/liberty_ports_early.log
 	grep -q "^output .* from clk_core: model [0-9.]* ps, flat timing [0-9.]* ps" $(VIEWS_FAULTS)/liberty_ports_early.log
 	@echo "Liberty port check failed on the late FF model offered as the early one"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r"(pin\(\"rst_core_n\"\).*?rise_constraint\(scalar\) \{\s*values\(\")([-0-9.]+)", text, re.S); \
+		text = text[:match.start(2)] + "%.5f" % (float(match.group(2)) + 5.0) + text[match.end(2):]; \
+		open(sys.argv[2], "w").write(text)' $(VIEWS_BUILD)/liberty/sawfly_met_ss.lib $(VIEWS_FAULTS)/sawfly_met_ss.lib
+	! cmp -s $(VIEWS_BUILD)/liberty/sawfly_met_ss.lib $(VIEWS_FAULTS)/sawfly_met_ss.lib
+	! python3 scripts/check_liberty_ports.py $(VIEWS_FAULTS)/sawfly_met_ss.lib $(VIEWS_BUILD)/check/ports_ss.tsv \
+		> $(VIEWS_FAULTS)/liberty_ports_reset.log 2>&1
+	grep "^LIBERTY PORTS FAIL" $(VIEWS_FAULTS)/liberty_ports_reset.log
+	grep -q "^setup rst_core_n rise from clk_core: model [-0-9.]* ps, flat timing [-0-9.]* ps" \
+		$(VIEWS_FAULTS)/liberty_ports_reset.log
+	@echo "Liberty port check failed on the SS model whose reset release arc is 5 ps later"
 	test -f $(VIEWS_SDC_CHECK)/constraints_func_ff.tsv \
 		|| (echo "VIEWS FAIL: no port slacks under constraints/ to compare with (make views-sdc-check)"; exit 1)
 	mkdir -p $(VIEWS_FAULTS)/sdc

@@ -40,11 +40,22 @@ proc worst {side edge direction port} {
   return [lindex [sta::find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
 }
 
+# The worst path of every endpoint that an input edge reaches, in order of slack.
+proc endpoints {side edge port} {
+  return [sta::find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1000000 \
+    -endpoint_path_count 1]
+}
+
 # PORT FIGURES
 # Inputs give the setup and hold that the model's constraint arcs hold, outputs the latest arrival after the
 # launching edge at time 0, which is the model's clock-to-output at the port's load, and the earliest, which is the
-# early model's. The asynchronous resets end
-# on their set_max_delay bound, which no constraint arc of a model can state, so they are only listed.
+# early model's. The asynchronous resets end on their set_max_delay bound, which no constraint arc of a model can
+# state, so where their worst path has no capture clock they are only listed.
+# A constraint arc is counted from the capture clock, so an input's figure is the largest requirement over every
+# clocked endpoint that the edge reaches, each endpoint with its own clock latency. The path of least slack gives
+# the same figure wherever the slack counts that latency. Under set_max_delay -ignore_clock_latency it does not: the
+# reset release of the 1.1 GHz grade reaches six synchronizers whose latencies differ by 15 ps, and the path of least
+# slack is not the one of the largest requirement.
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
@@ -66,15 +77,35 @@ foreach port [get_ports *] {
         set inside [expr {[$end data_arrival_time] - [$start arrival]}]
         if {[$end target_clk] eq "NULL"} {
           puts $figures "bounded\t$name\t$edge\t$side\t[ps $inside]\t[$end check_role]"
-          continue
         }
-        set latency [$end target_clk_delay]
-        if {$kind eq "setup"} {
-          set value [expr {$inside - $latency + [$end margin]}]
-        } else {
-          set value [expr {$latency + [$end margin] - $inside}]
+        set found ""
+        foreach end [endpoints $side $edge $port] {
+          if {[$end target_clk] eq "NULL"} {
+            continue
+          }
+          set start [[$end path] start_path]
+          if {[get_full_name [$start pin]] ne $name} {
+            error "$kind path from $name starts at [get_full_name [$start pin]]"
+          }
+          set inside [expr {[$end data_arrival_time] - [$start arrival]}]
+          set latency [$end target_clk_delay]
+          if {$kind eq "setup"} {
+            set value [expr {$inside - $latency + [$end margin]}]
+          } else {
+            set value [expr {$latency + [$end margin] - $inside}]
+          }
+          set clock [sta::get_full_name [$end target_clk]]
+          if {$found ne "" && [lindex $found 0] ne $clock} {
+            error "$kind paths from $name $edge end on clocks [lindex $found 0] and $clock"
+          }
+          if {$found eq "" || $value > [lindex $found 1]} {
+            set found [list $clock $value [$end check_role]]
+          }
         }
-        puts $figures "$kind\t$name\t$edge\t[sta::get_full_name [$end target_clk]]\t[ps $value]\t[$end check_role]"
+        if {$found ne ""} {
+          lassign $found clock value role
+          puts $figures "$kind\t$name\t$edge\t$clock\t[ps $value]\t$role"
+        }
       }
     } else {
       set end [worst max $edge $direction $port]

@@ -240,7 +240,7 @@ def main():
         arguments.tolerance)
     print("clock latency in the model: %s" % (", ".join(latencies) or "none"))
     print("supply pins: %s" % (" ".join(pg_pins) or "none"))
-    print("not compared, bounded by set_max_delay alone: %s" % (" ".join(bounded) or "none"))
+    print("worst path bounded by set_max_delay alone, no arc required: %s" % (" ".join(bounded) or "none"))
     if failures or not all(compared.values()):
         print("LIBERTY PORTS FAIL %s, %d mismatches" % (summary, len(failures)))
         return 1
