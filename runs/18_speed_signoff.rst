@@ -86,7 +86,8 @@ One of our view checks fails, on all four Liberty models::
     LIBERTY PORTS FAIL sawfly_met_ss: 427 setup, worst +4.54 ps (rst_core_n rise), ... tolerance 3.0 ps, 1 mismatches
     LIBERTY PORTS FAIL sawfly_met_ff: 427 setup, worst +5.99 ps (rst_core_n rise), ... tolerance 3.0 ps, 1 mismatches
 
-The model's setup arc of the reset release is 4.5 ps (SS) and 6.0 ps (FF) less strict than flat timing. With
+(Run record 19 found the cause afterwards: the model was right and the check's flat figure was not, and the
+reading below of which figure is the stricter is wrong.) The model's setup arc of the reset release is 4.5 ps (SS) and 6.0 ps (FF) less strict than flat timing. With
 ``EDGE_RESETS`` the port feeds six synchronizers across the die instead of one, and the model probably does not
 take the worst of them, which was not examined further. The release is bounded by ``set_max_delay`` at 909 ps and has 843 ps of slack, but the check holds
 every arc to 3 ps, so it stays failed and listed (pending row ``views_1100_liberty_ports``). Every other arc is

@@ -38,6 +38,7 @@ s1100-a2            EDGE_RESETS, 58,703 cells        global route       -3.4    
 s1100-a3            EDGE_RESETS, 58,703 cells        global route       +6.2     0        +9.8      0        -        10,264     17_speed_attempts
 s1100-a4            EDGE_RESETS, 58,703 cells        global route       +4.9     0        +11.4     0        -        10,264     17_speed_attempts
 s1100-a4 (route)    EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     18_speed_signoff
+s1100-clean         EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     19_speed_clean
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -58,6 +59,8 @@ after the repair.
 eco1-touched is round 7 of the fourth attempt at routing only the touched nets: the router ended with no marker,
 and sign-off's routing check found the 15 corner spacing markers in brackets. eco1 is ECO 1 as ``make eco1`` builds
 it, every net routed again on its guides; its sign-off is open only on the ECO's own bound on rerouted nets.
+
+s1100-clean is ``make signoff-1100`` of commit e5a8d86 from an empty build, one unbroken run; its final DEF is a4's.
 
 The s1100 rows are the 1.1 GHz grade at 909 ps. Their WNS, TNS and hold are those after the repair on global routes;
 the WNS after the placement repairs, which the routing gate also judges, was -0.6, +13.9, +6.7, +11.5 and +18.0 ps

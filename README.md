@@ -20,10 +20,11 @@ runs/14_release_1_0.rst). The release holds the hand-off views of `views/`: the 
 below). It is tagged `v1.1` and is not signed off: its sign-off is open on the ECO's own bound on rerouted nets.
 Every one of our own checks of its database has now passed.
 
-**The 1.1 GHz grade, `sawfly_met_1100`, passed sign-off but is not yet released.** It is the same block with
-`clk_core` at 909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). Its database was
-built by resuming the flow attempt by attempt, not from an empty build, and one of our own view checks fails, so
-release 1.2 is not tagged.
+**Release 1.2 is the 1.1 GHz grade, `sawfly_met_1100`, tagged `v1.2`.** It is the same block with `clk_core` at
+909 ps, for the same slot of the chip floorplan (see "Speed grade 1.1 GHz" below). From a clean clone of commit
+e5a8d86, with `build/` empty, one unbroken `make signoff-1100` ended `SIGNOFF PASS sawfly_met_1100: 30 passed`
+with `lock`, `rebuilt` and `record` judged, every one of our own checks passed on the same database, and
+`signoff run --release` passed as well (run record runs/19_speed_clean.rst).
 
 Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 ended `SIGNOFF PASS
 sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/signoff.csv`), and every one of our
@@ -139,7 +140,7 @@ ended with every check passed, the four-state reset check of the final netlist a
 Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
 are estimates.
 
-## Speed grade 1.1 GHz (release 1.2, in progress)
+## Speed grade 1.1 GHz (release 1.2)
 
 The grade runs `clk_core` at 909 ps in func and keeps everything else of 1.0 in time: the ring and shift clocks,
 the uncertainties, and the port budgets of 450 ps, 550 ps and 4 ns. Outline, keep-out, macros, pins and power grid
@@ -150,15 +151,18 @@ with the copies in `flow/1100/`. Its sign-off configuration is `signoff/sawfly_m
 `signoff/sawfly_met_1100.limits.toml`. `make signoff-1100` builds and judges it, and `make grade-1100 TARGET=name`
 runs any flow target for it. doc/speed_grade.rst gives the plan and where the picoseconds go.
 
-`signoff run signoff/sawfly_met_1100.toml` ended `SIGNOFF PASS sawfly_met_1100: 30 passed` with `rebuilt` and
-`record` judged, on the database of attempt a4, from a clone of commit d403aa8 with the views, configuration and
-record rows that commit a6772e6 adds (run record runs/18_speed_signoff.rst). The table's figures are from that run. That database was not built from an
-empty folder: each attempt resumed the flow from the stage that it changed (run record 17). Our own checks passed
-on it, except the Liberty port check of the hand-off models (pending row `views_1100_liberty_ports`), so
-`make signoff-1100` ended with status 2. The hand-off views are in `views/1100/` and the layout picture is
-doc/layout_1100.png. A clean `make signoff-1100` with `build/` empty has not been run, and release 1.2 is not
-tagged. Power, IR drop and timing that involves the register files rest on their typical-only view and are
-estimates.
+The table's figures come from `make signoff-1100` of commit e5a8d86, run once from a clean clone with `build/`
+empty, on eight flow threads, without a resume (run record runs/19_speed_clean.rst). It took 1 h 33 min on the
+15-core machine of run records 16 to 19 and ended with status 0: `SIGNOFF PASS sawfly_met_1100: 30 passed` with
+`lock`, `rebuilt` and `record` judged, and every one of our own checks passed on the same database, the LEF,
+Liberty and SDC checks of the views among them. Its final DEF is the file that attempt a4 gave by resuming the flow
+(run records 17 and 18), sha256 `748ad6212eec1bbc88bdd71c0056470e606353f536f626527c821eeb9729fb77`, and its views
+equal those committed in `views/1100/` byte for byte. `signoff run signoff/sawfly_met_1100.toml --release` on that
+database passed too, and `make views-check-test` saw each view check fail on its damaged copy of the grade's
+views. Release 1.2 is this grade, tagged `v1.2`; the commits from e5a8d86 to the tag change only documents and
+records. The layout picture is
+doc/layout_1100.png. Power, IR drop and timing that involves the register files rest on their typical-only view
+and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -177,7 +181,7 @@ estimates.
 | SLVT share | at most 32% | 9.4% (6,452 of 68,512 cells) | `make slvt-share` |
 | Column placement, floorplan, scan flush | as 1.0 | pass; 9 chains, 2,065 cycles | `make signoff-1100` |
 | DRC, LVS, router markers | clean | no new-rule marker, LVS clean, 0 | sign-off drc, lvs, routing |
-| Hand-off views | checks of 1.0's views | LEF pins and hand-off SDC pass; Liberty port check fails on `rst_core_n`'s setup arc (4.54 ps at SS, 5.99 at FF, tolerance 3 ps) | `make views`, **open** |
+| Hand-off views | checks of 1.0's views | LEF pins pass (341); Liberty ports within 2.34 ps at SS and FF, late and early (tolerance 3 ps); hand-off SDC within 0.39 ps (2 ps) | `make views` in `make signoff-1100`; faults in `make views-check-test` |
 
 ## Layout of the repository
 
@@ -271,10 +275,8 @@ GDS (detailed route and the ECO route about 100 minutes each, peak 20.4 GiB), 24
   +8.7 ps, and the ECO stage then repaired to 10 ps on the extraction. The margins are derived in doc/floorplan.rst.
 - The locked limits hold the outline only as a die-area goal; the keep-out and core are held by the floorplan check.
 - `make views-check-test`, which shows each view check failing on a damaged copy, is not part of `make signoff`; it
-  was run on the database of run record 13, which equals the release database, and not in the release run.
-- The 1.1 GHz grade is not released. Its sign-off passed on a database built by resuming the flow attempt by
-  attempt; a clean `make signoff-1100` with `build/` empty has not been run. The Liberty port check of its hand-off
-  models fails on `rst_core_n`'s setup arc by 1.5 to 3 ps beyond its 3 ps tolerance (pending row
-  `views_1100_liberty_ports`), so `make views` stops there and the views in `views/1100/` were copied by hand.
-  `make views-check-test` and `signoff run --release` have not been run on the grade.
+  was run on the database of run record 13, which equals the release database, and not in the release run. On
+  the grade it ran on the build of the clean `make signoff-1100` (run record 19).
+- The detailed routes of release 1.0 and of the grade each peak near 20 GiB. Two at once, beside two sign-offs,
+  were killed once for lack of memory (run record 18); the clean runs of run record 19 kept them apart.
 - The grade's attempt a2 (a larger repair margin) made timing worse and is kept in the run table as a miss.
