@@ -138,3 +138,30 @@ grade's views and saw every check fail, in 2.5 minutes::
     VIEW SDC FAIL view_func_ff: 339 ports, 1040 slacks timed, worst difference +178.86 ps (link0_data[10] rise max), tolerance 2.0 ps, 964 mismatches
     hand-off SDC check failed on the copy whose core budgets count from the clock port
     column sites differ on the floorplan with the keep-out moved
+
+Release 1.0 at the same commit
+------------------------------
+
+Release 1.0's ``make signoff`` ran from a fresh clone of e5a8d86 with an empty build, beside the grade's run: its
+stages up to the repair on global routes (21:24 to 21:45), a wait for the grade's detailed route to end (to
+22:25), then ``make signoff FLOW_THREADS=8`` on the same build, which resumed there (to 00:18). It ended with status
+0::
+
+    ECO func: 1 cells added, 2 nets touched
+    ECO shift: 1 cells added, 2 nets touched
+    ECO route ends with no marker
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met: 30 passed; not applicable: frozen, antenna, levels, faults
+    LIBERTY PORTS PASS sawfly_met_ss: 428 setup, worst -0.00 ps (ring_in_data[7] rise), ... 110 clock-to-output, worst -1.63 ps (scan_out[7] rise), tolerance 3.0 ps
+    LIBERTY PORTS PASS sawfly_met_ff: 428 setup, worst +0.00 ps (ring_in_data[6] rise), ... 110 clock-to-output, worst -1.48 ps (scan_out[7] rise), tolerance 3.0 ps
+    VIEW SDC PASS view_func_ff: 339 ports, 1040 slacks timed, worst difference +1.21 ps (link0_data[0] fall max), tolerance 2.0 ps
+    FLOORPLAN PASS build/flow/base/final.odb
+    SCAN FLUSH PASS: chains of 1016 1017 1016 1019 1017 1016 1017 1017 300 flops in final, 2067 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    SLVT SHARE PASS: 6519 of 67551 standard cells (9.7%) are SLVT in final, limit 32%
+
+The early models, the LEF pins, the other three hand-off SDC comparisons and the column checks passed as well. The
+final DEF has the sha256 ``ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43``, the same file as
+the clean build of 3a95fd7, and the views equal those committed in ``views/`` byte for byte.

@@ -39,6 +39,7 @@ s1100-a3            EDGE_RESETS, 58,703 cells        global route       +6.2    
 s1100-a4            EDGE_RESETS, 58,703 cells        global route       +4.9     0        +11.4     0        -        10,264     17_speed_attempts
 s1100-a4 (route)    EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     18_speed_signoff
 s1100-clean         EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     19_speed_clean
+release-1 rerun     gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     19_speed_clean
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -61,6 +62,8 @@ and sign-off's routing check found the 15 corner spacing markers in brackets. ec
 it, every net routed again on its guides; its sign-off is open only on the ECO's own bound on rerouted nets.
 
 s1100-clean is ``make signoff-1100`` of commit e5a8d86 from an empty build, one unbroken run; its final DEF is a4's.
+release-1 rerun is release 1.0's ``make signoff`` of the same commit from an empty build; its final DEF is that of
+the clean build of 3a95fd7 (run record 15).
 
 The s1100 rows are the 1.1 GHz grade at 909 ps. Their WNS, TNS and hold are those after the repair on global routes;
 the WNS after the placement repairs, which the routing gate also judges, was -0.6, +13.9, +6.7, +11.5 and +18.0 ps

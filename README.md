@@ -26,14 +26,13 @@ e5a8d86, with `build/` empty, one unbroken `make signoff-1100` ended `SIGNOFF PA
 with `lock`, `rebuilt` and `record` judged, every one of our own checks passed on the same database, and
 `signoff run --release` passed as well (run record runs/19_speed_clean.rst).
 
-Release 1.0 still builds and signs off: a clean `make signoff` at commit 3a95fd7 ended `SIGNOFF PASS
-sawfly_met: 30 passed` with `record` judged (its figures equal those of `runs/signoff.csv`), and every one of our
-own checks passed. It took 2 h 34 min on the 15-core machine of run records 16 to 18. Its final DEF has the sha256
-`ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43`, kept here to compare later runs with. The
-commits after 3a95fd7 leave release 1.0's synthesized netlist unchanged apart from the source paths in its
-attributes. `signoff run signoff/sawfly_met.toml` from a clone of commit cbe629e, with its `EDGE_RESETS` RTL,
-bench, configuration and committed views, on that database passed as well (`SIGNOFF PASS sawfly_met: 30 passed`,
-`record` judged). A whole `make signoff` at the latest commit has not been run.
+Release 1.0 still builds and signs off: `make signoff` of commit e5a8d86 from a clean clone with `build/` empty
+ended `SIGNOFF PASS sawfly_met: 30 passed` with `lock`, `rebuilt` and `record` judged (its figures equal those of
+`runs/signoff.csv`), and every one of our own checks passed (run record 19). The run waited 39 minutes at global
+route for the grade's detailed route, and took 2 h 54 min in all on the 15-core machine of run records 16 to 19.
+Its final DEF has the sha256 `ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43`, the same file as
+the clean build of commit 3a95fd7, and its views equal those of `views/`. The `EDGE_RESETS` commits leave release
+1.0's synthesized netlist unchanged apart from the source paths in its attributes.
 
 ![layout](doc/layout.png)
 
