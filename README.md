@@ -232,7 +232,9 @@ moment on the 15-core machine of run records 16 to 18 beside an ECO route, a sig
 
 The gain comes from running the groups side by side. Under this load the extra threads bought little in global
 placement. The last CI run on the CI machine before the change took 1,843 s (commit e1ce273), with fewer source
-steps. Both figures are over the 20-minute aim.
+steps. Both figures are over the 20-minute aim. On the idle machine of run record 19, `.ci/run` with an empty
+`HOME` on a clean clone of commit 0e4294e took 725 s, side by side with 14 flow threads (global placement and
+its checks 721 s).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, builds the hand-off views,
 runs the whole sign-off and then our own checks on the final database (column placement after detailed placement,
