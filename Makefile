@@ -12,7 +12,10 @@ include flow/eco.mk
 include flow/views.mk
 include flow/speed.mk
 include flow/speed_read.mk
+include flow/lp.mk
 include scripts/checks.mk
+include scripts/status_reset.mk
+include scripts/gate_duty.mk
 include eco/eco1.mk
 
 # MODEL AND GENERATED FILES

@@ -101,10 +101,10 @@ edge-reset-test:
 
 # DROP-IN
 # The grade's abstract must have release 1.0's outline and every pin shape of it, the supply straps included.
-GRADE_1100_LEF ?= build/views/1100/lef/sawfly_met.lef
+DROPIN_LEF ?= build/views/1100/lef/sawfly_met.lef
 .PHONY: dropin-check dropin-test
 dropin-check:
-	$(call verdict,openroad -python -exit scripts/check_lef_dropin.py views/sawfly_met.lef $(GRADE_1100_LEF),dropin,DROPIN)
+	$(call verdict,openroad -python -exit scripts/check_lef_dropin.py views/sawfly_met.lef $(DROPIN_LEF),dropin,DROPIN)
 
 # The faulty copy of the 1.0 abstract has met_valid moved up by 72 nm.
 dropin-test:
