@@ -401,6 +401,62 @@ shift, as they did before gating. The gates are clock-tree sinks, and each macro
 The flow sizes these gates to ``ICGx5`` before the tree is built, because an ``ICGx1`` gives the 25 fF pin a slew
 beyond the range of the macro's Liberty (review row R15).
 
+Power revision 1.3 sets ``LP_GATES`` (define ``SAWFLY_LP_GATES``) and adds the gates in the table below. With the
+default of 0 the logic is that of release 1.0. Each new gate sits in the unit whose registers it clocks, takes its
+enable from registered control of that unit or of the stage before it, and has ``SE`` tied to ``scan_en``. A gate is
+forced open during reset only when every register behind it has a reset value. The others stay closed in reset,
+because no register behind them has a value that reset defines.
+
+Pipeline gates (``weight``, the collector's probe delay line and serializer, ingest's first stage) open while an entry
+is in any stage that feeds a register behind them. The data registers still load every cycle in which their entry
+moves, so they stay aligned with their valid bits, and in the other cycles they hold instead of taking values that
+nothing reads. Where a gate opens exactly when its registers load (the probe table entries and the MET sums) the hold
+multiplexer is removed and the registers load on every gated edge. Elsewhere the registers keep their own enables.
+The snapshot gates open once the preload of their slot has finished, a state that ``go_start`` requires, because
+``go_start`` itself is too deep to reach the gate's enable in time.
+
+These registers stay on the free clock:
+
+- synchronizers and reset synchronizers
+- port registers: everything in ``link_rx``, ``met_data_q`` and ``met_valid_q``
+- registers that launch or capture a crossing: ``status_hold_q``, the ring's ``cfg_hold_q`` and the configuration
+  copy in ``config_shadow``
+- registers that drive only register-file inputs sampled under the macro's own enable: ingest's ``write_data_q`` and
+  ``write_address_q``, the collector's ``write_data_q``, ``write_addr_q`` and ``write_alpha_q``, and the gather's
+  read addresses
+
+A gate on a register that feeds only macro pins would change those pins only between accesses, which no port shows.
+
+=================== ====================================== ========================================= ======= =======
+Unit                Gate                                   Enable                                    Flops   Reset
+=================== ====================================== ========================================= ======= =======
+``u_weight``        ``g_gates.u_pipe_gate``                ``read_valid_q`` or                       801     closed
+                                                           ``stage_valid_q[8:1]``
+``u_weight``        ``g_gates.u_stats_gate``               ``st_valid``, ``load_square_q`` or        208     closed
+                                                           ``load_triple_q``
+``u_collect``       ``g_entry[e].g_gated.u_entry_gate``,   ``delay_valid_q[4]``, with buffer and     30 each closed
+                    one per entry                          index of stage 4 equal to e
+``u_collect``       ``g_gates.u_delay_gate``               ``coll_pr_valid`` or                      170     closed
+                                                           ``delay_valid_q[3:0]``
+``u_collect``       ``g_gates.u_serial_gate``              ``step_valid``, ``pick_valid_q`` or       157     closed
+                                                           ``log_valid_q``
+``u_ingest``        ``g_stage1[k].g_gated.u_stage1_gate``  ``head_valid[k]``                         63 each closed
+                    for k = 0 to 3
+``u_event_control`` ``g_snap_gates.g_slot[s].u_snap_gate`` ``preload_issued_q`` and                  48 each closed
+                    for s = 0 to 3                         ``preload_seen_busy_q``, with
+                                                           ``go_pointer_q`` equal to s
+``u_event_control`` ``g_number_gate.u_number_gate``        ``event_start``                           32      closed
+``u_event_control`` ``g_count_gates.g_counter[c]``         the counter's step is not zero            32 each open
+                    ``.u_count_gate`` for c = 0 to 3       (``sent_step_q``, ``saturated_step_q``,
+                                                           ``error_step_q``, ``dropped_step_q``)
+``u_met_sum``       ``g_sum_gate.u_sum_gate``              ``issue_q`` or ``projection``             43      open
+=================== ====================================== ========================================= ======= =======
+
+Flop counts are RTL bits. Synthesis removes a few constant bits, so ``weight`` has about 760 flops behind its
+pipeline gate in the netlist. The pipeline gate of ``weight`` covers the decode, square, dividend, division, table and
+product stages, and its stats gate the median, rms^2 and 3 rms^2 registers. The collector's serializer gate covers the
+``pick_*`` and ``log_*`` data registers and the ``write_*`` registers that feed ``region_stats``.
+
 Latency
 ~~~~~~~
 

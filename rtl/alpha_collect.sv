@@ -1,9 +1,11 @@
 // Alpha of every probe from its lane sum, written to the queue with the probe's pT, phi and flags.
 module alpha_collect #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit LP_GATES = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   lane_sum_valid,
   input  logic [LANES-1:0][43:0] lane_sum,
   input  logic                   coll_nb_valid,
@@ -124,6 +126,9 @@ module alpha_collect #(
   // waits PROBE_DELAY cycles before it is stored.
   localparam int PROBE_DELAY = 5;
 
+  logic delay_clk;
+  logic serial_clk;
+
   logic load_buffer_q;
   logic pass_buffer_q;
   logic write_buffer;
@@ -147,7 +152,7 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge delay_clk) begin
     delay_buffer_q <= {delay_buffer_q[PROBE_DELAY-2:0], write_buffer};
     delay_index_q <= {delay_index_q[PROBE_DELAY-2:0], coll_pr_lane[INDEX_BITS-1:0]};
     delay_word_q <= {delay_word_q[PROBE_DELAY-2:0], coll_pr_word[40:27], coll_pr_word[15:0]};
@@ -155,9 +160,36 @@ module alpha_collect #(
 
   logic [2*PROBES-1:0][29:0] probe_table_q;    // buffer 0 below buffer 1
 
-  always_ff @(posedge clk) begin
-    if (delay_valid_q[PROBE_DELAY-1]) begin
-      probe_table_q[{delay_buffer_q[PROBE_DELAY-1], delay_index_q[PROBE_DELAY-1]}] <= delay_word_q[PROBE_DELAY-1];
+  if (!LP_GATES) begin : g_table
+    always_ff @(posedge clk) begin
+      if (delay_valid_q[PROBE_DELAY-1]) begin
+        probe_table_q[{delay_buffer_q[PROBE_DELAY-1], delay_index_q[PROBE_DELAY-1]}] <= delay_word_q[PROBE_DELAY-1];
+      end
+    end
+  end
+
+  // Each entry has its own gate, opened only in the cycle that writes it, so the entries need no hold multiplexers.
+  for (genvar e = 0; e < 2 * PROBES; e++) begin : g_entry
+    if (LP_GATES) begin : g_gated
+      logic        entry_write;
+      logic        entry_clk;
+      logic [29:0] entry_q;
+
+      assign entry_write = delay_valid_q[PROBE_DELAY-1] &
+                           ({delay_buffer_q[PROBE_DELAY-1], delay_index_q[PROBE_DELAY-1]} == e);
+
+      clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (entry_write),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= delay_word_q[PROBE_DELAY-1];
+      end
+
+      assign probe_table_q[e] = entry_q;
     end
   end
 
@@ -234,7 +266,7 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serial_clk) begin
     pick_sum_q <= lane_sum[step_index];
     pick_probe_q <= probe_table_q[{set_buffer_q, step_index}];
     pick_cand_q <= (set_half_q == 2'd2) ? {1'b1, 3'(step_index)} : 4'(step_index);
@@ -282,7 +314,7 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge serial_clk) begin
     log_empty_q <= sum_empty;
     log_lead_one_q <= sum_lead_one;
     log_fraction_q <= sum_fraction;
@@ -291,6 +323,27 @@ module alpha_collect #(
     log_region_q <= pick_region_q;
     log_half_q <= pick_half_q;
     log_slot_q <= pick_slot_q;
+  end
+
+  // SERIAL AND DELAY GATES
+  // Neither gate is forced open in reset, because the registers behind them have no reset value.
+  if (LP_GATES) begin : g_gates
+    clock_gate u_delay_gate (
+      .clk     (clk),
+      .enable  (coll_pr_valid | (|delay_valid_q[PROBE_DELAY-2:0])),
+      .scan_en (scan_en),
+      .gclk    (delay_clk)
+    );
+
+    clock_gate u_serial_gate (
+      .clk     (clk),
+      .enable  (step_valid | pick_valid_q | log_valid_q),
+      .scan_en (scan_en),
+      .gclk    (serial_clk)
+    );
+  end else begin : g_free
+    assign delay_clk = clk;
+    assign serial_clk = clk;
   end
 
   // QUEUE WRITE
@@ -321,12 +374,16 @@ module alpha_collect #(
     end
   end
 
+  // The queue-write registers drive only the queue pins and stay on the free clock.
   always_ff @(posedge clk) begin
     write_addr_q <= {log_region_q[1:0], log_cand_q};
     write_data_q <= {18'd0, log_probe_q[29:27], alpha, log_probe_q[26:0]};
+    write_alpha_q <= alpha;
+  end
+
+  always_ff @(posedge serial_clk) begin
     write_region_q <= log_region_q;
     write_cand_q <= log_cand_q;
-    write_alpha_q <= alpha;
     write_flags_q <= log_probe_q[29:27];
     write_half_q <= log_half_q;
     write_slot_q <= log_slot_q;

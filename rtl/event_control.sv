@@ -1,9 +1,11 @@
 // Event slots, port hold-off, pass start, per-event snapshots and status counters.
 module event_control #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit LP_GATES = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        first_accepted,
   input  logic              event_start,
   input  logic [1:0]        event_start_slot,
@@ -116,7 +118,20 @@ module event_control #(
   assign slot_free = ~taken_q[next_slot_q];
   assign slot_next = next_slot_q;
 
-  always_ff @(posedge clk) begin
+  logic number_clk;
+
+  if (LP_GATES) begin : g_number_gate
+    clock_gate u_number_gate (
+      .clk     (clk),
+      .enable  (event_start),
+      .scan_en (scan_en),
+      .gclk    (number_clk)
+    );
+  end else begin : g_number_free
+    assign number_clk = clk;
+  end
+
+  always_ff @(posedge number_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (event_start && event_start_slot == 2'(s)) begin
         slot_number[s] <= event_start_number;
@@ -201,12 +216,42 @@ module event_control #(
 
   // SNAPSHOTS
   // Taken in the cycle in which the pass starts. A transfer captured on the same edge is seen by the next event.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (go_start && go_pointer_q == 2'(s)) begin
-        snap_median[s] <= cfg_median;
-        snap_rms[s] <= cfg_rms;
-        snap_floor[s] <= cfg_floor;
+  if (LP_GATES) begin : g_snap_gates
+    // go_start needs a finished preload, so each slot's gate opens on the finished preload of that slot. The
+    // snapshots keep their own enables, since go_start itself is too deep for the gate's enable.
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      logic        snap_clk;
+      logic [15:0] median_q;
+      logic [15:0] rms_q;
+      logic [15:0] floor_q;
+
+      clock_gate u_snap_gate (
+        .clk     (clk),
+        .enable  (preload_issued_q & preload_seen_busy_q & (go_pointer_q == 2'(s))),
+        .scan_en (scan_en),
+        .gclk    (snap_clk)
+      );
+
+      always_ff @(posedge snap_clk) begin
+        if (go_start && go_pointer_q == 2'(s)) begin
+          median_q <= cfg_median;
+          rms_q <= cfg_rms;
+          floor_q <= cfg_floor;
+        end
+      end
+
+      assign snap_median[s] = median_q;
+      assign snap_rms[s] = rms_q;
+      assign snap_floor[s] = floor_q;
+    end
+  end else begin : g_snap
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 4; s++) begin
+        if (go_start && go_pointer_q == 2'(s)) begin
+          snap_median[s] <= cfg_median;
+          snap_rms[s] <= cfg_rms;
+          snap_floor[s] <= cfg_floor;
+        end
       end
     end
   end
@@ -227,18 +272,62 @@ module event_control #(
       saturated_step_q <= 1'b0;
       error_step_q <= 4'd0;
       dropped_step_q <= 3'd0;
-      event_count_q <= 32'd0;
-      link_errors_q <= 32'd0;
-      dropped_q <= 32'd0;
-      saturated_q <= 32'd0;
     end else begin
       sent_step_q <= met_sent;
       saturated_step_q <= met_sent & met_sent_saturated;
       error_step_q <= count_ones(framing_error) + count_ones(cut_error);
       dropped_step_q <= 3'(count_ones(gate_drop)) + {2'b00, release_drop};
+    end
+  end
+
+  // Each counter's gate opens on its own step and is forced open in reset, which clears the counter.
+  logic [3:0] count_clk;    // events, saturated, link errors, dropped
+
+  if (LP_GATES) begin : g_count_gates
+    logic [3:0] count_step;
+
+    assign count_step = {|dropped_step_q, |error_step_q, saturated_step_q, sent_step_q};
+
+    for (genvar c = 0; c < 4; c++) begin : g_counter
+      clock_gate u_count_gate (
+        .clk     (clk),
+        .enable  (~rst_n | count_step[c]),
+        .scan_en (scan_en),
+        .gclk    (count_clk[c])
+      );
+    end
+  end else begin : g_count_free
+    assign count_clk = {4{clk}};
+  end
+
+  always_ff @(posedge count_clk[0]) begin
+    if (!rst_n) begin
+      event_count_q <= 32'd0;
+    end else begin
       event_count_q <= event_count_q + {31'd0, sent_step_q};
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n) begin
+      saturated_q <= 32'd0;
+    end else begin
       saturated_q <= saturated_q + {31'd0, saturated_step_q};
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n) begin
+      link_errors_q <= 32'd0;
+    end else begin
       link_errors_q <= link_errors_q + {28'd0, error_step_q};
+    end
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!rst_n) begin
+      dropped_q <= 32'd0;
+    end else begin
       dropped_q <= dropped_q + {29'd0, dropped_step_q};
     end
   end

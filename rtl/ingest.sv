@@ -1,7 +1,10 @@
 // Start gate, event-number alignment and bank writes with log2 pT for the four links.
-module ingest (
+module ingest #(
+  parameter bit LP_GATES = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       head_valid,
   input  logic [3:0][49:0] head_word,
   input  logic [3:0][4:0]  head_index,
@@ -196,14 +199,49 @@ module ingest (
     end
   end
 
+  // A word is popped only from a valid head, so each link's stage loads while its head is valid. The gates stay
+  // closed in reset because these registers have no reset value.
   for (genvar k = 0; k < 4; k++) begin : g_stage1
-    always_ff @(posedge clk) begin
-      stage1_upper_q[k] <= head_index[k][4];
-      stage1_address_q[k] <= {write_slot, head_index[k][3:0]};
-      stage1_word_q[k] <= head_word[k][40:0];
-      stage1_nonzero_q[k] <= head_word[k][15:0] != 16'd0;
-      stage1_exponent_q[k] <= exponent[k];
-      stage1_mantissa_q[k] <= mantissa[k];
+    if (LP_GATES) begin : g_gated
+      logic        stage1_clk;
+      logic        upper_q;
+      logic [5:0]  address_q;
+      logic [40:0] word_q;
+      logic        nonzero_q;
+      logic [3:0]  exponent_q;
+      logic [9:0]  mantissa_q;
+
+      clock_gate u_stage1_gate (
+        .clk     (clk),
+        .enable  (head_valid[k]),
+        .scan_en (scan_en),
+        .gclk    (stage1_clk)
+      );
+
+      always_ff @(posedge stage1_clk) begin
+        upper_q <= head_index[k][4];
+        address_q <= {write_slot, head_index[k][3:0]};
+        word_q <= head_word[k][40:0];
+        nonzero_q <= head_word[k][15:0] != 16'd0;
+        exponent_q <= exponent[k];
+        mantissa_q <= mantissa[k];
+      end
+
+      assign stage1_upper_q[k] = upper_q;
+      assign stage1_address_q[k] = address_q;
+      assign stage1_word_q[k] = word_q;
+      assign stage1_nonzero_q[k] = nonzero_q;
+      assign stage1_exponent_q[k] = exponent_q;
+      assign stage1_mantissa_q[k] = mantissa_q;
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        stage1_upper_q[k] <= head_index[k][4];
+        stage1_address_q[k] <= {write_slot, head_index[k][3:0]};
+        stage1_word_q[k] <= head_word[k][40:0];
+        stage1_nonzero_q[k] <= head_word[k][15:0] != 16'd0;
+        stage1_exponent_q[k] <= exponent[k];
+        stage1_mantissa_q[k] <= mantissa[k];
+      end
     end
   end
 

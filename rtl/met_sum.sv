@@ -1,9 +1,11 @@
 // Saturating projection sums, vectoring request and MET word.
 module met_sum #(
-  parameter bit PORT_RESET = 1'b0                 // met_valid gated by a reset synchronizer of its own
+  parameter bit PORT_RESET = 1'b0,                // met_valid gated by a reset synchronizer of its own
+  parameter bit LP_GATES = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  rst_async_n,    // reset port, for PORT_RESET
   input  logic                  test_mode,
   input  logic                  out_valid,
@@ -62,19 +64,43 @@ module met_sum #(
   endfunction
 
   // The sums restart at zero when the event's vector is requested.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      negated_x_q <= '0;
-      negated_y_q <= '0;
-      saturated_q <= 1'b0;
-    end else if (issue_q) begin
-      negated_x_q <= '0;
-      negated_y_q <= '0;
-      saturated_q <= 1'b0;
-    end else if (projection) begin
-      negated_x_q <= clamp(next_x);
-      negated_y_q <= clamp(next_y);
-      saturated_q <= saturated_q | clip_x | clip_y;
+  if (LP_GATES) begin : g_sum_gate
+    // The gate opens exactly when the sums load, and in reset, so the sums take every gated edge.
+    logic sum_clk;
+
+    clock_gate u_sum_gate (
+      .clk     (clk),
+      .enable  (~rst_n | issue_q | projection),
+      .scan_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (!rst_n || issue_q) begin
+        negated_x_q <= '0;
+        negated_y_q <= '0;
+        saturated_q <= 1'b0;
+      end else begin
+        negated_x_q <= clamp(next_x);
+        negated_y_q <= clamp(next_y);
+        saturated_q <= saturated_q | clip_x | clip_y;
+      end
+    end
+  end else begin : g_sum
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        negated_x_q <= '0;
+        negated_y_q <= '0;
+        saturated_q <= 1'b0;
+      end else if (issue_q) begin
+        negated_x_q <= '0;
+        negated_y_q <= '0;
+        saturated_q <= 1'b0;
+      end else if (projection) begin
+        negated_x_q <= clamp(next_x);
+        negated_y_q <= clamp(next_y);
+        saturated_q <= saturated_q | clip_x | clip_y;
+      end
     end
   end
 

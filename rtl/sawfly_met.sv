@@ -3,9 +3,14 @@ module sawfly_met #(
   parameter int         LANES = 8,
   parameter logic [6:0] RING_NODE = 7'h01,
 `ifdef SAWFLY_EDGE_RESETS
-  parameter bit         EDGE_RESETS = 1'b1
+  parameter bit         EDGE_RESETS = 1'b1,
 `else
-  parameter bit         EDGE_RESETS = 1'b0
+  parameter bit         EDGE_RESETS = 1'b0,
+`endif
+`ifdef SAWFLY_LP_GATES
+  parameter bit         LP_GATES = 1'b1
+`else
+  parameter bit         LP_GATES = 1'b0
 `endif
 ) (
   input  logic        clk_core,
@@ -118,9 +123,12 @@ module sawfly_met #(
   logic [7:0][5:0]  bank_waddr;
   logic [7:0][63:0] bank_wdata;
 
-  ingest u_ingest (
+  ingest #(
+    .LP_GATES(LP_GATES)
+  ) u_ingest (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_word(head_word),
     .head_index(head_index),
@@ -180,10 +188,12 @@ module sawfly_met #(
   logic [127:0]     status_counts;
 
   event_control #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .LP_GATES(LP_GATES)
   ) u_event_control (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .first_accepted(first_accepted),
     .event_start(event_start),
     .event_start_slot(event_start_slot),
@@ -432,10 +442,12 @@ module sawfly_met #(
   logic [1:0]  al_set_slot;
 
   alpha_collect #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .LP_GATES(LP_GATES)
   ) u_collect (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lane_sum_valid(lane_sum_valid[0]),
     .lane_sum(lane_sum),
     .coll_nb_valid(coll_nb_valid),
@@ -521,9 +533,12 @@ module sawfly_met #(
   logic [1:0]  rot_slot;
   logic        rot_last;
 
-  weight u_weight (
+  weight #(
+    .LP_GATES(LP_GATES)
+  ) u_weight (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .al_set_done(al_set_done),
     .al_set_region(al_set_region),
     .al_set_half(al_set_half),
@@ -583,10 +598,12 @@ module sawfly_met #(
 
   // MET SUMS
   met_sum #(
-    .PORT_RESET(EDGE_RESETS)
+    .PORT_RESET(EDGE_RESETS),
+    .LP_GATES(LP_GATES)
   ) u_met_sum (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .test_mode(test_mode),
     .out_valid(out_valid),

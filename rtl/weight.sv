@@ -1,7 +1,10 @@
 // Queue read sequence, chi-square weight and weighted pT for the CORDIC.
-module weight (
+module weight #(
+  parameter bit LP_GATES = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        al_set_done,
   input  logic [2:0]  al_set_region,
   input  logic [1:0]  al_set_half,
@@ -27,6 +30,9 @@ module weight (
   localparam logic [1:0] KIND_ZERO = 2'd0;
   localparam logic [1:0] KIND_FULL = 2'd1;
   localparam logic [1:0] KIND_TABLE = 2'd2;
+
+  logic stats_clk;
+  logic pipe_clk;
 
   // REGION FLAGS
   // One entry per queue region (region mod 4): charged half written, neutral
@@ -103,7 +109,7 @@ module weight (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stats_clk) begin
     if (st_valid) begin
       median_q[st_region[0]] <= st_median;
       rms_high_square_q <= st_rms[15:8] * st_rms[15:8];
@@ -182,6 +188,28 @@ module weight (
     end
   end
 
+  // CLOCK GATES
+  // Both gates stay closed in reset, since no register behind them has a reset value.
+  if (LP_GATES) begin : g_gates
+    clock_gate u_stats_gate (
+      .clk     (clk),
+      .enable  (st_valid | load_square_q | load_triple_q),
+      .scan_en (scan_en),
+      .gclk    (stats_clk)
+    );
+
+    // Every data stage loads while an entry is anywhere from the read register to stage 8.
+    clock_gate u_pipe_gate (
+      .clk     (clk),
+      .enable  (read_valid_q | (|stage_valid_q[DEPTH-1:1])),
+      .scan_en (scan_en),
+      .gclk    (pipe_clk)
+    );
+  end else begin : g_free
+    assign stats_clk = clk;
+    assign pipe_clk = clk;
+  end
+
   // Each field travels only as far as the last stage that reads it. parity
   // is region bit 0 and selects the statistics entry.
   logic [6:1][1:0]      kind_q;
@@ -226,7 +254,7 @@ module weight (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     deviation_q <= entry_alpha - entry_median;
     kind_q <= {kind_q[5:1], entry_kind};
     pt_q <= {pt_q[6:1], entry_pt};
@@ -242,7 +270,7 @@ module weight (
   logic [15:0] cross_q;
   logic [15:0] low_square_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     high_square_q <= deviation_q[15:8] * deviation_q[15:8];
     cross_q <= deviation_q[15:8] * deviation_q[7:0];
     low_square_q <= deviation_q[7:0] * deviation_q[7:0];
@@ -255,7 +283,7 @@ module weight (
   logic [31:0]                divisor_stage_q [6:3];
   logic [33:0]                divisor3_stage_q [6:3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     dividend_q <= {high_square_q, 20'd0} + {7'd0, cross_q, 13'd0} + {16'd0, low_square_q, 4'd0};
     divisor_stage_q[3] <= divisor_q[parity_q[2]];
     divisor3_stage_q[3] <= divisor3_q[parity_q[2]];
@@ -309,7 +337,7 @@ module weight (
     end
 
     if (k < 7) begin : g_register
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pipe_clk) begin
         case (digit[k])
           2'd3:    remainder_q[k] <= trial_thrice[REMAINDER_WIDTH-1:0];
           2'd2:    remainder_q[k] <= trial_twice[REMAINDER_WIDTH-1:0];
@@ -320,7 +348,7 @@ module weight (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     quotient_q[4] <= {4'd0, digit[4]};
     quotient_q[5] <= {2'd0, quotient_q[4][1:0], digit[5]};
     quotient_q[6] <= {quotient_q[5][3:0], digit[6]};
@@ -348,7 +376,7 @@ module weight (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     weight_q <= weight_next;
   end
 
@@ -359,14 +387,14 @@ module weight (
   logic [24:0] weighted;
   logic [15:0] weighted_pt_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     high_product_q <= pt_q[7][15:8] * weight_q;
     low_product_q <= pt_q[7][7:0] * weight_q;
   end
 
   assign weighted = {high_product_q, 8'd0} + 25'(low_product_q) + 25'd128;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     weighted_pt_q <= weighted[23:8];
   end
 
