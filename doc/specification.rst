@@ -21,6 +21,7 @@ Name        Default Meaning
 LANES       8       alpha lanes, 8 to 16
 RING_NODE   7'h01   node number of this block on the configuration ring
 EDGE_RESETS 0       1 gives the ready and valid outputs reset synchronizers at their pins
+LP_GATES    0       1 adds the clock gates of power revision 1.3 ("Clock gating")
 =========== ======= ====================================================================
 
 ``LANES`` moves the size most. The first synthesis in ASAP7 gave 86,971 cells at 16 lanes and 62,799 at 8 lanes,
@@ -422,8 +423,9 @@ These registers stay on the free clock:
 - registers that launch or capture a crossing: ``status_hold_q``, the ring's ``cfg_hold_q`` and the configuration
   copy in ``config_shadow``
 - registers that drive only register-file inputs sampled under the macro's own enable: ingest's ``write_data_q`` and
-  ``write_address_q``, the collector's ``write_data_q``, ``write_addr_q`` and ``write_alpha_q``, and the gather's
-  read addresses
+  ``write_address_q``, the collector's ``write_data_q`` and ``write_addr_q``, and the gather's read addresses
+- the collector's ``write_alpha_q``, which feeds the queue and ``region_stats`` and stays with the queue's registers
+- the collector's ``delay_buffer_q`` and ``delay_index_q``, because they select the probe-table entry gates
 
 A gate on a register that feeds only macro pins would change those pins only between accesses, which no port shows.
 
@@ -432,11 +434,11 @@ Unit                Gate                                   Enable               
 =================== ====================================== ========================================= ======= =======
 ``u_weight``        ``g_gates.u_pipe_gate``                ``read_valid_q`` or                       801     closed
                                                            ``stage_valid_q[8:1]``
-``u_weight``        ``g_gates.u_stats_gate``               ``st_valid``, ``load_square_q`` or        208     closed
+``u_weight``        ``g_gates.u_stats_gate``               ``st_valid``, ``load_square_q`` or        214     closed
                                                            ``load_triple_q``
 ``u_collect``       ``g_entry[e].g_gated.u_entry_gate``,   ``delay_valid_q[4]``, with buffer and     30 each closed
                     one per entry                          index of stage 4 equal to e
-``u_collect``       ``g_gates.u_delay_gate``               ``coll_pr_valid`` or                      170     closed
+``u_collect``       ``g_gates.u_delay_gate``               ``coll_pr_valid`` or                      150     closed
                                                            ``delay_valid_q[3:0]``
 ``u_collect``       ``g_gates.u_serial_gate``              ``step_valid``, ``pick_valid_q`` or       157     closed
                                                            ``log_valid_q``
@@ -454,8 +456,14 @@ Unit                Gate                                   Enable               
 
 Flop counts are RTL bits. Synthesis removes a few constant bits, so ``weight`` has about 760 flops behind its
 pipeline gate in the netlist. The pipeline gate of ``weight`` covers the decode, square, dividend, division, table and
-product stages, and its stats gate the median, rms^2 and 3 rms^2 registers. The collector's serializer gate covers the
-``pick_*`` and ``log_*`` data registers and the ``write_*`` registers that feed ``region_stats``.
+product stages, and its stats gate the median, rms^2 and 3 rms^2 registers. The collector's delay gate covers
+``delay_word_q`` alone, and its serializer gate the ``pick_*`` and ``log_*`` data registers and the ``write_*``
+registers that feed ``region_stats``.
+
+The enables of the probe-table entries and of the MET sums come from registers behind other gates
+(``delay_valid_q`` selects an entry with ``delay_buffer_q`` and ``delay_index_q`` on the free clock, and
+``projection`` depends on the CORDIC's gated ``out_mode``). Both are correct, since those registers load in every
+cycle in which their valid bit rises, and the valid bits are cleared by reset.
 
 Latency
 ~~~~~~~

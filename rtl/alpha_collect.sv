@@ -126,8 +126,6 @@ module alpha_collect #(
   // waits PROBE_DELAY cycles before it is stored.
   localparam int PROBE_DELAY = 5;
 
-  logic delay_clk;
-  logic serial_clk;
 
   logic load_buffer_q;
   logic pass_buffer_q;
@@ -152,10 +150,22 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge delay_clk) begin
-    delay_buffer_q <= {delay_buffer_q[PROBE_DELAY-2:0], write_buffer};
-    delay_index_q <= {delay_index_q[PROBE_DELAY-2:0], coll_pr_lane[INDEX_BITS-1:0]};
-    delay_word_q <= {delay_word_q[PROBE_DELAY-2:0], coll_pr_word[40:27], coll_pr_word[15:0]};
+  // The buffer and index stay on the free clock, since they select the probe-table entry gates.
+  if (LP_GATES) begin : g_delay_gated
+    always_ff @(posedge clk) begin
+      delay_buffer_q <= {delay_buffer_q[PROBE_DELAY-2:0], write_buffer};
+      delay_index_q <= {delay_index_q[PROBE_DELAY-2:0], coll_pr_lane[INDEX_BITS-1:0]};
+    end
+
+    always_ff @(posedge g_gates.delay_clk) begin
+      delay_word_q <= {delay_word_q[PROBE_DELAY-2:0], coll_pr_word[40:27], coll_pr_word[15:0]};
+    end
+  end else begin : g_delay
+    always_ff @(posedge clk) begin
+      delay_buffer_q <= {delay_buffer_q[PROBE_DELAY-2:0], write_buffer};
+      delay_index_q <= {delay_index_q[PROBE_DELAY-2:0], coll_pr_lane[INDEX_BITS-1:0]};
+      delay_word_q <= {delay_word_q[PROBE_DELAY-2:0], coll_pr_word[40:27], coll_pr_word[15:0]};
+    end
   end
 
   logic [2*PROBES-1:0][29:0] probe_table_q;    // buffer 0 below buffer 1
@@ -266,13 +276,24 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge serial_clk) begin
-    pick_sum_q <= lane_sum[step_index];
-    pick_probe_q <= probe_table_q[{set_buffer_q, step_index}];
-    pick_cand_q <= (set_half_q == 2'd2) ? {1'b1, 3'(step_index)} : 4'(step_index);
-    pick_region_q <= set_region_q;
-    pick_half_q <= set_half_q;
-    pick_slot_q <= set_slot_q;
+  if (LP_GATES) begin : g_pick_gated
+    always_ff @(posedge g_gates.serial_clk) begin
+      pick_sum_q <= lane_sum[step_index];
+      pick_probe_q <= probe_table_q[{set_buffer_q, step_index}];
+      pick_cand_q <= (set_half_q == 2'd2) ? {1'b1, 3'(step_index)} : 4'(step_index);
+      pick_region_q <= set_region_q;
+      pick_half_q <= set_half_q;
+      pick_slot_q <= set_slot_q;
+    end
+  end else begin : g_pick
+    always_ff @(posedge clk) begin
+      pick_sum_q <= lane_sum[step_index];
+      pick_probe_q <= probe_table_q[{set_buffer_q, step_index}];
+      pick_cand_q <= (set_half_q == 2'd2) ? {1'b1, 3'(step_index)} : 4'(step_index);
+      pick_region_q <= set_region_q;
+      pick_half_q <= set_half_q;
+      pick_slot_q <= set_slot_q;
+    end
   end
 
   // LEADING ONE
@@ -314,20 +335,38 @@ module alpha_collect #(
     end
   end
 
-  always_ff @(posedge serial_clk) begin
-    log_empty_q <= sum_empty;
-    log_lead_one_q <= sum_lead_one;
-    log_fraction_q <= sum_fraction;
-    log_probe_q <= pick_probe_q;
-    log_cand_q <= pick_cand_q;
-    log_region_q <= pick_region_q;
-    log_half_q <= pick_half_q;
-    log_slot_q <= pick_slot_q;
+  if (LP_GATES) begin : g_log_gated
+    always_ff @(posedge g_gates.serial_clk) begin
+      log_empty_q <= sum_empty;
+      log_lead_one_q <= sum_lead_one;
+      log_fraction_q <= sum_fraction;
+      log_probe_q <= pick_probe_q;
+      log_cand_q <= pick_cand_q;
+      log_region_q <= pick_region_q;
+      log_half_q <= pick_half_q;
+      log_slot_q <= pick_slot_q;
+    end
+  end else begin : g_log
+    always_ff @(posedge clk) begin
+      log_empty_q <= sum_empty;
+      log_lead_one_q <= sum_lead_one;
+      log_fraction_q <= sum_fraction;
+      log_probe_q <= pick_probe_q;
+      log_cand_q <= pick_cand_q;
+      log_region_q <= pick_region_q;
+      log_half_q <= pick_half_q;
+      log_slot_q <= pick_slot_q;
+    end
   end
 
   // SERIAL AND DELAY GATES
-  // Neither gate is forced open in reset, because the registers behind them have no reset value.
+  // Neither gate is forced open in reset, because the registers behind them have no reset value. The register blocks
+  // on these clocks are written twice, gated and as in release 1.0, with the gated clocks declared inside g_gates,
+  // because a clock alias or an extra clock net in the default branch changed 1.0's synthesized netlist.
   if (LP_GATES) begin : g_gates
+    logic delay_clk;
+    logic serial_clk;
+
     clock_gate u_delay_gate (
       .clk     (clk),
       .enable  (coll_pr_valid | (|delay_valid_q[PROBE_DELAY-2:0])),
@@ -341,9 +380,6 @@ module alpha_collect #(
       .scan_en (scan_en),
       .gclk    (serial_clk)
     );
-  end else begin : g_free
-    assign delay_clk = clk;
-    assign serial_clk = clk;
   end
 
   // QUEUE WRITE
@@ -374,19 +410,32 @@ module alpha_collect #(
     end
   end
 
-  // The queue-write registers drive only the queue pins and stay on the free clock.
-  always_ff @(posedge clk) begin
-    write_addr_q <= {log_region_q[1:0], log_cand_q};
-    write_data_q <= {18'd0, log_probe_q[29:27], alpha, log_probe_q[26:0]};
-    write_alpha_q <= alpha;
-  end
+  // The queue's address and data registers drive only the queue pins and stay on the free clock, with write_alpha_q.
+  if (LP_GATES) begin : g_write_gated
+    always_ff @(posedge clk) begin
+      write_addr_q <= {log_region_q[1:0], log_cand_q};
+      write_data_q <= {18'd0, log_probe_q[29:27], alpha, log_probe_q[26:0]};
+      write_alpha_q <= alpha;
+    end
 
-  always_ff @(posedge serial_clk) begin
-    write_region_q <= log_region_q;
-    write_cand_q <= log_cand_q;
-    write_flags_q <= log_probe_q[29:27];
-    write_half_q <= log_half_q;
-    write_slot_q <= log_slot_q;
+    always_ff @(posedge g_gates.serial_clk) begin
+      write_region_q <= log_region_q;
+      write_cand_q <= log_cand_q;
+      write_flags_q <= log_probe_q[29:27];
+      write_half_q <= log_half_q;
+      write_slot_q <= log_slot_q;
+    end
+  end else begin : g_write
+    always_ff @(posedge clk) begin
+      write_addr_q <= {log_region_q[1:0], log_cand_q};
+      write_data_q <= {18'd0, log_probe_q[29:27], alpha, log_probe_q[26:0]};
+      write_region_q <= log_region_q;
+      write_cand_q <= log_cand_q;
+      write_alpha_q <= alpha;
+      write_flags_q <= log_probe_q[29:27];
+      write_half_q <= log_half_q;
+      write_slot_q <= log_slot_q;
+    end
   end
 
   assign q_wen = write_valid_q;

@@ -118,23 +118,29 @@ module event_control #(
   assign slot_free = ~taken_q[next_slot_q];
   assign slot_next = next_slot_q;
 
-  logic number_clk;
-
   if (LP_GATES) begin : g_number_gate
+    logic number_clk;
+
     clock_gate u_number_gate (
       .clk     (clk),
       .enable  (event_start),
       .scan_en (scan_en),
       .gclk    (number_clk)
     );
-  end else begin : g_number_free
-    assign number_clk = clk;
-  end
 
-  always_ff @(posedge number_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (event_start && event_start_slot == 2'(s)) begin
-        slot_number[s] <= event_start_number;
+    always_ff @(posedge number_clk) begin
+      for (int s = 0; s < 4; s++) begin
+        if (event_start && event_start_slot == 2'(s)) begin
+          slot_number[s] <= event_start_number;
+        end
+      end
+    end
+  end else begin : g_number
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 4; s++) begin
+        if (event_start && event_start_slot == 2'(s)) begin
+          slot_number[s] <= event_start_number;
+        end
       end
     end
   end
@@ -266,26 +272,25 @@ module event_control #(
   logic [31:0] dropped_q;
   logic [31:0] saturated_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_step_q <= 1'b0;
-      saturated_step_q <= 1'b0;
-      error_step_q <= 4'd0;
-      dropped_step_q <= 3'd0;
-    end else begin
-      sent_step_q <= met_sent;
-      saturated_step_q <= met_sent & met_sent_saturated;
-      error_step_q <= count_ones(framing_error) + count_ones(cut_error);
-      dropped_step_q <= 3'(count_ones(gate_drop)) + {2'b00, release_drop};
-    end
-  end
-
-  // Each counter's gate opens on its own step and is forced open in reset, which clears the counter.
-  logic [3:0] count_clk;    // events, saturated, link errors, dropped
-
   if (LP_GATES) begin : g_count_gates
-    logic [3:0] count_step;
+    logic [3:0] count_step;    // events, saturated, link errors, dropped
+    logic [3:0] count_clk;
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_step_q <= 1'b0;
+        saturated_step_q <= 1'b0;
+        error_step_q <= 4'd0;
+        dropped_step_q <= 3'd0;
+      end else begin
+        sent_step_q <= met_sent;
+        saturated_step_q <= met_sent & met_sent_saturated;
+        error_step_q <= count_ones(framing_error) + count_ones(cut_error);
+        dropped_step_q <= 3'(count_ones(gate_drop)) + {2'b00, release_drop};
+      end
+    end
+
+    // Each counter's gate opens on its own step and is forced open in reset, which clears the counter.
     assign count_step = {|dropped_step_q, |error_step_q, saturated_step_q, sent_step_q};
 
     for (genvar c = 0; c < 4; c++) begin : g_counter
@@ -296,39 +301,59 @@ module event_control #(
         .gclk    (count_clk[c])
       );
     end
-  end else begin : g_count_free
-    assign count_clk = {4{clk}};
-  end
 
-  always_ff @(posedge count_clk[0]) begin
-    if (!rst_n) begin
-      event_count_q <= 32'd0;
-    end else begin
-      event_count_q <= event_count_q + {31'd0, sent_step_q};
+    always_ff @(posedge count_clk[0]) begin
+      if (!rst_n) begin
+        event_count_q <= 32'd0;
+      end else begin
+        event_count_q <= event_count_q + {31'd0, sent_step_q};
+      end
     end
-  end
 
-  always_ff @(posedge count_clk[1]) begin
-    if (!rst_n) begin
-      saturated_q <= 32'd0;
-    end else begin
-      saturated_q <= saturated_q + {31'd0, saturated_step_q};
+    always_ff @(posedge count_clk[1]) begin
+      if (!rst_n) begin
+        saturated_q <= 32'd0;
+      end else begin
+        saturated_q <= saturated_q + {31'd0, saturated_step_q};
+      end
     end
-  end
 
-  always_ff @(posedge count_clk[2]) begin
-    if (!rst_n) begin
-      link_errors_q <= 32'd0;
-    end else begin
-      link_errors_q <= link_errors_q + {28'd0, error_step_q};
+    always_ff @(posedge count_clk[2]) begin
+      if (!rst_n) begin
+        link_errors_q <= 32'd0;
+      end else begin
+        link_errors_q <= link_errors_q + {28'd0, error_step_q};
+      end
     end
-  end
 
-  always_ff @(posedge count_clk[3]) begin
-    if (!rst_n) begin
-      dropped_q <= 32'd0;
-    end else begin
-      dropped_q <= dropped_q + {29'd0, dropped_step_q};
+    always_ff @(posedge count_clk[3]) begin
+      if (!rst_n) begin
+        dropped_q <= 32'd0;
+      end else begin
+        dropped_q <= dropped_q + {29'd0, dropped_step_q};
+      end
+    end
+  end else begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_step_q <= 1'b0;
+        saturated_step_q <= 1'b0;
+        error_step_q <= 4'd0;
+        dropped_step_q <= 3'd0;
+        event_count_q <= 32'd0;
+        link_errors_q <= 32'd0;
+        dropped_q <= 32'd0;
+        saturated_q <= 32'd0;
+      end else begin
+        sent_step_q <= met_sent;
+        saturated_step_q <= met_sent & met_sent_saturated;
+        error_step_q <= count_ones(framing_error) + count_ones(cut_error);
+        dropped_step_q <= 3'(count_ones(gate_drop)) + {2'b00, release_drop};
+        event_count_q <= event_count_q + {31'd0, sent_step_q};
+        saturated_q <= saturated_q + {31'd0, saturated_step_q};
+        link_errors_q <= link_errors_q + {28'd0, error_step_q};
+        dropped_q <= dropped_q + {29'd0, dropped_step_q};
+      end
     end
   end
 

@@ -31,8 +31,6 @@ module weight #(
   localparam logic [1:0] KIND_FULL = 2'd1;
   localparam logic [1:0] KIND_TABLE = 2'd2;
 
-  logic stats_clk;
-  logic pipe_clk;
 
   // REGION FLAGS
   // One entry per queue region (region mod 4): charged half written, neutral
@@ -109,21 +107,41 @@ module weight #(
     end
   end
 
-  always_ff @(posedge stats_clk) begin
-    if (st_valid) begin
-      median_q[st_region[0]] <= st_median;
-      rms_high_square_q <= st_rms[15:8] * st_rms[15:8];
-      rms_cross_q <= st_rms[15:8] * st_rms[7:0];
-      rms_low_square_q <= st_rms[7:0] * st_rms[7:0];
-      load_parity_q <= st_region[0];
+  if (LP_GATES) begin : g_stats_gated
+    always_ff @(posedge g_gates.stats_clk) begin
+      if (st_valid) begin
+        median_q[st_region[0]] <= st_median;
+        rms_high_square_q <= st_rms[15:8] * st_rms[15:8];
+        rms_cross_q <= st_rms[15:8] * st_rms[7:0];
+        rms_low_square_q <= st_rms[7:0] * st_rms[7:0];
+        load_parity_q <= st_region[0];
+      end
+      if (load_square_q) begin
+        divisor_q[load_parity_q] <= rms_square;
+        load_triple_parity_q <= load_parity_q;
+      end
+      if (load_triple_q) begin
+        divisor3_q[load_triple_parity_q] <= 34'(divisor_q[load_triple_parity_q]) +
+                                            {1'b0, divisor_q[load_triple_parity_q], 1'b0};
+      end
     end
-    if (load_square_q) begin
-      divisor_q[load_parity_q] <= rms_square;
-      load_triple_parity_q <= load_parity_q;
-    end
-    if (load_triple_q) begin
-      divisor3_q[load_triple_parity_q] <= 34'(divisor_q[load_triple_parity_q]) +
-                                          {1'b0, divisor_q[load_triple_parity_q], 1'b0};
+  end else begin : g_stats
+    always_ff @(posedge clk) begin
+      if (st_valid) begin
+        median_q[st_region[0]] <= st_median;
+        rms_high_square_q <= st_rms[15:8] * st_rms[15:8];
+        rms_cross_q <= st_rms[15:8] * st_rms[7:0];
+        rms_low_square_q <= st_rms[7:0] * st_rms[7:0];
+        load_parity_q <= st_region[0];
+      end
+      if (load_square_q) begin
+        divisor_q[load_parity_q] <= rms_square;
+        load_triple_parity_q <= load_parity_q;
+      end
+      if (load_triple_q) begin
+        divisor3_q[load_triple_parity_q] <= 34'(divisor_q[load_triple_parity_q]) +
+                                            {1'b0, divisor_q[load_triple_parity_q], 1'b0};
+      end
     end
   end
 
@@ -189,8 +207,13 @@ module weight #(
   end
 
   // CLOCK GATES
-  // Both gates stay closed in reset, since no register behind them has a reset value.
+  // Both gates stay closed in reset, since no register behind them has a reset value. Each register block below is
+  // written twice, gated and as in release 1.0, with the gated clocks declared inside g_gates, because a clock alias
+  // or an extra clock net in the default branch changed 1.0's synthesized netlist.
   if (LP_GATES) begin : g_gates
+    logic stats_clk;
+    logic pipe_clk;
+
     clock_gate u_stats_gate (
       .clk     (clk),
       .enable  (st_valid | load_square_q | load_triple_q),
@@ -205,9 +228,6 @@ module weight #(
       .scan_en (scan_en),
       .gclk    (pipe_clk)
     );
-  end else begin : g_free
-    assign stats_clk = clk;
-    assign pipe_clk = clk;
   end
 
   // Each field travels only as far as the last stage that reads it. parity
@@ -254,14 +274,26 @@ module weight #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    deviation_q <= entry_alpha - entry_median;
-    kind_q <= {kind_q[5:1], entry_kind};
-    pt_q <= {pt_q[6:1], entry_pt};
-    parity_q <= {parity_q[1], read_region_q[0]};
-    phi_q <= {phi_q[DEPTH-1:1], entry_phi};
-    slot_q <= {slot_q[DEPTH-1:1], entry_slot_q[read_region_q[1:0]]};
-    last_q <= {last_q[DEPTH-1:1], (read_region_q == 3'd7) && (read_cand_q == 4'd15)};
+  if (LP_GATES) begin : g_deviation_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      deviation_q <= entry_alpha - entry_median;
+      kind_q <= {kind_q[5:1], entry_kind};
+      pt_q <= {pt_q[6:1], entry_pt};
+      parity_q <= {parity_q[1], read_region_q[0]};
+      phi_q <= {phi_q[DEPTH-1:1], entry_phi};
+      slot_q <= {slot_q[DEPTH-1:1], entry_slot_q[read_region_q[1:0]]};
+      last_q <= {last_q[DEPTH-1:1], (read_region_q == 3'd7) && (read_cand_q == 4'd15)};
+    end
+  end else begin : g_deviation
+    always_ff @(posedge clk) begin
+      deviation_q <= entry_alpha - entry_median;
+      kind_q <= {kind_q[5:1], entry_kind};
+      pt_q <= {pt_q[6:1], entry_pt};
+      parity_q <= {parity_q[1], read_region_q[0]};
+      phi_q <= {phi_q[DEPTH-1:1], entry_phi};
+      slot_q <= {slot_q[DEPTH-1:1], entry_slot_q[read_region_q[1:0]]};
+      last_q <= {last_q[DEPTH-1:1], (read_region_q == 3'd7) && (read_cand_q == 4'd15)};
+    end
   end
 
   // SQUARE
@@ -270,10 +302,18 @@ module weight #(
   logic [15:0] cross_q;
   logic [15:0] low_square_q;
 
-  always_ff @(posedge pipe_clk) begin
-    high_square_q <= deviation_q[15:8] * deviation_q[15:8];
-    cross_q <= deviation_q[15:8] * deviation_q[7:0];
-    low_square_q <= deviation_q[7:0] * deviation_q[7:0];
+  if (LP_GATES) begin : g_high_square_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      high_square_q <= deviation_q[15:8] * deviation_q[15:8];
+      cross_q <= deviation_q[15:8] * deviation_q[7:0];
+      low_square_q <= deviation_q[7:0] * deviation_q[7:0];
+    end
+  end else begin : g_high_square
+    always_ff @(posedge clk) begin
+      high_square_q <= deviation_q[15:8] * deviation_q[15:8];
+      cross_q <= deviation_q[15:8] * deviation_q[7:0];
+      low_square_q <= deviation_q[7:0] * deviation_q[7:0];
+    end
   end
 
   // DIVIDEND
@@ -283,13 +323,25 @@ module weight #(
   logic [31:0]                divisor_stage_q [6:3];
   logic [33:0]                divisor3_stage_q [6:3];
 
-  always_ff @(posedge pipe_clk) begin
-    dividend_q <= {high_square_q, 20'd0} + {7'd0, cross_q, 13'd0} + {16'd0, low_square_q, 4'd0};
-    divisor_stage_q[3] <= divisor_q[parity_q[2]];
-    divisor3_stage_q[3] <= divisor3_q[parity_q[2]];
-    for (int k = 4; k <= 6; k++) begin
-      divisor_stage_q[k] <= divisor_stage_q[k-1];
-      divisor3_stage_q[k] <= divisor3_stage_q[k-1];
+  if (LP_GATES) begin : g_dividend_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      dividend_q <= {high_square_q, 20'd0} + {7'd0, cross_q, 13'd0} + {16'd0, low_square_q, 4'd0};
+      divisor_stage_q[3] <= divisor_q[parity_q[2]];
+      divisor3_stage_q[3] <= divisor3_q[parity_q[2]];
+      for (int k = 4; k <= 6; k++) begin
+        divisor_stage_q[k] <= divisor_stage_q[k-1];
+        divisor3_stage_q[k] <= divisor3_stage_q[k-1];
+      end
+    end
+  end else begin : g_dividend
+    always_ff @(posedge clk) begin
+      dividend_q <= {high_square_q, 20'd0} + {7'd0, cross_q, 13'd0} + {16'd0, low_square_q, 4'd0};
+      divisor_stage_q[3] <= divisor_q[parity_q[2]];
+      divisor3_stage_q[3] <= divisor3_q[parity_q[2]];
+      for (int k = 4; k <= 6; k++) begin
+        divisor_stage_q[k] <= divisor_stage_q[k-1];
+        divisor3_stage_q[k] <= divisor3_stage_q[k-1];
+      end
     end
   end
 
@@ -337,21 +389,40 @@ module weight #(
     end
 
     if (k < 7) begin : g_register
-      always_ff @(posedge pipe_clk) begin
-        case (digit[k])
-          2'd3:    remainder_q[k] <= trial_thrice[REMAINDER_WIDTH-1:0];
-          2'd2:    remainder_q[k] <= trial_twice[REMAINDER_WIDTH-1:0];
-          2'd1:    remainder_q[k] <= trial_once[REMAINDER_WIDTH-1:0];
-          default: remainder_q[k] <= remainder_in;
-        endcase
+      if (LP_GATES) begin : g_remainder_gated
+        always_ff @(posedge g_gates.pipe_clk) begin
+          case (digit[k])
+            2'd3:    remainder_q[k] <= trial_thrice[REMAINDER_WIDTH-1:0];
+            2'd2:    remainder_q[k] <= trial_twice[REMAINDER_WIDTH-1:0];
+            2'd1:    remainder_q[k] <= trial_once[REMAINDER_WIDTH-1:0];
+            default: remainder_q[k] <= remainder_in;
+          endcase
+        end
+      end else begin : g_remainder
+        always_ff @(posedge clk) begin
+          case (digit[k])
+            2'd3:    remainder_q[k] <= trial_thrice[REMAINDER_WIDTH-1:0];
+            2'd2:    remainder_q[k] <= trial_twice[REMAINDER_WIDTH-1:0];
+            2'd1:    remainder_q[k] <= trial_once[REMAINDER_WIDTH-1:0];
+            default: remainder_q[k] <= remainder_in;
+          endcase
+        end
       end
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    quotient_q[4] <= {4'd0, digit[4]};
-    quotient_q[5] <= {2'd0, quotient_q[4][1:0], digit[5]};
-    quotient_q[6] <= {quotient_q[5][3:0], digit[6]};
+  if (LP_GATES) begin : g_quotient_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      quotient_q[4] <= {4'd0, digit[4]};
+      quotient_q[5] <= {2'd0, quotient_q[4][1:0], digit[5]};
+      quotient_q[6] <= {quotient_q[5][3:0], digit[6]};
+    end
+  end else begin : g_quotient
+    always_ff @(posedge clk) begin
+      quotient_q[4] <= {4'd0, digit[4]};
+      quotient_q[5] <= {2'd0, quotient_q[4][1:0], digit[5]};
+      quotient_q[6] <= {quotient_q[5][3:0], digit[6]};
+    end
   end
 
   // WEIGHT TABLE
@@ -376,8 +447,14 @@ module weight #(
     endcase
   end
 
-  always_ff @(posedge pipe_clk) begin
-    weight_q <= weight_next;
+  if (LP_GATES) begin : g_weight_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      weight_q <= weight_next;
+    end
+  end else begin : g_weight
+    always_ff @(posedge clk) begin
+      weight_q <= weight_next;
+    end
   end
 
   // WEIGHTED PT
@@ -387,15 +464,28 @@ module weight #(
   logic [24:0] weighted;
   logic [15:0] weighted_pt_q;
 
-  always_ff @(posedge pipe_clk) begin
-    high_product_q <= pt_q[7][15:8] * weight_q;
-    low_product_q <= pt_q[7][7:0] * weight_q;
+  if (LP_GATES) begin : g_high_product_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      high_product_q <= pt_q[7][15:8] * weight_q;
+      low_product_q <= pt_q[7][7:0] * weight_q;
+    end
+  end else begin : g_high_product
+    always_ff @(posedge clk) begin
+      high_product_q <= pt_q[7][15:8] * weight_q;
+      low_product_q <= pt_q[7][7:0] * weight_q;
+    end
   end
 
   assign weighted = {high_product_q, 8'd0} + 25'(low_product_q) + 25'd128;
 
-  always_ff @(posedge pipe_clk) begin
-    weighted_pt_q <= weighted[23:8];
+  if (LP_GATES) begin : g_weighted_pt_gated
+    always_ff @(posedge g_gates.pipe_clk) begin
+      weighted_pt_q <= weighted[23:8];
+    end
+  end else begin : g_weighted_pt
+    always_ff @(posedge clk) begin
+      weighted_pt_q <= weighted[23:8];
+    end
   end
 
   assign rot_valid = stage_valid_q[DEPTH];

@@ -70,11 +70,11 @@ endmodule
 // WEIGHT
 bind weight gate_duty_counter #(.NAME("u_weight.g_gates.u_pipe_gate"), .FLOPS(801))
   u_pipe_duty (.clk(clk), .rst_n(rst_n), .enable(g_gates.u_pipe_gate.enable));
-bind weight gate_duty_counter #(.NAME("u_weight.g_gates.u_stats_gate"), .FLOPS(208))
+bind weight gate_duty_counter #(.NAME("u_weight.g_gates.u_stats_gate"), .FLOPS(214))
   u_stats_duty (.clk(clk), .rst_n(rst_n), .enable(g_gates.u_stats_gate.enable));
 
 // ALPHA COLLECT
-bind alpha_collect gate_duty_counter #(.NAME("u_collect.g_gates.u_delay_gate"), .FLOPS(170))
+bind alpha_collect gate_duty_counter #(.NAME("u_collect.g_gates.u_delay_gate"), .FLOPS(150))
   u_delay_duty (.clk(clk), .rst_n(rst_n), .enable(g_gates.u_delay_gate.enable));
 bind alpha_collect gate_duty_counter #(.NAME("u_collect.g_gates.u_serial_gate"), .FLOPS(157))
   u_serial_duty (.clk(clk), .rst_n(rst_n), .enable(g_gates.u_serial_gate.enable));
