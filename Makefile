@@ -16,6 +16,7 @@ include flow/lp.mk
 include scripts/checks.mk
 include scripts/status_reset.mk
 include scripts/gate_duty.mk
+include scripts/power_read.mk
 include eco/eco1.mk
 
 # MODEL AND GENERATED FILES

@@ -1,0 +1,297 @@
+Sawfly-MET releases
+===================
+
+Release 1.0 is the block ``sawfly_met`` at 1.0 GHz, commit a32d75b. Every later release starts from its frozen RTL
+and scripts, which stay as they are, so ``make signoff`` still rebuilds and signs off release 1.0. Each later release
+has its own make targets, sign-off configuration, views folder and rows in ``runs/signoff.csv``. The README gives
+release 1.0's targets and results and the table of releases.
+
+Release 1.1: ECO 1
+------------------
+
+ECO 1 narrows the window in which an alpha lane counts a charged neighbour from dR^2 < 0.16 to dR^2 < 0.09 on the
+routed 1.0 database. The lane's compare becomes ``526 <= d <= 4727`` in (pi/720)^2 units, and doc/eco1.rst
+describes the change and how it is built.
+
+* The RTL, model, specification text and bench cases of the change are one patch, ``eco/eco1.patch``, which make
+  applies to a copy of the tree in ``build/eco1/tree``.
+* ``make eco1`` works on the routed 1.0 database. A script finds each lane's window compare by name, removes 63
+  gates, adds 56 and keeps the four old gates of each lane that the new compare shares. The ECO is then routed as
+  the 1.0 ECO stage routes, every net again on its guides.
+* ``make eco1-signoff`` builds the views of the ECO database, runs ``signoff/sawfly_met_eco1.toml`` and then our own
+  checks. The views are kept in ``views/eco1/``, and ``make eco1-views-refresh`` copies them there once their checks
+  have passed.
+
+Release 1.1 is commit 43b7c82 (tag ``v1.1``), and it is not signed off. Its sign-off is open on the ECO's own bound
+on rerouted nets, and every one of our own checks of its database has passed.
+
+``make eco1`` from a clean clone of commit 7744612, with the 1.0 build of run record 14 ("Release 1.0") in
+``build/flow/base``, took 102 minutes, 92 of them the route, with a peak of 21 GiB. Sign-off of that database at
+commit 9d186c2 ended ``SIGNOFF OPEN sawfly_met_eco1: 30 passed; open: goals``. The bound on rerouted nets is missed
+because every net was routed again (27,725 nets changed their wire, against a bound of 240). Every other check of
+sign-off passed. Routing the touched nets alone was tried a fourth way and still leaves corner spacing markers
+(run record 15, "ECO 1: alpha window dR^2 < 0.09", in ``runs/15_eco1.rst``). The same sign-off of release 1.0 at
+commit 92bb7ce passed again with ``SIGNOFF PASS sawfly_met: 30 passed``.
+
+The ECO database was rebuilt from a clean clone of commit 3a95fd7 by ``make signoff`` (release 1.0), then
+``make eco1`` (54 minutes) and ``make eco1-signoff`` (36 minutes). Its sign-off gave ``SIGNOFF OPEN
+sawfly_met_eco1: 31 passed; open: goals``, with ``record`` judged and equal on all 17 figures. ``make eco1-checks``
+ended with every check passed, the four-state reset check of the final netlist and the SLVT share among them (same
+run record, section "Rebuild and the two open checks"). The figures below are those of both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 34 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Window compare
+     - ``526 <= d <= 4727``, nearest distances 4724 in and 4729 out
+     - bench ``edges`` with d = 4724, 4729, 4761, 6001, 8402
+     - sign-off bench, 16 of 16 items
+   * - Old bound planted in the patched copy
+     - the bench fails
+     - the bench fails (11 of its 12 runs, ``edges`` among them)
+     - sign-off faults, 1 of 1 items
+   * - Coverage and mutants on the patched RTL
+     - 90% each, 85% and 70%
+     - 99.2% and 98.3%, 29 of 30 and 19 of 20
+     - sign-off coverage, mutants
+   * - Equivalence with the patched synthesis, RTL match
+     - pass
+     - pass
+     - sign-off equiv, rtl
+   * - Frozen ports, pins, pin order, outline, clock tree and placement
+     - unchanged but the 63 removed gates
+     - pass
+     - sign-off frozen
+   * - Start cells moved
+     - 0
+     - 0
+     - sign-off goals
+   * - Cells added, removed
+     - at most 64 and 96
+     - 56 and 63
+     - sign-off goals
+   * - Nets rerouted
+     - at most 240
+     - 27,725 (every net routed again)
+     - sign-off goals, **open**
+   * - Touched nets routed alone
+     - no marker
+     - 15 corner spacing markers in the best of eight rounds
+     - run record 15, **open**
+   * - Touched logic, hold at FF and setup at SS
+     - 10 ps and 0 ps
+     - +16.9 ps, +175.4 ps (func)
+     - ``make eco1-timing``
+   * - Setup, func at SS
+     - no negative slack
+     - +34.7 ps (release 1.0: +34.7)
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack
+     - +10.5 ps (release 1.0: +10.3)
+     - sign-off slack
+   * - Router markers, DRC, LVS
+     - clean
+     - 0, no new-rule marker, LVS clean
+     - sign-off routing, drc, lvs
+   * - Cells
+     -
+     - 67,544 placed (release 1.0: 67,551), 59,309 synthesized
+     - sign-off placement, size
+   * - Power, IR drop
+     - 3% per rail
+     - 46.8 mW, VDD 0.58%
+     - sign-off power, ir
+   * - Column placement
+     - every scripted register within 1 um
+     - 1,577 registers, 0.000 um
+     - ``make eco1-checks``
+   * - Floorplan, scan flush, four-state reset
+     - pass
+     - floorplan pass, scan flush pass (9 chains, 2,067 cycles), reset check pass on the RTL, the synthesized and
+       the final netlist
+     - ``make eco1-checks``
+   * - SLVT share
+     - at most 32%
+     - 6,527 of 67,544 cells, 9.7%
+     - ``make eco1-checks``
+   * - Hand-off views
+     - rebuilt from the ECO database
+     - LEF and SDC equal to 1.0's, Liberty within 1.63 ps of flat timing
+     - ``make eco1-views``, sign-off rebuilt
+
+Power, IR drop and every timing figure that involves the register files rest on their typical-only timing view and
+are estimates.
+
+The open goal stands in ``signoff/pending`` as ``sawfly_met_eco1:goals:nets_rerouted``. Three runs on the ECO
+database have not been made:
+
+* ``make eco1-route-touched`` has not been run whole.
+* ``make views-check-test`` has not been run on the ECO views.
+* ``signoff run --release`` has not been run on the ECO configuration, where it would fail on the open goal.
+
+Release 1.2: 1.1 GHz grade
+--------------------------
+
+The grade, ``sawfly_met_1100``, is the same block with ``clk_core`` at 909 ps in func, for the same slot of the
+chip floorplan. Everything else of 1.0 keeps its time: the ring and shift clocks, the uncertainties, and the port
+budgets of 450 ps, 550 ps and 4 ns. Outline, keep-out, macros, pins and power grid are 1.0's, so that the part drops
+into the same slot. doc/speed_grade.rst gives the plan and where the picoseconds go, and the layout picture is
+doc/layout_1100.png.
+
+* ``design_1100.json`` selects ``EDGE_RESETS``, which gives the ready and valid outputs reset synchronizers of their
+  own at their pins.
+* The constraints are written from 1.0's into ``constraints/1100/`` by ``make constraints-1100``, and CI checks
+  them.
+* The flow variant ``1100`` replaces three stage scripts with the copies in ``flow/1100/``.
+* The sign-off configuration is ``signoff/sawfly_met_1100.toml``, with the locked
+  ``signoff/sawfly_met_1100.limits.toml``. ``make signoff-1100`` builds and judges the grade, and
+  ``make grade-1100 TARGET=name`` runs any flow target for it.
+
+The figures come from ``make signoff-1100`` of commit e5a8d86, run once from a clean clone with ``build/`` empty, on
+eight flow threads and without a resume (run record 19, "The 1.1 GHz grade from a clean checkout", in
+``runs/19_speed_clean.rst``). It took 1 h 33 min on the 15-core machine of run records 16 to 19 and ended with status
+0 and ``SIGNOFF PASS sawfly_met_1100: 30 passed``, with ``lock``, ``rebuilt`` and ``record`` judged. Every one of
+our own checks passed on the same database, the LEF, Liberty and SDC checks of the views among them.
+``signoff run signoff/sawfly_met_1100.toml --release`` on that database passed too, and ``make views-check-test``
+saw each view check fail on its damaged copy of the grade's views.
+
+The final DEF is the file that attempt a4 gave by resuming the flow (run records "The 1.1 GHz grade at placement and
+global route" and "Sign-off of the 1.1 GHz grade", 17 and 18), with the sha256
+``748ad6212eec1bbc88bdd71c0056470e606353f536f626527c821eeb9729fb77``. Its views equal those committed in
+``views/1100/`` byte for byte. Release 1.2 is this grade at commit 0e4294e (tag ``v1.2``), and the commits from
+e5a8d86 to 0e4294e change only documents and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 38 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Setup, func at SS, 909 ps with 30 ps uncertainty
+     - no negative slack
+     - +17.8 ps (release 1.0's database at 909 ps: -56.3 ps)
+     - sign-off slack, run record 16
+   * - Setup, shift at SS
+     - no negative slack
+     - +698.4 ps
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack
+     - +10.7 ps (shift), +12.4 ps (func)
+     - sign-off slack
+   * - Routing gate (review S2)
+     - +15 ps placed and 0 on global routes
+     - +18.0 and +4.9 ps (a4), after four attempts that missed
+     - run record 17
+   * - Ports ``met_valid``, ``link*_ready``
+     - 550 ps and 450 ps
+     - +57.7 ps and +195.1 ps, each from its own synchronizer
+     - sign-off, ``make speed-read``
+   * - Crossing and reset bound
+     - 909 ps
+     - pass
+     - sign-off constrained, exceptions
+   * - Event interval, latency
+     - 450 and 500 cycles
+     - 450 and 491
+     - sign-off bench
+   * - Coverage, mutants on the grade's RTL
+     - 90% each, 85% and 70%
+     - 99.7% and 99.2%, 29 of 30 and 19 of 20
+     - sign-off coverage, mutants
+   * - Reset behaviour with ``EDGE_RESETS``
+     - as with one synchronizer
+     - equal to the 1.0 gating through 64 core resets with late copies, four-state check passes on RTL,
+       synthesized and final netlists
+     - ``make edge-reset-check``, ``make xcheck``
+   * - Clock skew, port skew
+     - sign-off's clocks check
+     - 48.4 ps (1.0: 78.0), 30.0 ps
+     - sign-off clocks
+   * - Outline, drop-in pins
+     - 1.0's die, pins equal to ``views/sawfly_met.lef``
+     - 174.960 x 117.990 um, 341 pins and 374 shapes equal
+     - sign-off goals, ``make dropin-check``
+   * - IR drop, 2.75 mW a register file
+     - 3% per rail
+     - 1.05% (7.37 mV) at 51.4 mW
+     - sign-off ir
+   * - SLVT share
+     - at most 32%
+     - 9.4% (6,452 of 68,512 cells)
+     - ``make slvt-share``
+   * - Column placement, floorplan, scan flush
+     - as 1.0
+     - pass, 9 chains, 2,065 cycles
+     - ``make signoff-1100``
+   * - DRC, LVS, router markers
+     - clean
+     - no new-rule marker, LVS clean, 0
+     - sign-off drc, lvs, routing
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins pass (341), Liberty ports within 2.34 ps at SS and FF, late and early (tolerance 3 ps), hand-off SDC
+       within 0.39 ps (2 ps)
+     - ``make views`` in ``make signoff-1100``, faults in ``make views-check-test``
+
+Power, IR drop and timing that involves the register files rest on their typical-only view and are estimates.
+
+Attempt a2 (a larger repair margin) made timing worse and is kept in the run table as a miss. The detailed routes
+of release 1.0 and of the grade each peak near 20 GiB. Two at once, beside two sign-offs, were killed once for lack
+of memory (run record 18), and the clean runs of run record 19 kept them apart.
+
+Release 1.0 at the grade's commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 still builds and signs off beside the grade. ``make signoff`` of commit e5a8d86 from a clean clone with
+``build/`` empty ended ``SIGNOFF PASS sawfly_met: 30 passed`` with ``lock``, ``rebuilt`` and ``record`` judged, its
+figures equal to those of ``runs/signoff.csv``, and every one of our own checks passed (run record 19). The run
+waited 39 minutes at global route for the grade's detailed route and took 2 h 54 min in all on the 15-core machine
+of run records 16 to 19. Its final DEF has the sha256
+``ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43``, the same file as the clean build of commit
+3a95fd7, and its views equal those of ``views/``. The ``EDGE_RESETS`` commits leave release 1.0's synthesized
+netlist unchanged apart from the source paths in its attributes.
+
+CI wall time
+~~~~~~~~~~~~
+
+During the grade's work CI began to run its source and flow groups side by side, with 14 threads for the flow
+steps. Its wall time was taken from ``.ci/run`` with an empty ``HOME`` on clean clones of commit 5c6d93c, both
+started at the same moment on the 15-core machine of run records 16 to 18 beside an ECO route, a sign-off and a
+flow attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 30 15
+
+   * - Arrangement
+     - Source steps
+     - Flow steps (global placement)
+     - Total
+   * - one after the other, 8 flow threads (as before)
+     - 549 s
+     - 1,171 s (702 s)
+     - 1,725 s
+   * - side by side, 14 flow threads
+     - 549 s
+     - 1,274 s (660 s)
+     - 1,279 s
+
+The gain comes from running the groups side by side. Under this load the extra threads bought little in global
+placement. The last CI run on the CI machine before the change took 1,843 s (commit e1ce273), with fewer source
+steps. Both loaded figures are over the 20-minute aim. On the idle machine of run record 19, ``.ci/run`` with an
+empty ``HOME`` on a clean clone of commit 0e4294e took 725 s, side by side with 14 flow threads (global placement
+and its checks 721 s).
+
+Release 1.3: power revision
+---------------------------
+
+The power revision ``sawfly_met_lp`` is in progress and not signed off.
