@@ -37,12 +37,13 @@ function:
 	signoff run signoff/sawfly_met.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-# The checks on the sources and the flow through global placement share no files, so they run side by side unless
-# CI_SERIAL=1. Each step keeps its output in build/ci/ and prints it whole when it ends, with its wall time on a
-# line of its own. A step that fails stops its group.
+# The checks on the sources, the power revision's source checks and the flow through global placement share no
+# files, so they run side by side unless CI_SERIAL=1. Each step keeps its output in build/ci/ and prints it whole
+# when it ends, with its wall time on a line of its own. A step that fails stops its group.
 CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function function-1100 eco1-function xcheck-rtl \
 	xcheck-test xcheck-rtl-1100 xcheck-test-1100 edge-reset-check edge-reset-test dropin-test
 CI_FLOW_STEPS = ci-flow slvt-share
+CI_LP_STEPS = function-lp status-reset-check status-reset-test
 CI_SERIAL ?= 0
 
 # CI has the machine to itself, so its flow steps take more threads. Global placement gave the same placement at 8
@@ -55,13 +56,15 @@ ci:
 	@mkdir -p build/ci
 	@start=$$(date +%s); \
 	if [ "$(CI_SERIAL)" = 1 ]; then \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)" \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS) $(CI_LP_STEPS) $(CI_FLOW_STEPS)" \
 			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)"; status=$$?; \
 	else \
 		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_FLOW_STEPS)" \
 			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)" & flow=$$!; \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" & revision=$$!; \
 		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)"; status=$$?; \
 		wait $$flow || status=1; \
+		wait $$revision || status=1; \
 	fi; \
 	echo "CI STEPS"; cat build/ci/times.txt; \
 	printf 'CI TOTAL %d s, %s\n' $$(( $$(date +%s) - start )) $$([ $$status -eq 0 ] && echo pass || echo FAIL); \

@@ -22,6 +22,12 @@ S1 to S3 come from the review of the 1.1 GHz grade's plan against its budgets an
 review of the change that S1 asked for (``EDGE_RESETS``), made apart from its design, from the specification and
 the change alone. It worked the reset cases through the change and probed them by simulation.
 
+P1 to P3 come from the review of the power revision's plan (``sawfly_met_lp``, release 1.3) against its power goal,
+before its RTL was written. P4 is one fresh review of the revision's RTL change (``LP_GATES``), made apart from its
+design, from the specification and the change alone. It worked the cases through the RTL, ran the bench at
+``LP_GATES`` = 1, ``make status-reset-check`` with its fault, an equivalence of each changed module at
+``LP_GATES`` = 0 against release 1.0, and a copy with four gate enables tied high.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 5 26 24
@@ -234,3 +240,50 @@ the change alone. It worked the reset cases through the change and probed them b
      - ``make edge-reset-check`` (the 1.0 gating and ``EDGE_RESETS`` side by side through 64 core resets with
        every pattern of late copies, ending with a held copy that must show) and ``make edge-reset-test``; the
        bench on both settings (``make function``, ``make function-1100``); ``make xcheck-rtl-1100``
+   * - P1
+     - The gating that the plan lists, at 0.8 to 1 fJ a flop-cycle with a share of the tree, gives 2.7 to 2.9 mW
+       (estimate), short of the 3.8 mW that the goal asks.
+     - high
+     - yes
+     - A reading of 1.0's power by group and unit comes first, and the budget follows it, with the clock tree as a
+       second lever. The reading gives 2.11 fJ a gated flop-cycle and a 2.0 mW tree lever on 1.0's placement, and
+       the measured enables give 2,019 flop-cycles a cycle: a budget of 5.7 mW.
+     - run record 20 (``make power-read``, ``make gate-duty``, the tree builds); sign-off's ``power_mw`` on 1.0
+       (46.8 mW) and on the revision against its goal of 43.0 mW (``make signoff-lp``)
+   * - P2
+     - A gate forced open in a core reset, with the hold multiplexer removed, lets ``status_hold_q`` change while the
+       ring samples it, so a status read returns counts that the core never held.
+     - medium
+     - yes
+     - ``status_hold_q``, ``cfg_hold_q`` and the configuration copy stay as in 1.0, and a gate is forced open in
+       reset only where every register behind it has a reset value.
+     - the fresh review (P4); ``make status-reset-check`` (the core alone reset at every edge from a status request
+       until after its acknowledge, three lengths, at both settings, every capture checked against the counts held
+       at the request) and ``make status-reset-test`` (the check fails on a ``status_hold_q`` that loads in reset)
+   * - P3
+     - Gated registers that feed only register-file inputs give stuck-open mutants that no port shows, and the
+       locked testbench cannot be given a better test.
+     - low
+     - yes
+     - Those registers stay as in 1.0, decided by the rule before any mutant was drawn. Sign-off's mutants check
+       runs on the revision's RTL.
+     - sign-off's mutants check on ``sawfly_met_lp`` (``make function-lp``): 29 of 30 caught and 19 of 20 in
+       control. One survivor is a new gate's enable (``error_step_q[0]`` stuck at 1 in the link-error counter's
+       gate enable), which only clocks a counter that adds zero; the other (``status_ack_q`` in ``ring_node``) is
+       in logic the revision does not change.
+   * - P4
+     - Fresh review of ``LP_GATES``: no wrong output. L1 (medium): ingest's first stage feeds only the write
+       registers and ``bank_wen_q`` through ``stage1_valid_q``, so its stuck-open gate is the P3 case one stage
+       earlier. L2 (low): stuck-open enables of the weight pipeline and the collector's delay and serializer gates
+       show at no port. L3 (low): the probe-table entry and sum enables come from registers behind other gates.
+       L4 (medium): new gated branches capture on 1.0's worst path groups. L5 (low): two flop counts and the role of
+       ``write_alpha_q`` were misstated in the specification.
+     - medium
+     - no
+     - L1 and L2 stay, since the plan lists ingest's stages among the candidates, and are judged by the mutants
+       check. L3: ``delay_buffer_q`` and ``delay_index_q`` move to the free clock, and the specification states
+       why the sum enable holds. L4: the tree stage delays every early gate of 16 flops or more. L5: corrected.
+       Apart from the review, synthesis showed that the first version at ``LP_GATES`` = 0 changed 1.0's netlist
+       (equivalent, but mapped differently), which is fixed.
+     - sign-off's mutants check on ``sawfly_met_lp``; the placement and global-route gates of the revision's
+       attempts (runs/runs.rst); synthesis of the default, the grade and ECO 1 against their releases' netlists
