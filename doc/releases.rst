@@ -294,4 +294,90 @@ and its checks 721 s).
 Release 1.3: power revision
 ---------------------------
 
-The power revision ``sawfly_met_lp`` is in progress and not signed off.
+The power revision, ``sawfly_met_lp``, is the 1.0 GHz part with the same clock, function, outline, keep-out, macro
+places, pins and power grid, so that it drops into release 1.0's slot, and a goal of at most 43.0 mW on sign-off's
+workload run (1.0: 46.84 mW). It is not signed off and not released.
+
+* ``design_lp.json`` sets ``LP_GATES``, which adds 34 clock gates on registers that idle most of each event
+  (specification, "Clock gating"). With the default of 0 the RTL synthesizes to release 1.0's netlist.
+* The flow variant ``lp`` replaces the tree stage and the two repair stages with the copies in ``flow/lp/``: leaf
+  clusters of up to 30 sinks within 80 um, a delay buffer ahead of every early gate of 16 flops or more, clock
+  drivers held after the tree, and hold repairs that keep the setup margin.
+* The sign-off configuration is ``signoff/sawfly_met_lp.toml`` with the locked ``signoff/sawfly_met_lp.limits.toml``.
+  ``make signoff-lp`` builds and judges it and runs the drop-in check, ``make lp TARGET=name`` runs any flow target,
+  and ``make function-lp`` runs sign-off's source checks, which CI runs too.
+* ``make power-read`` splits a routed database's power by group, unit and clock driver, and ``make power-estimate``
+  reads any database from the tree on with a simulation of the workload run. ``make gate-duty`` measures each new
+  gate's enable on the workload run.
+
+Run record 20 reads release 1.0's power and gives the budget: 4.2 mW from the gating (2,019 flop-cycles a cycle at
+2.11 fJ each) and 1.5 mW from the clock tree. Run record 21 gives the attempts. Attempt a2 met the routing gates
+(+16.7 ps placed, +9.2 ps on global routes) and was routed. ``signoff run`` on its database gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Target
+     - Limit
+     - Measured (a2)
+     - Run
+   * - Power, workload run
+     - at most 43.0 mW
+     - 41.76 mW (clock network 3.98, registers 5.74, logic 4.01, register files 28.03)
+     - sign-off power
+   * - Setup, func at SS
+     - no negative slack
+     - +34.2 ps
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack
+     - +10.3 ps
+     - sign-off slack
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 66.8 ps on 13 of 8,461 pins, all on one leaf net (fail)
+     - sign-off clocks
+   * - Clock skew, port skew
+     - sign-off's clocks check
+     - 57.1 ps (1.0: 78.0), 28.5 ps
+     - sign-off clocks
+   * - IR drop, 2.5 mW a register file
+     - 3% per rail
+     - 0.72%
+     - sign-off ir
+   * - Event interval, latency, bench on RTL and netlists
+     - 450 and 500 cycles
+     - 450 and 491, all runs pass
+     - sign-off bench, gatesim
+   * - Coverage, mutants on the revision's RTL
+     - 90% each, 85% and 70%
+     - 99.7% and 99.2%, 29 of 30 and 19 of 20
+     - ``make function-lp``
+   * - Status transfer through a core reset (review P2)
+     - every capture equals the counts held at the request
+     - 1,598 transfers, 150 core resets, no wrong capture, at both settings
+     - ``make status-reset-check``
+   * - Outline, drop-in pins
+     - 1.0's die, pins equal to ``views/sawfly_met.lef``
+     - 174.960 x 117.990 um, 341 pins and 374 shapes equal
+     - sign-off goals, ``make dropin-check``
+   * - SLVT share
+     - at most 32%
+     - 10.9% (7,467 of 68,238 cells)
+     - ``make slvt-share``
+   * - Column placement, floorplan, scan flush, four-state reset
+     - as 1.0
+     - pass; 9 chains, 2,073 cycles
+     - the checks of ``make signoff``
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins and hand-off SDC pass; Liberty ports fail on ``met_valid`` by 4.34 ps (SS) and 4.51 ps (FF)
+       against 3.0 ps
+     - ``make views``
+
+The views in ``views/lp/`` are those of a2, copied by hand because ``make views-refresh`` copies only views whose
+checks pass. The next attempt changes the tree so that no leaf spans the broadcast and the lanes (a cluster
+diameter of 60 um, which gave the same tree power on 1.0's placement, or a split of that leaf), then needs its
+route, its views, ``signoff run --record`` for the rows of ``runs/signoff.csv``, and one clean ``make signoff-lp``.
+The layout picture of a2 is doc/layout_lp.png.

@@ -40,6 +40,10 @@ s1100-a4            EDGE_RESETS, 58,703 cells        global route       +4.9    
 s1100-a4 (route)    EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     18_speed_signoff
 s1100-clean         EDGE_RESETS, 58,703 cells        sign-off           +17.8    0        +10.7     0        0        11,271     19_speed_clean
 release-1 rerun     gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     19_speed_clean
+lp-a1               LP_GATES, 496e1ec                global route       +4.8     0        +9.1      0        -        -          21_lp_attempts
+lp-a2               LP_GATES, 57,875 cells           global route       +9.2     0        +12.4     0        -        10,137     21_lp_attempts
+lp-a2 (route)       LP_GATES, 57,875 cells           sign-off (fail)    +34.2    0        +10.3     0        0        -          21_lp_attempts
+release-1 rerun 2   gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     21_lp_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -68,3 +72,8 @@ the clean build of 3a95fd7 (run record 15).
 The s1100 rows are the 1.1 GHz grade at 909 ps. Their WNS, TNS and hold are those after the repair on global routes;
 the WNS after the placement repairs, which the routing gate also judges, was -0.6, +13.9, +6.7, +11.5 and +18.0 ps
 (run record 17). Their area is from global placement.
+
+The lp rows are the power revision at 1.0 ns. lp-a1's WNS is the placed figure (it was not repaired on global
+routes); lp-a2's placed WNS was +16.7 ps. lp-a2 (route) failed sign-off on clock slew at TT, and on ``rebuilt`` before its views existed, with 41.76 mW on
+the workload run (run record 21). release-1 rerun 2 is release 1.0's ``make signoff`` of commit 0e22e30, after the
+last RTL change, from an empty build; its final DEF is the release's.

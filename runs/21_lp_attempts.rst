@@ -1,0 +1,159 @@
+The power revision at placement and global route
+================================================
+
+Each attempt runs the revision's flow (``make lp``, variant ``lp``, eight threads) from synthesis to the repair on
+global routes and is judged there on timing and power. It is routed only with WNS at SS of at least +15 ps after the
+placement repairs (``repair_shift``, placement estimate) and at least 0 after the repair on global routes
+(``route_repair``, guide estimate), as release 1.0's repair margins ask, and with a power estimate that meets
+43.0 mW with room for extraction. Timing is func at SS with derates and propagated clocks from
+``make lp TARGET="flow-timing-repair flow-timing-route"``; hold is the worst of both modes at FF. Power is
+``make power-estimate`` (run record 20), whose reading of release 1.0's own global-route database was 0.40 mW above
+sign-off's 46.84 mW.
+
+======= ============================================== ========== ============ ===== ======== =========
+Attempt Change                                         Placed WNS Global route Hold  Overflow Power
+                                                       (ps)       (ps)         (ps)           (mW)
+======= ============================================== ========== ============ ===== ======== =========
+a1      ``LP_GATES`` (496e1ec), 30-sink leaf clusters, +4.8       -            +9.1  0        42.04
+        1.0's repair scripts
+a2      a1876f0: default netlist fixed, delay line     +16.7      +9.2         +12.4 0        42.22
+        selects on the free clock; early gates of 16
+        flops or more delayed; hold repair keeps 20 ps
+        of setup
+======= ============================================== ========== ============ ===== ======== =========
+
+a1's power is read on its ``global_route.odb`` before the repair on global routes, a2's on ``route_repair.odb``.
+
+a1: a hold buffer on the worst path
+-----------------------------------
+
+The tree stage of the 1.1 GHz grade, with leaf clusters of up to 30 sinks within 80 um, built 748 ``BUFx12`` clock
+buffers and 29 delay buffers for the 8,168 sinks, and the skew at SS rose to 121 ps (1.0: 82 ps). Grouping the sinks
+by the clock gate above them showed small gated branches far from the free flops (313 to 348 ps): ingest's
+first-stage gates at 257 to 285 ps, one status counter's gate at 375 ps. The delay buffers went only ahead of gates
+of 100 flops or more. The functional repair reached +15.2 ps, and the hold repair after it then inserted 9,869
+buffers with no setup margin. One of them sat at the D pin of the worst path, inside a link receiver::
+
+    Startpoint: g_link[0].u_link_rx.entry0_q[41]_reg
+    Endpoint: g_link[0].u_link_rx.entry0_q[10]_reg
+       331.5   clock network delay (propagated)          launch
+      26.2 1266.7 ^ hold4386/Y (BUFx2_ASAP7_75t_R)
+       297.4   clock network delay (propagated)          capture
+                               4.8   slack (MET)
+
+The power estimate at global route was 42.04 mW, against 1.0's 47.24 mW read the same way, a saving of 5.2 mW. The
+clock network read 4.16 mW and the registers 5.76 mW (1.0 at sign-off: 6.76 and 8.08 mW).
+
+a2: the delay buffers reach the small gates
+-------------------------------------------
+
+Three changes, each from a1's reading:
+
+- flow/lp/repair_func.tcl and flow/lp/route_repair.tcl are the 1.1 GHz grade's copies, whose hold repair keeps the
+  setup margin, and whose placement repair has a margin of 20 ps.
+- flow/lp/cts.tcl delays every gate of 16 flops or more whose branch is over 15 ps early, not only those of 100.
+  34 delay buffers went in, and the skew at SS fell to 86 ps::
+
+      CLOCKSKEW 34 delay buffers ahead of clock gates
+      CLOCKTREE clk_core sinks 8168 latency min 289.3 mean 334.6 max 375.3 skew 86.1 ps (slow corner)
+
+- The RTL of a1876f0, whose default synthesizes to 1.0's netlist and whose collector keeps the delay line's buffer
+  and index on the free clock.
+
+a2 meets both timing gates with no overflow, and its estimate is 42.22 mW with 9,883 hold buffers from the
+functional repair::
+
+    TIMING repair_shift func SS setup_wns_ps 16.7 setup_tns_ps 0.0 hold_wns_ps 27.1 hold_tns_ps 0.0
+    TIMING route_repair func SS setup_wns_ps 9.2 setup_tns_ps 0.0 hold_wns_ps 39.0 hold_tns_ps 0.0
+    TIMING route_repair shift FF setup_wns_ps 892.0 setup_tns_ps 0.0 hold_wns_ps 12.4 hold_tns_ps 0.0
+
+    GROUP clock network           2.059      2.165    0.004    4.228
+    GROUP registers               5.314      0.455    0.023    5.792
+    GROUP combinational           1.951      2.164    0.089    4.204
+    GROUP total                  13.659      4.784    1.276   42.219
+
+With 1.0's 0.40 mW of estimate over sign-off at this stage, a2 should read about 41.8 mW at sign-off, 1.2 mW under
+the goal. a2 went on to detailed routing.
+
+a2 routed and signed off
+------------------------
+
+a2's detailed route ended with no marker after 52 minutes, and the ECO stage added 14 hold cells on 28 nets and
+routed every net again. The flow's own timing of the final database (one corner a session)::
+
+    TIMING final func SS setup_wns_ps 34.2 setup_tns_ps 0.0 hold_wns_ps 39.5 hold_tns_ps 0.0
+    TIMING final func FF setup_wns_ps 253.2 setup_tns_ps 0.0 hold_wns_ps 10.3 hold_tns_ps 0.0
+
+``signoff run signoff/sawfly_met_lp.toml --record`` on that database ended in a failure on one check, ``clocks``,
+besides ``rebuilt``, which had no views yet because ``make views-refresh`` copies only views whose checks passed::
+
+    FAIL  clocks  slew/func/TT 66.768 ps (at most 60), u_broadcast.dist_q[89]_reg/CLK; 13 of 8461 pins over
+    SIGNOFF FAIL sawfly_met_lp (not signed off): 27 passed; failed: clocks, rebuilt
+
+The power goal is met with 1.24 mW to spare, 5.08 mW below release 1.0 on the same workload run:
+
+=========================== ============ ========== ==========
+Sign-off figure             Release 1.0  a2         Difference
+=========================== ============ ========== ==========
+``power_mw``                46.84        41.76      -5.08
+``clock_power_mw``          6.76         3.98       -2.78
+``sequential_power_mw``     8.08         5.74       -2.33
+``combinational_power_mw``  3.98         4.01       +0.03
+``macro_power_mw``          28.03        28.03      0
+``ir_drop_pct``             0.58         0.72       +0.14
+``setup_slack_func_SS_ns``  0.0347       0.0342
+``hold_slack_ns``           0.0103       0.0103
+``clock_skew_ns``           0.078        0.057
+``placed_cells``            67,551       68,238
+=========================== ============ ========== ==========
+
+The estimate at global route (42.22 mW, about 41.8 mW after 1.0's offset) was within 0.1 mW. Every other check
+passed, among them power, IR, DRC, LVS, equivalence, gate-level simulation, crossings and every slack. Our own
+checks on the same database: columns (1,577 registers at 0.000 um in all four stages), floorplan, scan flush (nine
+chains, 2,073 cycles), four-state reset on RTL, synthesized and final netlists, SLVT share 10.9% (7,467 of 68,238),
+the drop-in check of the LEF against 1.0's (341 pins, 374 shapes) and the hand-off SDC check all passed.
+
+Two things fail:
+
+- Clock slew. All 13 pins hang on one leaf net, ``clknet_leaf_50_clk_core_regs``, whose 30 sinks run from
+  ``u_broadcast.dist_q[89:95]`` to lane stage registers. The tree stage's clusters of up to 30 sinks within 80 um
+  allowed it; on 1.0's placement the estimate had read 56.6 ps worst, and we had counted on the routed slew being
+  about 15 ps lower, as it was for 1.0's tree. A cluster diameter of 60 um gave the same tree power on 1.0's
+  placement (4.77 mW) with the estimate 2 ps higher at 58.4 ps, and splitting the one leaf is a smaller change. The
+  next attempt takes one of these, read at the tree stage with the routed slew in mind. It was not run before this
+  record, since a new tree means a new route and sign-off.
+- The Liberty check of the timing models. ``met_valid``'s clock-to-output is 4.34 ps (SS) and 4.51 ps (FF)
+  earlier in the models than in flat timing at its 15.8 fF load, against our 3.0 ps tolerance. Every other arc is
+  within it. The views were copied by hand into ``views/lp/`` so that ``rebuilt`` can judge them, and the miss is
+  the pending row ``views_lp_liberty_ports``.
+
+A clean build of the same commit (0e22e30) was started beside it. Its stages up to the repair on global routes gave
+the same repair and tree figures as a2 (``final | ... 22.907``, 9,883 hold buffers, skew 86.1 ps), and its detailed
+route ended with no marker. It was stopped in its ECO stage once a2's sign-off had failed, since its database would
+fail the same check.
+
+Release 1.0 after the last RTL change
+-------------------------------------
+
+``make signoff`` of commit 0e22e30 from an empty build in a clean clone (stages, then the detailed route under the
+lock that keeps the routers apart, then ``make signoff``; 2 h 24 min, detailed route 43 minutes) ended with status
+0::
+
+    SIGNOFF PASS sawfly_met: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every one of our own checks passed, and the final DEF is the file of the earlier clean builds (sha256
+ef085b90...). Synthesis of the grade (``make grade-1100 TARGET=flow-synth``) and of ECO 1's patched copy
+(``make eco1-synth``) gave the netlists of release 1.2 and release 1.1, apart from source attributes.
+
+Not checked
+-----------
+
+- Both attempts ran in the working build from synthesis. a2's stages ran twice, because a timing report run with
+  four threads had rewritten the stage signatures, and the second pass gave the same repair, tree and global-route
+  figures.
+- ``rebuilt`` was not judged on a2, and ``make views-check-test`` was not run on the revision's views.
+- The revision is not signed off, and ``runs/signoff.csv`` has no rows for it (pending row
+  ``sawfly_met_lp:record:run``).
+- The SLVT share and the cell count were not read before routing. Synthesis gave 57,875 cells (1.0: 58,897),
+  since the removed hold multiplexers go with the gated sums and probe-table entries, and the design area at global
+  placement was 10,137 um2 (52% of the core) against 10,224 um2 for 1.0.

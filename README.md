@@ -19,10 +19,10 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.0 | `sawfly_met` at 1.0 GHz | a32d75b, `v1.0` | SIGNOFF PASS, `--release` passed | runs/14_release_1_0.rst |
 | 1.1 | ECO 1, alpha window dR^2 < 0.09, on the 1.0 database | 43b7c82, `v1.1` | not signed off, open on rerouted nets | runs/15_eco1.rst |
 | 1.2 | 1.1 GHz grade `sawfly_met_1100` | 0e4294e, `v1.2` | SIGNOFF PASS at e5a8d86, `--release` passed | runs/19_speed_clean.rst |
-| 1.3 | power revision `sawfly_met_lp` | | in progress, not signed off | |
+| 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | not released | not signed off: SIGNOFF FAIL on clock slew at TT (66.8 ps on 13 pins, limit 60); power 41.76 mW | runs/21_lp_attempts.rst |
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
-(run record 19). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
+(run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
 later release, and doc/integration.rst the hand-off views.
 
 ## Targets and results of release 1.0
@@ -79,18 +79,21 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs two groups side by side and prints each step's output with a `CI STEP` line of its wall time. The source group
+It runs three groups side by side and prints each step's output with a `CI STEP` line of its wall time. The source group
 runs the model tests, checks the generated files and the grade's constraints, and runs `signoff run --only
 lock,design,bench,coverage,mutants` for release 1.0 and the 1.1 GHz grade and `--only lock,design,bench` on the
 patched copy of ECO 1. It also runs the four-state reset check on the RTL of both settings and the comparison of the
-reset copies (`make edge-reset-check`), each with its fault cases, and the drop-in check's fault case. The flow group
+reset copies (`make edge-reset-check`), each with its fault cases, and the drop-in check's fault case. The revision
+group runs `signoff run --only lock,design,bench,coverage,mutants` on the power revision and the status transfer
+through a core reset at both gate settings (`make status-reset-check`, with `make status-reset-test`). The flow group
 runs synthesis through global placement and scan stitching, checks that database (constraints in both modes, floorplan
 and scan targets, column placement, each seen to fail on planted faults), then runs `signoff run --early` and the SLVT
 share. The flow steps take 14 threads (`CI_FLOW_THREADS`), because global placement put every one of 60,194 instances
 in the same place at 8 and at 14 threads. `CI_SERIAL=1 CI_FLOW_THREADS=8` runs the groups one after the other on 8
 flow threads. On the idle machine of run record 19, `.ci/run` with an empty `HOME` on a clean clone of commit 0e4294e
 took 725 s. Beside other runs it took 1,279 s at commit 5c6d93c, over the 20-minute aim (doc/releases.rst, "CI wall
-time").
+time"). With the revision group, at commit 0e22e30 on a clean clone with an empty `HOME`, it passed in 1,234 s beside
+two place-and-route runs; it has not been timed on an idle machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, with the hand-off views, the
 whole sign-off and our own checks on the final database. A stage is redone only when the content of its inputs
@@ -101,6 +104,11 @@ LANES=8 and 16), `make flow-route`, `make views`, `make views-check-test` (each 
 
 ## Open items
 
+- Release 1.3, the power revision, is not signed off. Its routed attempt draws 41.76 mW on sign-off's workload run
+  (goal 43.0 mW, release 1.0 46.84 mW), with setup +34.2 ps and hold +10.3 ps, but fails sign-off's clock slew at TT
+  on one leaf net of its tree (pending rows `sawfly_met_lp:clocks:*`), and its `met_valid` timing arcs miss our
+  Liberty check by 1.5 ps beyond the 3 ps tolerance (`views_lp_liberty_ports`). No clean `make signoff-lp` has
+  passed, and `runs/signoff.csv` has no rows for it yet. doc/releases.rst, "Release 1.3", gives the next step.
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
 - Two mutants survive because they cannot reach the ports, on the ring's status acknowledge and on a register-file
