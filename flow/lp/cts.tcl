@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
     }
     $gate swapMaster $gate_master
     puts "MACROCLOCK [$inst getName]/$pin gated by [$gate getName]"
+
+    # A gate that global placement left more than 20 um from its register file goes beside the clock pin. In the
+    # revision's second attempt bank 4's read gate stood 42.7 um away, and its pin's slew at the typical corner
+    # reached 59.1 ps after routing, against the limit of 60 ps and 45 ps at the other banks. The repair stage
+    # then times the longer enable.
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set gate_box [$gate getBBox]
+    set distance [expr {abs([$gate_box xMax] - $pin_x) + abs([$gate_box yMin] - $pin_y)}]
+    if {$distance > 20000} {
+      if {$pin_x - [[$inst getBBox] xMin] < [[$inst getBBox] xMax] - $pin_x} {
+        $gate setLocation [expr {$pin_x - [$gate_box getDX] - 2000}] $pin_y
+      } else {
+        $gate setLocation [expr {$pin_x + 2000}] $pin_y
+      }
+      puts [format "MACROCLOCK %s moved %.1f um to its pin" [$gate getName] [expr {$distance / 1000.0}]]
+    }
   }
 }
 
@@ -42,6 +60,61 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# LONG LEAVES
+# A leaf whose sinks span more than 80 um (half perimeter) is split across the longer side, and each half gets its
+# own buffer at its centre, driven from the same parent net. In the revision's second attempt the one such leaf,
+# 30 sinks over 71 by 29 um, reached 66.8 ps of slew at the typical corner after routing, against the limit of
+# 60 ps and 42.8 ps for the next leaf.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [$box xMin] [$box yMin]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$driver eq "" || $width + $height <= 80000} {
+    continue
+  }
+
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set buffer [odb::dbInst_create $block $leaf_master "clock_split_$split_count"]
+  set split_net [odb::dbNet_create $block "clock_split_net_$split_count"]
+  incr split_count
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach sink [lrange $sinks $half end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+
+  foreach {inst group} [list $driver [lrange $sinks 0 [expr {$half - 1}]] $buffer [lrange $sinks $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "CLOCKLEAF %s split, %d sinks over %.1f by %.1f um" [$net getName] [llength $sinks] \
+    [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+}
+puts "CLOCKLEAF $split_count leaves split"
 
 # LEGALIZATION
 detailed_placement
