@@ -14,9 +14,18 @@ endef
 $(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.sig | $(FLOW_BUILD)/detail_route.odb
 	$(call eco_session,eco_extract,ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/detail_route.odb ECO_SPEF=$(CURDIR)/$@,eco_extract)
 
+# CLOCK SLEW
+# A variant that sets ECO_CLOCK_SLEW (ps at TT) moves the buffer of each leaf over it to the centre of its loads
+# before the hold repair, which then times the moved buffers on the wires they had. Without it the database passes
+# through unchanged.
+ECO_CLOCK_SLEW ?=
+$(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco.spef
+	$(call eco_session,eco_clock,ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/detail_route.odb \
+		ECO_SPEF=$(CURDIR)/$< ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_clock_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_clock)
+
 # FUNCTIONAL MODE
-$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco.spef
-	$(call eco_session,eco_hold,ECO_MODE=func ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/detail_route.odb ECO_SPEF=$(CURDIR)/$< \
+$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco_clock.odb
+	$(call eco_session,eco_hold,ECO_MODE=func ECO_INPUT=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco.spef \
 		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_func_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_hold_func)
 
 # SHIFT MODE
@@ -27,7 +36,7 @@ $(FLOW_BUILD)/eco_shift_placed.odb: $(FLOW_BUILD)/eco_func_placed.odb
 # ROUTE
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift_placed.odb
 	$(call eco_session,eco,ECO_INPUT=$(CURDIR)/$< \
-		ECO_NETS="$(CURDIR)/$(FLOW_BUILD)/eco_func_nets.txt $(CURDIR)/$(FLOW_BUILD)/eco_shift_nets.txt" \
+		ECO_NETS="$(foreach list,clock func shift,$(CURDIR)/$(FLOW_BUILD)/eco_$(list)_nets.txt)" \
 		ECO_OUTPUT=$(CURDIR)/$@,eco_route)
 	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$@ openroad -no_init -no_splash -exit flow/check_columns.tcl \
 		> $(FLOW_BUILD)/logs/check_columns_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/check_columns_eco.log; exit 1)
