@@ -20,6 +20,8 @@ a2      a1876f0: default netlist fixed, delay line     +16.7      +9.2         +
         selects on the free clock; early gates of 16
         flops or more delayed; hold repair keeps 20 ps
         of setup
+a3      7a07a7c: leaves over 80 um split in two,       +21.1      +10.4        -2.2  0        42.20
+        register-file gates beside their pins
 ======= ============================================== ========== ============ ===== ======== =========
 
 a1's power is read on its ``global_route.odb`` before the repair on global routes, a2's on ``route_repair.odb``.
@@ -131,6 +133,74 @@ A clean build of the same commit (0e22e30) was started beside it. Its stages up 
 the same repair and tree figures as a2 (``final | ... 22.907``, 9,883 hold buffers, skew 86.1 ps), and its detailed
 route ended with no marker. It was stopped in its ECO stage once a2's sign-off had failed, since its database would
 fail the same check.
+
+a3: the long leaf split
+-----------------------
+
+a2's routed database was read at TT, leaf by leaf, before the change. Only one leaf was over the limit: 
+``clknet_leaf_50_clk_core_regs``, 30 sinks over 71.0 x 28.6 um, at 66.8 ps (69.8 ps on the tree stage's
+placement estimate). The next leaf read 42.8 ps. The read clock of bank 4 reached 59.1 ps, because global placement
+had left its clock gate 42.7 um from the register file's clock pin, against 1 to 14 um for the other banks. Between
+the tree stage's estimate and the routed extraction the leaves moved by +1 ps on average and by +15.7 ps at the worst.
+
+Two changes in flow/lp/cts.tcl (commit 7a07a7c), each aimed at one of those nets:
+
+- A register-file clock gate more than 20 um from its clock pin moves beside the pin before the tree is built.
+  Bank 4's read gate moved 41.5 um and its write gate 22.3 um.
+- After the tree, a leaf whose sinks span more than 80 um (half perimeter) is split across its longer side, and
+  each half gets its own ``BUFx12`` at its centre, driven from the same parent. The one such leaf was split::
+
+      CLOCKLEAF clknet_leaf_50_clk_core_regs split, 30 sinks over 71.0 by 28.6 um
+      CLOCKTREE clk_core sinks 8168 latency min 283.3 mean 331.6 max 375.7 skew 92.4 ps (slow corner)
+
+The repair stages were unchanged. a3 met both gates with no overflow, and its estimate was 42.20 mW::
+
+    TIMING repair_shift func SS setup_wns_ps 21.1 setup_tns_ps 0.0 hold_wns_ps 27.1 hold_tns_ps 0.0
+    TIMING route_repair func SS setup_wns_ps 10.4 setup_tns_ps 0.0 hold_wns_ps 36.1 hold_tns_ps 0.0
+    TIMING route_repair shift FF setup_wns_ps 891.8 setup_tns_ps 0.0 hold_wns_ps -2.2 hold_tns_ps -2.3
+
+    GROUP clock network           2.027      2.157    0.004    4.189
+    GROUP total                  13.639      4.785    1.276   42.200
+
+The shift hold miss at FF is a path from ``scan_in[3]`` into a scan input, which the ECO stage repairs on the
+extraction; after detailed routing it read +5.1 ps before that repair. The estimate's clock slew on global routes
+put one gated leaf of lane 7 (``clknet_4_14__leaf_g_lane[7].u_lane.gclk``, 11 sinks, its buffer 41 um from them) at
+60.0 ps, although the placement estimate had it under 48 ps. The guides put that net on M2 and M3.
+
+Since the routed slew was then in doubt, the ECO stage gained a clock step (flow/eco_clock.tcl), set for this
+variant only by ``ECO_CLOCK_SLEW`` = 55 ps: on the routed extraction at TT, the buffer of every leaf over 55 ps
+moves to the centre of its loads before the hold repair. Tried on a3's global-route database with the estimate in
+place of the extraction, it moved that one buffer 41.2 um and took the leaf under 48 ps (worst leaf 50.7 ps). On
+the routed database it found no leaf over 55 ps and moved nothing; the worst register clock pin read 48.2 ps at TT
+(``g_lane[7].u_lane.term_q[24]``), so the estimate on global routes had been 12 ps pessimistic there. Release 1.0
+does not set the target, and the step then writes its input unchanged (byte for byte on a3's database).
+
+The run started from an empty build on the committed scripts (7a07a7c), and every stage up to the repair on global
+routes repeated the figures of the same scripts' first run. The detailed route started while the power estimate was
+still being simulated, and would have been stopped had the estimate missed the goal. It ended with no marker in
+98 minutes. The ECO stage added 3 hold cells in func and 2 in shift (hold before the repair +7.1 and +5.1 ps, after
+it +10.0 ps in each mode on the old wires) and routed every net again.
+
+The flow's own timing of a3's final database (one corner a session)::
+
+    TIMING final func SS setup_wns_ps 39.5 setup_tns_ps 0.0 hold_wns_ps 31.0 hold_tns_ps 0.0
+    TIMING final func FF setup_wns_ps 249.4 setup_tns_ps 0.0 hold_wns_ps 10.6 hold_tns_ps 0.0
+    TIMING final shift FF setup_wns_ps 897.1 setup_tns_ps 0.0 hold_wns_ps 10.6 hold_tns_ps 0.0
+
+Our own checks on it passed: columns (1,577 registers at 0.000 um after detailed placement, the placement repairs,
+the ECO and the final stage), floorplan, scan flush (nine chains, 2,073 cycles), four-state reset on RTL,
+synthesized and final netlists, SLVT share 10.9% (7,489 of 68,737), the drop-in check of the LEF against 1.0's
+(341 pins, 374 shapes), the LEF pin check and the hand-off SDC check. The Liberty check of the timing models failed
+on two outputs, as a2's did on one::
+
+    LIBERTY PORTS FAIL sawfly_met_ss: ... 110 clock-to-output, worst -3.48 ps (met_valid rise), tolerance 3.0 ps
+    LIBERTY PORTS FAIL sawfly_met_ff: ... 110 clock-to-output, worst -3.11 ps (scan_out[8] fall), tolerance 3.0 ps
+
+Both outputs have their port buffer far from the pin: 52 um for ``met_valid`` and 48 um for ``scan_out[8]``, where
+every other output's buffer is within 15 um. A timing model lumps the wire behind the buffer into the load, and flat
+timing gives that wire's delay. The views were copied by hand into ``views/lp/`` (pending row
+``views_lp_liberty_ports``); placing the port buffers beside their pins is the change that this reading calls for,
+and it was not made, since it means a new placement and route.
 
 Release 1.0 after the last RTL change
 -------------------------------------

@@ -43,6 +43,7 @@ release-1 rerun     gated RTL, 58,897 cells          sign-off           +34.7   
 lp-a1               LP_GATES, 496e1ec                global route       +4.8     0        +9.1      0        -        -          21_lp_attempts
 lp-a2               LP_GATES, 57,875 cells           global route       +9.2     0        +12.4     0        -        10,137     21_lp_attempts
 lp-a2 (route)       LP_GATES, 57,875 cells           sign-off (fail)    +34.2    0        +10.3     0        0        -          21_lp_attempts
+lp-a3               LP_GATES, 57,875 cells           global route       +10.4    0        -2.2      0        -        10,137     21_lp_attempts
 release-1 rerun 2   gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     21_lp_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
