@@ -44,3 +44,18 @@ sawfly_met_eco1,setup_slack_ns,0.034677
 sawfly_met_eco1,synth_cells,59309
 sawfly_met_eco1,timed_endpoints,43688
 sawfly_met_eco1,wire_length_um,273670
+sawfly_met_lp,bench_event_interval_cycles,450
+sawfly_met_lp,bench_latency_cycles,491
+sawfly_met_lp,cell_area_um2,9125.33
+sawfly_met_lp,core_area_um2,19396.6
+sawfly_met_lp,die_area_um2,20643.5
+sawfly_met_lp,excepted_endpoints,9303
+sawfly_met_lp,exceptions,11
+sawfly_met_lp,hold_slack_ns,0.010563
+sawfly_met_lp,max_delays_ns,1
+sawfly_met_lp,period_ns,1
+sawfly_met_lp,power_mw,41.7479
+sawfly_met_lp,setup_slack_ns,0.039499
+sawfly_met_lp,synth_cells,57875
+sawfly_met_lp,timed_endpoints,43900
+sawfly_met_lp,wire_length_um,269190
