@@ -202,6 +202,55 @@ timing gives that wire's delay. The views were copied by hand into ``views/lp/``
 ``views_lp_liberty_ports``); placing the port buffers beside their pins is the change that this reading calls for,
 and it was not made, since it means a new placement and route.
 
+a3 signed off
+-------------
+
+``signoff run signoff/sawfly_met_lp.toml --record`` on a3's database failed only on the three pending rows under
+which nothing failed any more, the clock slew at TT in both modes and the missing record::
+
+    FAIL  clocks  16 of 18 items passed
+            fail pending/slew/func/TT: nothing fails under the pending row sawfly_met_lp:clocks:slew/func/TT: remove the row
+    SIGNOFF FAIL sawfly_met_lp (not signed off): 28 passed; failed: clocks, record
+
+With the rows removed and the figures recorded (commit 29b38eb), ``make signoff-lp`` in the same build
+rebuilt the views, judged them against the committed ones, ran sign-off against the recorded figures and then our
+own checks and the drop-in check::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Our own checks passed on the same database: columns in all four stages, floorplan, the flow's timing (+39.5 ps
+setup at SS, +10.6 ps hold at FF), scan flush, four-state reset, SLVT share and the drop-in check. The views rebuilt
+in it passed the LEF pin check and the hand-off SDC check (worst difference 0.50 ps against 2.0 ps), and gave the
+same Liberty misses as above, so ``make views`` failed and ``make signoff-lp`` ended with status 1 on that one check::
+
+    make[2]: *** [flow/views.mk:107: views-check] Error 1
+    DROPIN PASS: build/views/lp/lef/sawfly_met.lef has the outline and the 341 pins (374 shapes) of views/sawfly_met.lef
+    make: *** [flow/lp.mk:28: signoff-lp] Error 1
+
+The worst register clock pin is 47.0 ps at TT (limit 60), against a2's 66.8 ps. The power goal is met with 1.25 mW
+to spare, 5.09 mW below release 1.0 on the same workload run:
+
+=========================== ============ ========== ========== ==========
+Sign-off figure             Release 1.0  a2         a3         a3 - 1.0
+=========================== ============ ========== ========== ==========
+``power_mw``                46.84        41.76      41.75      -5.09
+``clock_power_mw``          6.76         3.98       3.95       -2.81
+``sequential_power_mw``     8.08         5.74       5.75       -2.33
+``combinational_power_mw``  3.98         4.01       4.03       +0.05
+``macro_power_mw``          28.03        28.03      28.03      0
+``ir_drop_pct``             0.58         0.72       0.93       +0.35
+``setup_slack_func_SS_ns``  0.0347       0.0342     0.0395
+``hold_slack_ns``           0.0103       0.0103     0.0106
+``clock_skew_ns``           0.078        0.057      0.068
+``clock_slew_ps`` (TT)                   66.8       47.0
+``placed_cells``            67,551       68,238     68,737
+=========================== ============ ========== ========== ==========
+
+The estimate on global routes (42.20 mW) was 0.45 mW above sign-off, against 0.40 mW for release 1.0 and about
+0.46 mW for a2. Power and IR drop rest on the register files' typical-only view and are estimates in that sense.
+
 Release 1.0 after the last RTL change
 -------------------------------------
 
@@ -218,12 +267,16 @@ ef085b90...). Synthesis of the grade (``make grade-1100 TARGET=flow-synth``) and
 Not checked
 -----------
 
-- Both attempts ran in the working build from synthesis. a2's stages ran twice, because a timing report run with
-  four threads had rewritten the stage signatures, and the second pass gave the same repair, tree and global-route
+- a1 and a2 ran in the working build from synthesis. a2's stages ran twice, because a timing report run with four
+  threads had rewritten the stage signatures, and the second pass gave the same repair, tree and global-route
   figures.
-- ``rebuilt`` was not judged on a2, and ``make views-check-test`` was not run on the revision's views.
-- The revision is not signed off, and ``runs/signoff.csv`` has no rows for it (pending row
-  ``sawfly_met_lp:record:run``).
+- a3 ran from an empty ``build/`` stage by stage (``make lp TARGET=...``), the detailed route and ECO under a
+  second ``make`` after the ECO's clock step was added, and ``make signoff-lp`` last, in the same build. It was not
+  one uninterrupted ``make signoff-lp`` in a fresh clone.
+- ``make views-check-test`` was not run on the revision's views.
+- ECO_CLOCK_SLEW's buffer move was tried only on a3's global-route database with the estimate in place of the
+  extraction. On a routed database it has not moved a buffer, and the hold repair after such a move would time the
+  moved buffer on its old wires.
 - The SLVT share and the cell count were not read before routing. Synthesis gave 57,875 cells (1.0: 58,897),
   since the removed hold multiplexers go with the gated sums and probe-table entries, and the design area at global
   placement was 10,137 um2 (52% of the core) against 10,224 um2 for 1.0.

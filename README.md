@@ -19,7 +19,7 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.0 | `sawfly_met` at 1.0 GHz | a32d75b, `v1.0` | SIGNOFF PASS, `--release` passed | runs/14_release_1_0.rst |
 | 1.1 | ECO 1, alpha window dR^2 < 0.09, on the 1.0 database | 43b7c82, `v1.1` | not signed off, open on rerouted nets | runs/15_eco1.rst |
 | 1.2 | 1.1 GHz grade `sawfly_met_1100` | 0e4294e, `v1.2` | SIGNOFF PASS at e5a8d86, `--release` passed | runs/19_speed_clean.rst |
-| 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | not released | not signed off: attempt a2 failed clock slew at TT (66.8 ps, limit 60) at 41.76 mW; attempt a3 (e4a2495) is routed with 48.2 ps and its sign-off is open | runs/21_lp_attempts.rst |
+| 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 29b38eb, `v1.3` | SIGNOFF PASS at 29b38eb, 41.75 mW; `make signoff-lp` ends 1 on our Liberty check of the views | runs/21_lp_attempts.rst |
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
 (run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
@@ -104,14 +104,11 @@ LANES=8 and 16), `make flow-route`, `make views`, `make views-check-test` (each 
 
 ## Open items
 
-- Release 1.3, the power revision, is not signed off. Attempt a2 drew 41.76 mW on sign-off's workload run (goal
-  43.0 mW, release 1.0 46.84 mW) but failed sign-off's clock slew at TT on one leaf net (pending rows
-  `sawfly_met_lp:clocks:*`). Attempt a3 (commits 7a07a7c and e4a2495) splits that leaf; routed, its worst register
-  clock pin reads 48.2 ps at TT on the flow's extraction, setup +39.5 ps and hold +10.6 ps, and our own checks pass,
-  but its sign-off has not ended at this commit and `runs/signoff.csv` has no rows for it. Its `met_valid` and
-  `scan_out[8]` timing arcs miss our Liberty check by 0.48 and 0.11 ps beyond the 3 ps tolerance, because their
-  port buffers stand about 50 um from the pins (`views_lp_liberty_ports`). doc/releases.rst, "Release 1.3", and
-  run record 21 give the figures.
+- Release 1.3, the power revision, is signed off at 29b38eb with 41.75 mW on sign-off's workload run (goal
+  43.0 mW, release 1.0 46.84 mW). Its `met_valid` and `scan_out[8]` timing arcs miss our Liberty check of the
+  views by 0.48 and 0.11 ps beyond the 3 ps tolerance, because their port buffers stand about 50 um from the pins
+  (pending row `views_lp_liberty_ports`), so `make signoff-lp` ends with status 1 on `make views`. It was built stage by stage from an empty `build/`, not in one
+  uninterrupted `make signoff-lp` from a fresh clone (run record 21, "Not checked").
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
 - Two mutants survive because they cannot reach the ports, on the ring's status acknowledge and on a register-file
