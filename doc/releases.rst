@@ -289,7 +289,9 @@ The gain comes from running the groups side by side. Under this load the extra t
 placement. The last CI run on the CI machine before the change took 1,843 s (commit e1ce273), with fewer source
 steps. Both loaded figures are over the 20-minute aim. On the idle machine of run record 19, ``.ci/run`` with an
 empty ``HOME`` on a clean clone of commit 0e4294e took 725 s, side by side with 14 flow threads (global placement
-and its checks 721 s).
+and its checks 721 s). On the machine of attempt a3's build, which ran the flow's stages about half as fast,
+``.ci/run`` on a clean clone of commit 4b0886b with an empty ``HOME`` and nothing else running took 1,886 s (the flow
+group 1,877 s), over the aim.
 
 Release 1.3: power revision
 ---------------------------
