@@ -23,8 +23,17 @@ $(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco.spef
 	$(call eco_session,eco_clock,ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/detail_route.odb \
 		ECO_SPEF=$(CURDIR)/$< ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_clock_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_clock)
 
+# OUTPUT PORT BUFFERS
+# A variant that sets ECO_PORT_BUFFER_UM moves each output port buffer farther than that from its pin to a site
+# beside the pin, before the hold repair, which times it on the wires it had. Without it the database passes through
+# unchanged.
+ECO_PORT_BUFFER_UM ?=
+$(FLOW_BUILD)/eco_ports.odb: $(FLOW_BUILD)/eco_clock.odb
+	$(call eco_session,eco_ports,ECO_PORT_BUFFER_UM=$(ECO_PORT_BUFFER_UM) ECO_INPUT=$(CURDIR)/$< \
+		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_ports_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_ports)
+
 # FUNCTIONAL MODE
-$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco_clock.odb
+$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco_ports.odb
 	$(call eco_session,eco_hold,ECO_MODE=func ECO_INPUT=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco.spef \
 		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_func_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_hold_func)
 
@@ -36,7 +45,7 @@ $(FLOW_BUILD)/eco_shift_placed.odb: $(FLOW_BUILD)/eco_func_placed.odb
 # ROUTE
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift_placed.odb
 	$(call eco_session,eco,ECO_INPUT=$(CURDIR)/$< \
-		ECO_NETS="$(foreach list,clock func shift,$(CURDIR)/$(FLOW_BUILD)/eco_$(list)_nets.txt)" \
+		ECO_NETS="$(foreach list,clock ports func shift,$(CURDIR)/$(FLOW_BUILD)/eco_$(list)_nets.txt)" \
 		ECO_OUTPUT=$(CURDIR)/$@,eco_route)
 	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$@ openroad -no_init -no_splash -exit flow/check_columns.tcl \
 		> $(FLOW_BUILD)/logs/check_columns_eco.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/check_columns_eco.log; exit 1)

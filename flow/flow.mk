@@ -103,7 +103,7 @@ $(foreach link,$(FLOW_CHAIN),$(eval $(call flow_stage_rules,$(lastword $(subst :
 
 # The ECO stage runs several sessions (flow/eco.mk), and one signature covers all of their scripts.
 $(FLOW_BUILD)/eco.sig: $(FLOW_BUILD)/detail_route.sig FORCE
-	$(call signature,$(FLOW_BUILD)/detail_route.sig flow/load.tcl $(FLOW_INPUTS_eco),$(strip $(FLOW_THREADS) $(ECO_CLOCK_SLEW)))
+	$(call signature,$(FLOW_BUILD)/detail_route.sig flow/load.tcl $(FLOW_INPUTS_eco),$(strip $(FLOW_THREADS) $(ECO_CLOCK_SLEW) $(ECO_PORT_BUFFER_UM)))
 
 flow-stage-%:
 	$(call flow_stage,$*)
