@@ -51,11 +51,11 @@ sawfly_met_lp,core_area_um2,19396.6
 sawfly_met_lp,die_area_um2,20643.5
 sawfly_met_lp,excepted_endpoints,9303
 sawfly_met_lp,exceptions,11
-sawfly_met_lp,hold_slack_ns,0.010563
+sawfly_met_lp,hold_slack_ns,0.011533
 sawfly_met_lp,max_delays_ns,1
 sawfly_met_lp,period_ns,1
-sawfly_met_lp,power_mw,41.7479
-sawfly_met_lp,setup_slack_ns,0.039499
+sawfly_met_lp,power_mw,41.7498
+sawfly_met_lp,setup_slack_ns,0.035547
 sawfly_met_lp,synth_cells,57875
 sawfly_met_lp,timed_endpoints,43900
-sawfly_met_lp,wire_length_um,269190
+sawfly_met_lp,wire_length_um,269207
