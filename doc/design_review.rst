@@ -249,8 +249,8 @@ design, from the specification and the change alone. It worked the cases through
        second lever. The reading gives 2.11 fJ a gated flop-cycle and a 2.0 mW tree lever on 1.0's placement, and
        the measured enables give 2,019 flop-cycles a cycle: a budget of 5.7 mW.
      - run record 20 (``make power-read``, ``make gate-duty``, the tree builds); sign-off's ``power_mw`` on 1.0
-       (46.84 mW) and on the revision against its goal of 43.0 mW (``make signoff-lp``: 41.75 mW on attempt a3,
-       run record 21)
+       (46.84 mW) and on the revision against its goal of 43.0 mW (``make signoff-lp``: 41.75 mW on attempt a3 with
+       the port ECO, commit 1b545e4, run record 21)
    * - P2
      - A gate forced open in a core reset, with the hold multiplexer removed, lets ``status_hold_q`` change while the
        ring samples it, so a status read returns counts that the core never held.

@@ -298,7 +298,8 @@ Release 1.3: power revision
 
 The power revision, ``sawfly_met_lp``, is the 1.0 GHz part with the same clock, function, outline, keep-out, macro
 places, pins and power grid, so that it drops into release 1.0's slot, and a goal of at most 43.0 mW on sign-off's
-workload run (1.0: 46.84 mW). It is release 1.3, tag ``v1.3``: SIGNOFF PASS at commit 29b38eb, with one miss of our own Liberty check of its views, on which ``make signoff-lp`` ends with status 1.
+workload run (1.0: 46.84 mW). It is release 1.3, tag ``v1.3``: SIGNOFF PASS at commit 1b545e4, where ``make signoff-lp`` passed every one of our own
+checks too. The tag stood at 29b38eb until then, whose views missed our Liberty check on two outputs.
 
 * ``design_lp.json`` sets ``LP_GATES``, which adds 34 clock gates on registers that idle most of each event
   (specification, "Clock gating"). With the default of 0 the RTL synthesizes to release 1.0's netlist.
@@ -317,7 +318,11 @@ Run record 20 reads release 1.0's power and gives the budget: 4.2 mW from the ga
 a2 met both gates and was routed, and failed sign-off's clock slew at TT on one leaf of 30 sinks over 71 um
 (66.8 ps). a3 splits every leaf over 80 um and puts the register-file clock gates beside their pins. Its ECO stage
 also reads the routed clock slew at TT and would move the buffer of any leaf over 55 ps to its loads; on a3 it
-found none. Sign-off of a3's database, commit 29b38eb:
+found none. a3 was signed off at commit 29b38eb, but our Liberty check of its views missed on two outputs, whose port
+buffers detailed placement had drawn about 50 um from their pins. A new step of the ECO stage
+(``ECO_PORT_BUFFER_UM``, 15 um for the revision) moves such a buffer beside its pin, and the ECO stage run again on
+a3's detailed route gave the release database. Sign-off of that database, commit 1b545e4 (a3 signed off at 29b38eb
+in brackets where it differs):
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +330,7 @@ found none. Sign-off of a3's database, commit 29b38eb:
 
    * - Target
      - Limit
-     - Measured (a3)
+     - Measured (a3 with the port ECO)
      - Run
    * - Power, workload run
      - at most 43.0 mW
@@ -333,23 +338,23 @@ found none. Sign-off of a3's database, commit 29b38eb:
      - sign-off power
    * - Setup, func at SS
      - no negative slack
-     - +39.5 ps
+     - +35.5 ps (+39.5)
      - sign-off slack
    * - Hold, both modes at FF
      - no negative slack, 10 ps hand-off margin
-     - +10.6 ps
+     - +11.5 ps (+10.6)
      - sign-off slack
    * - Clock slew at the register pins, TT
      - at most 60 ps
-     - 47.0 ps (a2: 66.8 ps)
+     - 48.5 ps (47.0; a2: 66.8 ps)
      - sign-off clocks
    * - Clock skew, port skew
      - sign-off's clocks check
-     - 68.0 ps (1.0: 78.0), 38.2 ps
+     - 67.2 ps (68.0; 1.0: 78.0), 38.3 ps (38.2)
      - sign-off clocks
    * - IR drop, 2.5 mW a register file
      - 3% per rail
-     - 0.93% (estimate)
+     - 0.94% (0.93; estimate)
      - sign-off ir
    * - Event interval, latency, bench on RTL and netlists
      - 450 and 500 cycles
@@ -377,12 +382,10 @@ found none. Sign-off of a3's database, commit 29b38eb:
      - the checks of ``make signoff-lp``
    * - Hand-off views
      - checks of 1.0's views
-     - LEF pins and hand-off SDC pass; Liberty ports fail on ``met_valid`` by 3.48 ps (SS) and ``scan_out[8]`` by
-       3.11 ps (FF) against 3.0 ps
-     - ``make views``
+     - LEF pins, Liberty ports (worst 1.38 ps against 3.0 ps; a3: 3.48 ps) and hand-off SDC (worst 1.30 ps against
+       2.0 ps) pass; each check fails on its damaged copy in ``make views-check-test``
+     - ``make views``, ``make views-refresh``
 
-The views in ``views/lp/`` are a3's, copied by hand because ``make views-refresh`` copies only views whose checks
-pass; sign-off's ``rebuilt`` check compares them with each new build. The two outputs that miss the Liberty check
-have their port buffers about 50 um from their pins, where every other output's is within 15 um, and a timing model
-lumps the wire behind the buffer into the load. The miss is the pending row ``views_lp_liberty_ports``. The layout
-picture of a3 is doc/layout_lp.png.
+The views in ``views/lp/`` were copied by ``make views-refresh`` from this database, and sign-off's ``rebuilt``
+check compares them with each new build. The layout picture of the release database is doc/layout_lp.png. Run record
+21 has the port step, the checks and the figures, "a3 with its output buffers beside their pins".

@@ -251,6 +251,101 @@ Sign-off figure             Release 1.0  a2         a3         a3 - 1.0
 The estimate on global routes (42.20 mW) was 0.45 mW above sign-off, against 0.40 mW for release 1.0 and about
 0.46 mW for a2. Power and IR drop rest on the register files' typical-only view and are estimates in that sense.
 
+a3 with its output buffers beside their pins
+--------------------------------------------
+
+The Liberty miss above comes from two port buffers that ``improve_placement`` in the detailed placement stage drew
+towards their registers: at the end of the resize stage each port buffer stands at its pin, and after detailed
+placement ``met_valid``'s stood 53.7 um away and ``scan_out[8]``'s 48.6 um, where legalization alone moves no cell
+more than 7.0 um. Two fixes were read:
+
+- At placement: a copy of the detailed placement stage for the revision, holding the port buffers FIRM through
+  ``improve_placement``. Run once by hand on a3's ``resize.odb``, it left all 269 buffers that ``buffer_ports``
+  made within 6.4 um of their pins. Its first form held every buffer on a port's net and failed its own 15 um guard
+  on a synthesis buffer of ``ring_in_data[1]`` at 34.7 um, which ``buffer_ports`` had not made. It was not taken,
+  because a change at placement means a new tree, repairs, detailed route and ECO, about four and a half hours on
+  this machine before sign-off.
+- On the routed database: a step of the ECO stage, ``flow/eco_ports.tcl`` (commit 471e26a). With
+  ``ECO_PORT_BUFFER_UM`` set (15 um in ``flow/lp.mk``) it moves each output port buffer farther than that from its
+  pin to the pin, holds every other cell, legalizes, and gives the nets on both sides new guides; the ECO's hold
+  repair and its route of every net follow, as before. Unset, it writes its input byte for byte (seen on a3's
+  database), so release 1.0's ECO stage keeps its database, though its signature changes. With a 0.5 um limit it
+  failed the stage on ``link0_ready``, whose buffer could come no nearer than 10.1 um. This one was taken.
+
+``make lp TARGET=flow-route`` reran only a3's ECO and final stages, from a3's detailed route::
+
+    ECO clock: 0 clock nets over 55 ps at TT
+    ECO ports: 55 output port buffers, 2 farther than 15 um from their pins
+    ECO ports: met_valid buffer output3242 moved from 51.7 to 5.4 um of its pin
+    ECO ports: scan_out[8] buffer output3260 moved from 47.1 to 2.1 um of its pin
+    ECO func: 3 cells added, 6 nets touched
+    ECO shift: 2 cells added, 4 nets touched
+    ECO route ends with no marker
+    COLUMNS 1577 registers checked, worst 0.000 um from its site, 0 beyond 1 um or missing
+
+The farthest output buffer is now 14.9 um from its pin (``link0_ready``, instance origin to pin). ``make lp
+TARGET=views`` then passed every view check, and ``make views-refresh`` copied the views (commit 1b545e4)::
+
+    LEF PINS PASS: 341 pins (33 east, 2 inside, 38 north, 4 south, 264 west), M1 to M8 closed, keep-out closed on M1 to M9
+    LIBERTY PORTS PASS sawfly_met_ss: 428 setup, worst +0.00 ps (ring_in_data[4] rise), 426 hold, worst -0.00 ps (link0_data[40] fall), 110 clock-to-output, worst -1.38 ps (met_data[31] rise), tolerance 3.0 ps
+    LIBERTY PORTS PASS sawfly_met_ff: 428 setup, worst +0.00 ps (ring_in_data[2] fall), 426 hold, worst +0.00 ps (link0_data[0] fall), 110 clock-to-output, worst -1.28 ps (met_data[31] rise), tolerance 3.0 ps
+    LIBERTY PORTS PASS sawfly_met_ss_early: ... 110 earliest clock-to-output, worst -1.38 ps (met_data[31] rise), tolerance 3.0 ps
+    LIBERTY PORTS PASS sawfly_met_ff_early: ... 110 earliest clock-to-output, worst -1.29 ps (met_data[31] rise), tolerance 3.0 ps
+    VIEW SDC PASS view_func_ss: 339 ports, 1040 slacks timed, worst difference -1.30 ps (link0_data[11] rise max), tolerance 2.0 ps
+
+``make lp TARGET=views-check-test`` on these views failed each check on its damaged copy, as it does on release
+1.0's: the LEF with a dropped pin, a wrong layer and a wrong edge, the SS model offered as the FF view, the late FF
+model offered as the early one, the SS model with the reset release 5 ps later, the hand-off SDC whose budgets
+count from the clock port, and the floorplan with the keep-out moved.
+
+``signoff run signoff/sawfly_met_lp.toml --record`` on the database passed and wrote the figures that moved (commit
+1b545e4)::
+
+    SIGNOFF PASS sawfly_met_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+With those figures committed, ``make signoff-lp FLOW_THREADS=8`` in the same build (1 h 06 min beside another
+detailed route; the views rebuilt, sign-off judged against the recorded figures, our own checks, the drop-in
+check) ended with status 0, read from the make process's exit, since the shell that was to print it was stopped by
+mistake::
+
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    TIMING final func SS setup_wns_ps 35.5 setup_tns_ps 0.0 hold_wns_ps 31.2 hold_tns_ps 0.0
+    TIMING final func FF setup_wns_ps 236.2 setup_tns_ps 0.0 hold_wns_ps 11.5 hold_tns_ps 0.0
+    TIMING final shift FF setup_wns_ps 895.2 setup_tns_ps 0.0 hold_wns_ps 11.5 hold_tns_ps 0.0
+    SCAN FLUSH PASS: chains of 1019 1019 1022 1019 1019 1020 1019 1020 300 flops in final, 2073 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    SLVT SHARE PASS: 7489 of 68737 standard cells (10.9%) are SLVT in final, limit 32%
+    DROPIN PASS: build/views/lp/lef/sawfly_met.lef has the outline and the 341 pins (374 shapes) of views/sawfly_met.lef
+
+The column check passed on the detailed placement, the placement repairs, the ECO and the final database (1,577
+registers at 0.000 um), the floorplan check on the final database, the four-state reset check on the RTL and the
+synthesized netlist too, and the Liberty, LEF and hand-off SDC checks as above. The layout picture
+doc/layout_lp.png was drawn again from this database.
+
+The ECO route moved the setup margin down by 4.0 ps; the power and the clock figures barely moved:
+
+=========================== ============ ========== ===================
+Sign-off figure             Release 1.0  a3         a3, port ECO
+=========================== ============ ========== ===================
+``power_mw``                46.84        41.75      41.75
+``clock_power_mw``          6.76         3.95       3.95
+``sequential_power_mw``     8.08         5.75       5.75
+``combinational_power_mw``  3.98         4.03       4.03
+``macro_power_mw``          28.03        28.03      28.03
+``ir_drop_pct``             0.58         0.93       0.94
+``setup_slack_func_SS_ns``  0.0347       0.0395     0.0355
+``hold_slack_ns``           0.0103       0.0106     0.0115
+``clock_skew_ns``           0.078        0.068      0.067
+``port_skew_ns``            0.0308       0.0382     0.0383
+``clock_slew_ps`` (TT)                   47.0       48.5
+``placed_cells``            67,551       68,737     68,737
+``wire_length_um``                       269,190    269,207
+=========================== ============ ========== ===================
+
+Power and IR drop rest on the register files' typical-only view and are estimates in that sense.
+
 Release 1.0 after the last RTL change
 -------------------------------------
 
@@ -271,9 +366,25 @@ Not checked
   threads had rewritten the stage signatures, and the second pass gave the same repair, tree and global-route
   figures.
 - a3 ran from an empty ``build/`` stage by stage (``make lp TARGET=...``), the detailed route and ECO under a
-  second ``make`` after the ECO's clock step was added, and ``make signoff-lp`` last, in the same build. It was not
-  one uninterrupted ``make signoff-lp`` in a fresh clone.
-- ``make views-check-test`` was not run on the revision's views.
+  second ``make`` after the ECO's clock step was added, and ``make signoff-lp`` last, in the same build. The release
+  database is that build's detailed route with the ECO and final stages run again after the port step was added
+  (``make lp TARGET=flow-route``), then views, the recorded sign-off and ``make signoff-lp``. It was not one
+  uninterrupted ``make signoff-lp`` in a fresh clone.
+- A fresh clone of commit 471e26a with an empty ``build/`` and an empty ``HOME`` ran ``make signoff-lp
+  FLOW_THREADS=8`` until its ECO stage had begun, and was then stopped, for lack of time to run its ECO route,
+  views and sign-off. Its detailed route waited for the working build's ECO route through a
+  wrapper around ``openroad`` outside the repository, so that two routers never ran at once. Every database it wrote,
+  from the floorplan to the detailed route, is byte for byte the working build's (sha256 of each ``.odb``; the
+  detailed route ``3761f6e1...``), and its synthesized netlist is the working one once the checkout path that it
+  records is replaced. Its ECO stage, final database, views and sign-off were not reached.
+- The port step is an ECO on the routed database. The placement stage that lets ``improve_placement`` draw port
+  buffers away is unchanged, and the change at placement that would avoid it was run only on a3's ``resize.odb``
+  and not committed.
+- The hold repair of the ECO stage times the two moved buffers on the wires they had before the move; the ECO
+  route and sign-off's extraction time them on their new wires (hold +11.5 ps at FF).
+- Release 1.0's ECO stage was not run again after the port step was added. With ``ECO_PORT_BUFFER_UM`` unset the
+  step writes its input byte for byte (seen on a3's database), but the stage's signature changed, so a 1.0 build
+  reruns its ECO stage.
 - ECO_CLOCK_SLEW's buffer move was tried only on a3's global-route database with the estimate in place of the
   extraction. On a routed database it has not moved a buffer, and the hold repair after such a move would time the
   moved buffer on its old wires.

@@ -45,6 +45,7 @@ lp-a2               LP_GATES, 57,875 cells           global route       +9.2    
 lp-a2 (route)       LP_GATES, 57,875 cells           sign-off (fail)    +34.2    0        +10.3     0        0        -          21_lp_attempts
 lp-a3               LP_GATES, 57,875 cells           global route       +10.4    0        -2.2      0        -        10,137     21_lp_attempts
 lp-a3 (route)       LP_GATES, 57,875 cells           sign-off           +39.5    0        +10.6     0        0        -          21_lp_attempts
+lp-a3 (port ECO)    lp-a3's detailed route           sign-off           +35.5    0        +11.5     0        0        -          21_lp_attempts
 release-1 rerun 2   gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     21_lp_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
@@ -78,5 +79,5 @@ the WNS after the placement repairs, which the routing gate also judges, was -0.
 The lp rows are the power revision at 1.0 ns. lp-a1's WNS is the placed figure (it was not repaired on global
 routes); lp-a2's placed WNS was +16.7 ps. lp-a2 (route) failed sign-off on clock slew at TT, and on ``rebuilt`` before its views existed, with 41.76 mW on
 the workload run (run record 21). lp-a3's placed WNS was +21.1 ps, and its hold on global routes is a scan input path at FF that the ECO
-stage repaired. lp-a3 (route) is release 1.3, signed off with 41.75 mW. release-1 rerun 2 is release 1.0's ``make signoff`` of commit 0e22e30, after the
+stage repaired. lp-a3 (route) was signed off with 41.75 mW, and its views missed our Liberty check on two outputs. lp-a3 (port ECO) is the same database with the ECO stage run again, its new step moving those two outputs' buffers beside their pins; it is release 1.3, signed off with 41.75 mW. release-1 rerun 2 is release 1.0's ``make signoff`` of commit 0e22e30, after the
 last RTL change, from an empty build; its final DEF is the release's.

@@ -19,7 +19,7 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.0 | `sawfly_met` at 1.0 GHz | a32d75b, `v1.0` | SIGNOFF PASS, `--release` passed | runs/14_release_1_0.rst |
 | 1.1 | ECO 1, alpha window dR^2 < 0.09, on the 1.0 database | 43b7c82, `v1.1` | not signed off, open on rerouted nets | runs/15_eco1.rst |
 | 1.2 | 1.1 GHz grade `sawfly_met_1100` | 0e4294e, `v1.2` | SIGNOFF PASS at e5a8d86, `--release` passed | runs/19_speed_clean.rst |
-| 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 29b38eb, `v1.3` | SIGNOFF PASS at 29b38eb, 41.75 mW; `make signoff-lp` ends 1 on our Liberty check of the views | runs/21_lp_attempts.rst |
+| 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 1b545e4, `v1.3` | SIGNOFF PASS at 1b545e4, 41.75 mW; `make signoff-lp` ended 0 | runs/21_lp_attempts.rst |
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
 (run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
@@ -104,11 +104,12 @@ LANES=8 and 16), `make flow-route`, `make views`, `make views-check-test` (each 
 
 ## Open items
 
-- Release 1.3, the power revision, is signed off at 29b38eb with 41.75 mW on sign-off's workload run (goal
-  43.0 mW, release 1.0 46.84 mW). Its `met_valid` and `scan_out[8]` timing arcs miss our Liberty check of the
-  views by 0.48 and 0.11 ps beyond the 3 ps tolerance, because their port buffers stand about 50 um from the pins
-  (pending row `views_lp_liberty_ports`), so `make signoff-lp` ends with status 1 on `make views`. It was built stage by stage from an empty `build/`, not in one
-  uninterrupted `make signoff-lp` from a fresh clone (run record 21, "Not checked").
+- Release 1.3, the power revision, is signed off at 1b545e4 with 41.75 mW on sign-off's workload run (goal
+  43.0 mW, release 1.0 46.84 mW), and `make signoff-lp` passed every one of our checks on the same build. Its
+  database is attempt a3's detailed route with the ECO stage run again, after a step that moves output port buffers
+  beside their pins was added to it. It was built in stages in one build folder, not in one uninterrupted
+  `make signoff-lp` from a fresh clone; a fresh clone's run gave the same databases byte for byte up to the
+  detailed route and was stopped after it (run record 21, "Not checked").
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
 - Two mutants survive because they cannot reach the ports, on the ring's status acknowledge and on a register-file
@@ -126,6 +127,6 @@ LANES=8 and 16), `make flow-route`, `make views`, `make views-check-test` (each 
   repaired to 10 ps (doc/floorplan.rst derives the margins).
 - The locked limits hold the outline only as a die-area goal, and the floorplan check holds the keep-out and core.
 - `make views-check-test` is not part of `make signoff`. For release 1.0 it ran on the database of run record 13,
-  which equals the release database.
+  which equals the release database. For release 1.3 it ran on the release database (run record 21).
 - The detailed routes of release 1.0 and of the grade each peak near 20 GiB, and two at once, beside two sign-offs,
   were killed once for lack of memory (run record 18).
