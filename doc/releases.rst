@@ -291,7 +291,11 @@ steps. Both loaded figures are over the 20-minute aim. On the idle machine of ru
 empty ``HOME`` on a clean clone of commit 0e4294e took 725 s, side by side with 14 flow threads (global placement
 and its checks 721 s). On the machine of attempt a3's build, which ran the flow's stages about half as fast,
 ``.ci/run`` on a clean clone of commit 4b0886b with an empty ``HOME`` and nothing else running took 1,886 s (the flow
-group 1,877 s), over the aim.
+group 1,877 s), over the aim. On the same machine, on a clean clone of commit 6b39bb3 with an empty ``HOME`` and nothing else
+running, it passed in 1,870 s: the source group ended after about 940 s, and the flow group took 1,862 s, of which
+synthesis took 510 s and global placement 977 s at 14 threads beside the other groups. The same global placement
+took about 4 minutes at 8 threads in a run with one other job on the machine, so the 14 flow threads beside the
+source and revision groups may oversubscribe this machine; that was not tried.
 
 Release 1.3: power revision
 ---------------------------
