@@ -46,9 +46,13 @@ CI_FLOW_STEPS = ci-flow slvt-share
 CI_LP_STEPS = function-lp status-reset-check status-reset-test
 CI_SERIAL ?= 0
 
-# CI has the machine to itself, so its flow steps take more threads. Global placement gave the same placement at 8
-# and at 14 threads (every one of 60,194 instances), so CI still judges the database that make signoff builds.
-CI_FLOW_THREADS ?= 14
+# The three groups run side by side, so their threads together stay within the machine's 15 cores: the flow steps
+# take 8, the count that make signoff pins, so that CI judges the very placement that make signoff builds, and the
+# Verilator builds of the source group and of the revision's group take 4 and 3 (TB_JOBS). The simulations and the
+# sign-off command's own steps run one at a time in each group.
+CI_FLOW_THREADS ?= 8
+CI_SOURCE_JOBS ?= 4
+CI_LP_JOBS ?= 3
 
 .PHONY: ci ci-group
 ci:
@@ -57,12 +61,12 @@ ci:
 	@start=$$(date +%s); \
 	if [ "$(CI_SERIAL)" = 1 ]; then \
 		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS) $(CI_LP_STEPS) $(CI_FLOW_STEPS)" \
-			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)"; status=$$?; \
+			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS) TB_JOBS=$(CI_SOURCE_JOBS)"; status=$$?; \
 	else \
 		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_FLOW_STEPS)" \
 			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)" & flow=$$!; \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" & revision=$$!; \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)"; status=$$?; \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" CI_VARIABLES="TB_JOBS=$(CI_LP_JOBS)" & revision=$$!; \
+		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)" CI_VARIABLES="TB_JOBS=$(CI_SOURCE_JOBS)"; status=$$?; \
 		wait $$flow || status=1; \
 		wait $$revision || status=1; \
 	fi; \
