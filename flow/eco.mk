@@ -16,8 +16,8 @@ $(FLOW_BUILD)/eco.spef: $(FLOW_BUILD)/eco.sig | $(FLOW_BUILD)/detail_route.odb
 
 # CLOCK SLEW
 # A variant that sets ECO_CLOCK_SLEW (ps at TT) moves the buffer of each leaf over it to the centre of its loads
-# before the hold repair, which then times the moved buffers on the wires they had. Without it the database passes
-# through unchanged.
+# before the hold repair, which times the moved buffers on an estimate of their new wires (below). Without it the
+# database passes through unchanged.
 ECO_CLOCK_SLEW ?=
 $(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco.spef
 	$(call eco_session,eco_clock,ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/detail_route.odb \
@@ -25,21 +25,30 @@ $(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco.spef
 
 # OUTPUT PORT BUFFERS
 # A variant that sets ECO_PORT_BUFFER_UM moves each output port buffer farther than that from its pin to a site
-# beside the pin, before the hold repair, which times it on the wires it had. Without it the database passes through
-# unchanged.
+# beside the pin, before the hold repair, which times it on an estimate of its new wires (below). Without it the
+# database passes through unchanged.
 ECO_PORT_BUFFER_UM ?=
 $(FLOW_BUILD)/eco_ports.odb: $(FLOW_BUILD)/eco_clock.odb
 	$(call eco_session,eco_ports,ECO_PORT_BUFFER_UM=$(ECO_PORT_BUFFER_UM) ECO_INPUT=$(CURDIR)/$< \
 		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_ports_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_ports)
 
+# MOVED CELLS
+# The nets of the cells that the clock and port steps moved are estimated on the new placement, and the hold
+# sessions read that estimate in place of those nets' extraction. With no move the file is empty.
+ECO_MOVED = $(foreach list,clock ports,$(CURDIR)/$(FLOW_BUILD)/eco_$(list)_nets.txt)
+$(FLOW_BUILD)/eco_moved.spef: $(FLOW_BUILD)/eco_ports.odb
+	$(call eco_session,eco_estimate,ECO_INPUT=$(CURDIR)/$< ECO_MOVED_NETS="$(ECO_MOVED)" ECO_MOVED_SPEF=$(CURDIR)/$@,eco_estimate)
+
 # FUNCTIONAL MODE
-$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco_ports.odb
+$(FLOW_BUILD)/eco_func_placed.odb: $(FLOW_BUILD)/eco_ports.odb $(FLOW_BUILD)/eco_moved.spef
 	$(call eco_session,eco_hold,ECO_MODE=func ECO_INPUT=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco.spef \
+		ECO_MOVED_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco_moved.spef \
 		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_func_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_hold_func)
 
 # SHIFT MODE
 $(FLOW_BUILD)/eco_shift_placed.odb: $(FLOW_BUILD)/eco_func_placed.odb
 	$(call eco_session,eco_hold,ECO_MODE=shift ECO_INPUT=$(CURDIR)/$< ECO_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco.spef \
+		ECO_MOVED_SPEF=$(CURDIR)/$(FLOW_BUILD)/eco_moved.spef \
 		ECO_NETS=$(CURDIR)/$(FLOW_BUILD)/eco_shift_nets.txt ECO_OUTPUT=$(CURDIR)/$@,eco_hold_shift)
 
 # ROUTE

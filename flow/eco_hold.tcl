@@ -21,10 +21,23 @@ set block [ord::get_db_block]
 # of the database that this session writes. Nets that the repair adds or changes have none until they are routed.
 # The SDC picks its port reference from the timing as it stands, so the parasitics go in before it and again after
 # it, as sign-off reads them.
+# The nets of cells that the clock and port steps moved are read again from their estimate on the new placement
+# (flow/eco_estimate.tcl), which replaces their extraction; the worst hold is reported on both.
+set moved_nets [expr {[file size $::env(ECO_MOVED_SPEF)] > 0}]
 read_spef $::env(ECO_SPEF)
+if {$moved_nets} {
+  read_spef $::env(ECO_MOVED_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
 read_spef $::env(ECO_SPEF)
+if {$moved_nets} {
+  puts [format "ECO $mode: worst hold %+.1f ps with the moved cells on their old wires" \
+    [worst_slack -min]]
+  read_spef $::env(ECO_MOVED_SPEF)
+  puts [format "ECO $mode: worst hold %+.1f ps with the moved cells on the estimate of their new wires" \
+    [worst_slack -min]]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # TIMING BEFORE REPAIR

@@ -69,7 +69,7 @@ define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
 	start=$$(date +%s); $(FLOW_OPENROAD) $(call flow_script,$(1)) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; echo "STAGE $(1) $$(( $$(date +%s) - start )) s"
-	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE\|^ECO" $(FLOW_BUILD)/logs/$(1).log || true
+	grep -h "^OUTLINE\|^KEEPOUT\|^SCAN\|^COLUMNS\|^CHAIN\|^MACROCLOCK\|^CLOCKTREE\|^ECO\|^PORTS" $(FLOW_BUILD)/logs/$(1).log || true
 endef
 
 # The stages in order, and the inputs of each beyond its own script and flow/load.tcl.
@@ -253,6 +253,38 @@ flow-columns: $(FLOW_BUILD)/final.odb
 	$(call column_check,eco)
 	$(call column_check,final)
 
+# PORT BUFFERS
+# A variant that sets FLOW_PORT_BUFFER_UM holds the buffers that buffer_ports made in place from its detailed
+# placement stage on (flow/<variant>/detail_place.tcl). The check measures each against that distance from its pin
+# after detailed placement, after the shift repair, after the ECO and in the final database, and must fail on a
+# copy of the detailed placement with one buffer moved 30 um and another no longer held.
+FLOW_PORT_BUFFER_UM ?=
+define port_check
+	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(1) CHECK_PORT_UM=$(FLOW_PORT_BUFFER_UM) openroad -no_init -no_splash -exit \
+		flow/check_ports.tcl > $(FLOW_BUILD)/logs/check_ports_$(notdir $(basename $(1))).log 2>&1; \
+		status=$$$$?; grep "^PORTS" $(FLOW_BUILD)/logs/check_ports_$(notdir $(basename $(1))).log | tail -20; exit $$$$status
+endef
+
+.PHONY: flow-ports flow-ports-test
+flow-ports: $(FLOW_BUILD)/final.odb
+	@test -n "$(FLOW_PORT_BUFFER_UM)" || { echo "PORTS variant $(FLOW_VARIANT) sets no FLOW_PORT_BUFFER_UM"; exit 1; }
+	$(call port_check,$(FLOW_BUILD)/detail_place.odb)
+	$(call port_check,$(FLOW_BUILD)/repair_shift.odb)
+	$(call port_check,$(FLOW_BUILD)/eco.odb)
+	$(call port_check,$(FLOW_BUILD)/final.odb)
+	$(MAKE) flow-ports-test
+
+flow-ports-test: $(FLOW_BUILD)/detail_place.odb
+	@test -n "$(FLOW_PORT_BUFFER_UM)" || { echo "PORTS variant $(FLOW_VARIANT) sets no FLOW_PORT_BUFFER_UM"; exit 1; }
+	CHECK_DB=$(CURDIR)/$< FAULT_DB=$(CURDIR)/$(FLOW_BUILD)/port_faults.odb openroad -no_init -no_splash -exit \
+		tests/cases/port_buffer_faults.tcl > $(FLOW_BUILD)/logs/port_faults.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/port_faults.log; exit 1)
+	! $(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/port_faults.odb CHECK_PORT_UM=$(FLOW_PORT_BUFFER_UM) \
+		openroad -no_init -no_splash -exit flow/check_ports.tcl > $(FLOW_BUILD)/logs/check_ports_faults.log 2>&1
+	grep "^PORTS" $(FLOW_BUILD)/logs/check_ports_faults.log
+	grep -q "^PORTS met_valid buffer output[0-9]* is [0-9.]* um from its pin" $(FLOW_BUILD)/logs/check_ports_faults.log
+	grep -q "^PORTS ring_in_data\[0\] buffer input[0-9]* is PLACED, not FIRM" $(FLOW_BUILD)/logs/check_ports_faults.log
+	@echo "port buffer check failed on the moved and the freed buffer"
+
 flow-final-check: $(FLOW_BUILD)/final.odb
 	openroad -python -exit scripts/check_floorplan.py $< > $(FLOW_BUILD)/logs/check_floorplan_final.log 2>&1; \
 		status=$$?; grep "^FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan_final.log; exit $$status
@@ -269,6 +301,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) flow-columns || status=1; \
+	$(if $(FLOW_PORT_BUFFER_UM),$(MAKE) flow-ports || status=1;) \
 	$(MAKE) flow-final-check || status=1; \
 	$(MAKE) flow-timing-final || status=1; \
 	$(MAKE) flow-picture-final || status=1; \

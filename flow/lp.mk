@@ -3,7 +3,7 @@
 # constraints of 1.0 and its own sign-off configuration. make lp TARGET=name runs any flow target for it.
 LP = FLOW_VARIANT=lp DESIGN_JSON=$(CURDIR)/design_lp.json SIGNOFF_CONFIG=signoff/sawfly_met_lp.toml \
 	SIGNOFF_OUT=build/signoff/full_lp VIEWS_FOLDER=views/lp FLOW_PICTURE=doc/layout_lp.png ECO_CLOCK_SLEW=55 \
-	ECO_PORT_BUFFER_UM=15
+	ECO_PORT_BUFFER_UM=15 FLOW_PORT_BUFFER_UM=15
 
 .PHONY: lp flow-lp signoff-lp function-lp
 
