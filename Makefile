@@ -44,15 +44,21 @@ CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function functi
 	xcheck-test xcheck-rtl-1100 xcheck-test-1100 edge-reset-check edge-reset-test dropin-test
 CI_FLOW_STEPS = ci-flow slvt-share
 CI_LP_STEPS = function-lp status-reset-check status-reset-test
-CI_SERIAL ?= 0
 
-# The three groups run side by side, so their threads together stay within the machine's 15 cores: the flow steps
-# take 8, the count that make signoff pins, so that CI judges the very placement that make signoff builds, and the
-# Verilator builds of the source group and of the revision's group take 4 and 3 (TB_JOBS). The simulations and the
-# sign-off command's own steps run one at a time in each group.
+# The three groups run side by side, each held by taskset to cores of its own, so that together they never ask for
+# more than the machine has: the sign-off command runs its bench and mutant simulations in parallel on every core it
+# sees, and two such runs beside the flow asked for up to 45 runnable threads on 15 cores. The flow steps take cores
+# 0 to 7 and 8 threads, the count that make signoff pins, so that CI judges the very placement that make signoff
+# builds; the revision's group takes the last 3 cores and the source group the cores between, with Verilator builds
+# of as many jobs (TB_JOBS). A machine of fewer than 12 cores runs the groups one after the other.
+CI_CORES := $(shell nproc)
 CI_FLOW_THREADS ?= 8
-CI_SOURCE_JOBS ?= 4
-CI_LP_JOBS ?= 3
+CI_FLOW_CPUS = 0-7
+CI_SOURCE_CPUS = 8-$(shell echo $$(( $(CI_CORES) - 4 )))
+CI_LP_CPUS = $(shell echo $$(( $(CI_CORES) - 3 )))-$(shell echo $$(( $(CI_CORES) - 1 )))
+CI_SOURCE_JOBS = $(shell echo $$(( $(CI_CORES) - 11 )))
+CI_LP_JOBS = 3
+CI_SERIAL ?= $(shell [ $(CI_CORES) -lt 12 ] && echo 1 || echo 0)
 
 .PHONY: ci ci-group
 ci:
@@ -61,12 +67,15 @@ ci:
 	@start=$$(date +%s); \
 	if [ "$(CI_SERIAL)" = 1 ]; then \
 		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS) $(CI_LP_STEPS) $(CI_FLOW_STEPS)" \
-			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS) TB_JOBS=$(CI_SOURCE_JOBS)"; status=$$?; \
+			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)"; status=$$?; \
 	else \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_FLOW_STEPS)" \
+		echo "CI cores: flow $(CI_FLOW_CPUS), source $(CI_SOURCE_CPUS), revision $(CI_LP_CPUS) of $(CI_CORES)"; \
+		taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_FLOW_STEPS)" \
 			CI_VARIABLES="FLOW_THREADS=$(CI_FLOW_THREADS)" & flow=$$!; \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" CI_VARIABLES="TB_JOBS=$(CI_LP_JOBS)" & revision=$$!; \
-		$(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)" CI_VARIABLES="TB_JOBS=$(CI_SOURCE_JOBS)"; status=$$?; \
+		taskset -c $(CI_LP_CPUS) $(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_LP_STEPS)" \
+			CI_VARIABLES="TB_JOBS=$(CI_LP_JOBS)" & revision=$$!; \
+		taskset -c $(CI_SOURCE_CPUS) $(MAKE) --no-print-directory ci-group CI_STEPS="$(CI_SOURCE_STEPS)" \
+			CI_VARIABLES="TB_JOBS=$(CI_SOURCE_JOBS)"; status=$$?; \
 		wait $$flow || status=1; \
 		wait $$revision || status=1; \
 	fi; \
