@@ -62,8 +62,11 @@ FLOW_STAGE_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) FLOW
 	FLOW_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/func.sdc FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_CONSTRAINTS)/shift.sdc
 FLOW_OPENROAD = $(FLOW_STAGE_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# A variant may replace a stage's script with its own copy in flow/<variant>/.
-flow_script = $(or $(wildcard flow/$(FLOW_VARIANT)/$(1).tcl),flow/$(1).tcl)
+# A variant may replace a stage's script with its own copy in flow/<variant>/, and may name in FLOW_BASE_VARIANTS
+# the variants whose copies it takes where it has none of its own, nearest first.
+FLOW_BASE_VARIANTS ?=
+flow_script = $(firstword $(wildcard $(foreach variant,$(FLOW_VARIANT) $(FLOW_BASE_VARIANTS),flow/$(variant)/$(1).tcl)) \
+	flow/$(1).tcl)
 
 define flow_stage
 	mkdir -p $(FLOW_BUILD)/logs
