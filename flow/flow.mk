@@ -260,7 +260,7 @@ flow-columns: $(FLOW_BUILD)/final.odb
 # A variant that sets FLOW_PORT_BUFFER_UM holds the buffers that buffer_ports made in place from its detailed
 # placement stage on (flow/<variant>/detail_place.tcl). The check measures each against that distance from its pin
 # after detailed placement, after the shift repair, after the ECO and in the final database, and must fail on a
-# copy of the detailed placement with one buffer moved 30 um and another no longer held.
+# copy of the detailed placement with one buffer moved 30 um, one no longer held and one cut from its port.
 FLOW_PORT_BUFFER_UM ?=
 define port_check
 	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(1) CHECK_PORT_UM=$(FLOW_PORT_BUFFER_UM) openroad -no_init -no_splash -exit \
@@ -286,7 +286,8 @@ flow-ports-test: $(FLOW_BUILD)/detail_place.odb
 	grep "^PORTS" $(FLOW_BUILD)/logs/check_ports_faults.log
 	grep -q "^PORTS met_valid buffer output[0-9]* is [0-9.]* um from its pin" $(FLOW_BUILD)/logs/check_ports_faults.log
 	grep -q "^PORTS ring_in_data\[0\] buffer input[0-9]* is PLACED, not FIRM" $(FLOW_BUILD)/logs/check_ports_faults.log
-	@echo "port buffer check failed on the moved and the freed buffer"
+	grep -q "^PORTS input[0-9]* reaches no port" $(FLOW_BUILD)/logs/check_ports_faults.log
+	@echo "port buffer check failed on the moved, the freed and the cut buffer"
 
 flow-final-check: $(FLOW_BUILD)/final.odb
 	openroad -python -exit scripts/check_floorplan.py $< > $(FLOW_BUILD)/logs/check_floorplan_final.log 2>&1; \
