@@ -13,6 +13,7 @@ include flow/views.mk
 include flow/speed.mk
 include flow/speed_read.mk
 include flow/lp.mk
+include flow/compact.mk
 include scripts/checks.mk
 include scripts/status_reset.mk
 include scripts/gate_duty.mk

@@ -47,6 +47,8 @@ lp-a3               LP_GATES, 57,875 cells           global route       +10.4   
 lp-a3 (route)       LP_GATES, 57,875 cells           sign-off           +39.5    0        +10.6     0        0        -          21_lp_attempts
 lp-a3 (port ECO)    lp-a3's detailed route           sign-off           +35.5    0        +11.5     0        0        -          21_lp_attempts
 release-1 rerun 2   gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     21_lp_attempts
+compact-a1          LP_GATES, 57,875 cells           global route       +4.1     0        +14.1     0        -        10,123     23_compact_attempts
+compact-a2          LP_GATES, 57,875 cells           global route       +12.9    0        +14.2     0        -        10,127     23_compact_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -81,3 +83,7 @@ routes); lp-a2's placed WNS was +16.7 ps. lp-a2 (route) failed sign-off on clock
 the workload run (run record 21). lp-a3's placed WNS was +21.1 ps, and its hold on global routes is a scan input path at FF that the ECO
 stage repaired. lp-a3 (route) was signed off with 41.75 mW, and its views missed our Liberty check on two outputs. lp-a3 (port ECO) is the same database with the ECO stage run again, its new step moving those two outputs' buffers beside their pins; it is release 1.3, signed off with 41.75 mW. release-1 rerun 2 is release 1.0's ``make signoff`` of commit 0e22e30, after the
 last RTL change, from an empty build; its final DEF is the release's.
+
+The compact rows are the compact derivative in its own outline (die 161.136 x 108.810 um), run on four threads. Their
+WNS, TNS and hold are those after the repair on global routes, and their area is from global placement. The WNS
+after the placement repairs was +1.6 ps in a1 and +21.7 ps in a2 (run record 23).

@@ -1,4 +1,6 @@
+import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -8,8 +10,10 @@ import odb
 # TARGETS
 UTILIZATION = 0.54
 PLACED_UTILIZATION_MAX = 0.60
+FINAL_UTILIZATION_MAX = 0.60
 CORE = (170.640, 113.670)
 DIE = (174.960, 117.990)
+DIE_AREA_MAX = None
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_SIZE = 12.0
@@ -32,6 +36,23 @@ PIN_SIDES = [
     ("clk_*", "south"),
     ("rst_*", "south"),
 ]
+
+# VARIANTS IN THEIR OWN OUTLINE
+# Every variant in release 1.0's outline (base, 1100, lp, eco1) is held to the figures above. A variant listed here
+# has its own outline, utilization and caps, and its stage scripts may stand in flow/<variant>/ and in the variants
+# that it takes scripts from, nearest first.
+VARIANTS = {
+    "compact": {
+        "UTILIZATION": 0.62,
+        "PLACED_UTILIZATION_MAX": 0.63,
+        "FINAL_UTILIZATION_MAX": 0.71,
+        "CORE": (156.816, 104.490),
+        "DIE": (161.136, 108.810),
+        "DIE_AREA_MAX": 17547.0,
+        "SCRIPT_VARIANTS": ["compact", "lp"],
+    },
+}
+SCRIPT_VARIANTS = []
 
 failures = []
 notes = []
@@ -56,21 +77,33 @@ def unescape(name):
 
 
 # SETTINGS
+def stage_script(flow, name):
+    """The script that the flow runs for a stage: the variant's own copy, else its base variants', else the common one."""
+    for variant in SCRIPT_VARIANTS:
+        if (flow / variant / name).exists():
+            return flow / variant / name
+    return flow / name
+
+
 def check_settings(flow):
-    floorplan = (flow / "floorplan.tcl").read_text()
+    floorplan_script = stage_script(flow, "floorplan.tcl")
+    floorplan = floorplan_script.read_text()
     for variable, target in (("utilization", UTILIZATION), ("aspect", ASPECT), ("keepout_size", KEEPOUT_SIZE)):
         match = re.search(r"^set %s ([0-9.]+)$" % variable, floorplan, re.M)
         check(match and float(match.group(1)) == target,
-              "settings: floorplan.tcl sets %s to %s, target %s" % (variable, match and match.group(1), target))
+              "settings: %s sets %s to %s, target %s" % (floorplan_script.relative_to(flow), variable,
+                                                         match and match.group(1), target))
     layer_settings = 0
-    for script in sorted(flow.glob("*.tcl")):
+    scripts = sorted(flow.glob("*.tcl")) + [script for variant in SCRIPT_VARIANTS
+                                            for script in sorted((flow / variant).glob("*.tcl"))]
+    for script in scripts:
         for match in re.finditer(r"set_routing_layers(.*)", script.read_text()):
             for low, high in re.findall(r"-(?:signal|clock) (M\d)-(M\d)", match.group(1)):
                 layer_settings += 1
                 check(int(high[1:]) <= int(SIGNAL_TOP_LAYER[1:]),
                       "settings: %s routes signals up to %s, above %s" % (script.name, high, SIGNAL_TOP_LAYER))
     check(layer_settings > 0, "settings: no set_routing_layers in the flow")
-    pdn = (flow / "pdn.tcl").read_text()
+    pdn = stage_script(flow, "pdn.tcl").read_text()
     check(re.search(r"define_pdn_grid -name core .*-pins %s" % SUPPLY_PIN_LAYER, pdn),
           "settings: the core grid has no block pins on %s" % SUPPLY_PIN_LAYER)
 
@@ -101,10 +134,20 @@ def check_outline(block):
           "outline: core %.3f x %.3f um, fixed at %.3f x %.3f" % (width, height, CORE[0], CORE[1]))
     check(abs(um(die.dx()) - DIE[0]) < 0.001 and abs(um(die.dy()) - DIE[1]) < 0.001,
           "outline: die %.3f x %.3f um, fixed at %.3f x %.3f" % (um(die.dx()), um(die.dy()), DIE[0], DIE[1]))
+    if DIE_AREA_MAX is not None:
+        die_area = um(die.dx()) * um(die.dy())
+        check(die_area <= DIE_AREA_MAX, "outline: die area %.1f um2, at most %.1f" % (die_area, DIE_AREA_MAX))
+        notes.append("die area %.1f um2, at most %.1f" % (die_area, DIE_AREA_MAX))
+    # From the clock tree on, a database has grown by the tree, the repairs and their hold buffers, and is held to the
+    # final cap.
+    tree = any(inst.getMaster().getName().startswith("BUF") and any(
+        iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+        for iterm in inst.getITerms()) for inst in block.getInsts())
+    cap = FINAL_UTILIZATION_MAX if tree else PLACED_UTILIZATION_MAX
     utilization = cell_area / core_area
-    check(utilization <= PLACED_UTILIZATION_MAX,
+    check(utilization <= cap,
           "utilization: %.1f%% of the core with %d scan flops, taps and macros, at most %.0f%%"
-          % (100 * utilization, flops, 100 * PLACED_UTILIZATION_MAX))
+          % (100 * utilization, flops, 100 * cap))
     notes.append("core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% with %d scan flops"
                  % (width, height, um(die.dx()), um(die.dy()), 100 * utilization, flops))
 
@@ -442,11 +485,16 @@ def check_chains(block):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: openroad -python -exit scripts/check_floorplan.py DATABASE [FLOW_DIR]")
-        sys.exit(2)
-    database = Path(sys.argv[1])
-    flow = Path(sys.argv[2]) if len(sys.argv) > 2 else Path(__file__).resolve().parent.parent / "flow"
+    parser = argparse.ArgumentParser(usage="openroad -python -exit scripts/check_floorplan.py DATABASE [FLOW_DIR] "
+                                           "[--variant NAME]")
+    parser.add_argument("database")
+    parser.add_argument("flow", nargs="?", default=str(Path(__file__).resolve().parent.parent / "flow"))
+    parser.add_argument("--variant", default=os.environ.get("FLOW_VARIANT", "base"),
+                        help="flow variant whose targets apply (default: $FLOW_VARIANT, else base)")
+    arguments = parser.parse_args(sys.argv[1:])
+    database = Path(arguments.database)
+    flow = Path(arguments.flow)
+    globals().update(VARIANTS.get(arguments.variant, {}))
     db = odb.dbDatabase.create()
     odb.read_db(db, str(database))
     block = db.getChip().getBlock()
