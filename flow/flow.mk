@@ -265,7 +265,7 @@ FLOW_PORT_BUFFER_UM ?=
 define port_check
 	$(FLOW_STAGE_ENV) CHECK_DB=$(CURDIR)/$(1) CHECK_PORT_UM=$(FLOW_PORT_BUFFER_UM) openroad -no_init -no_splash -exit \
 		flow/check_ports.tcl > $(FLOW_BUILD)/logs/check_ports_$(notdir $(basename $(1))).log 2>&1; \
-		status=$$$$?; grep "^PORTS" $(FLOW_BUILD)/logs/check_ports_$(notdir $(basename $(1))).log | tail -20; exit $$$$status
+		status=$$?; grep "^PORTS" $(FLOW_BUILD)/logs/check_ports_$(notdir $(basename $(1))).log | tail -20; exit $$status
 endef
 
 .PHONY: flow-ports flow-ports-test
