@@ -21,10 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # PORT REFERENCE
 # Budgets count from the clock pin of one register for every corner, the one whose arrival lies nearest that of the
 # register picked at each corner by the mean clock arrival.
-# clk_core: within 1.30 ps of the picks (SS g_lane[4].u_lane.sum_valid_q_reg/CLK, FF u_ingest.g_stage1[1].g_gated.word_q[3]_reg/CLK).
-set core_reference [list -clock clk_core -reference_pin [get_pins {u_ingest.g_stage1[0].g_gated.word_q[15]_reg/CLK}]]
-# clk_ring: within 0.15 ps of the picks (SS u_ring.status_copy_q[50]_reg/CLK, FF u_ring.cfg_hold_q[28]_reg/CLK).
-set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[127]_reg/CLK}]]
+# clk_core: within 1.27 ps of the picks (SS u_collect.delay_word_q[72]_reg/CLK, FF u_collect.serial_index_q[2]_reg/CLK).
+set core_reference [list -clock clk_core -reference_pin [get_pins {u_weight.median_q[11]_reg/CLK}]]
+# clk_ring: within 0.11 ps of the picks (SS u_ring.status_copy_q[72]_reg/CLK, FF u_ring.floor_q[9]_reg/CLK).
+set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[118]_reg/CLK}]]
 
 # RING TO CORE AND BACK
 # clk_ring and clk_core are asynchronous. Every path between their registers is a handshake request or acknowledge
