@@ -28,6 +28,10 @@ design, from the specification and the change alone. It worked the cases through
 ``LP_GATES`` = 1, ``make status-reset-check`` with its fault, an equivalence of each changed module at
 ``LP_GATES`` = 0 against release 1.0, and a copy with four gate enables tied high.
 
+C4 and C5 come from the review of the plans of release 1.3.1 and of the compact derivative (release 1.4), made from
+the requirements, the plan, the locked limits and the block's floorplan and run records. Its findings C1 to C3 concern
+the derivative alone and join the table with it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 5 26 24
@@ -288,3 +292,27 @@ design, from the specification and the change alone. It worked the cases through
        (equivalent, but mapped differently), which is fixed.
      - sign-off's mutants check on ``sawfly_met_lp``; the placement and global-route gates of the revision's
        attempts (runs/runs.rst); synthesis of the default, the grade and ECO 1 against their releases' netlists
+   * - C4
+     - ``repair_shift`` runs ``detailed_placement``, ``improve_placement`` and ``optimize_mirroring`` on every
+       movable cell, and in the revision it moved 957 of 1,039 clock drivers. A port buffer held in ``detail_place``
+       alone would meet the same pull there, and the ECO stage's port guard would then stop the build hours in.
+     - medium
+     - no
+     - The buffers that ``buffer_ports`` makes are set FIRM in the revision's detailed placement stage
+       (flow/lp/detail_place.tcl), before ``improve_placement``, and stay FIRM to the final database, since no later
+       stage frees a FIRM cell. Their distance to the pin (15 um) and their FIRM status are checked after
+       ``detail_place``, ``repair_shift``, the ECO and in the final database.
+     - ``make flow-ports`` (flow/check_ports.tcl) in ``make signoff-lp``, with its fault case (a buffer moved 30 um,
+       one freed, one cut from its port); the ECO port step moving nothing; the Liberty port check of the views
+       (run record 24)
+   * - C5
+     - Release 1.3.1 takes the design file, variant, make target, views folder and record rows of 1.3, so
+       ``make signoff-lp`` on main no longer rebuilds 1.3's database. The shared ECO stage changed for releases 1.0
+       and 1.2, whose ECO stage had not run since the port step was added.
+     - low
+     - yes
+     - 1.3.1 replaces 1.3 in the revision's variant, and 1.3 is built from its tag ``v1.3``. Releases 1.0, 1.1, 1.2
+       and 1.3.1 stay buildable from main. 1.0 and 1.2 are signed off again after the last change to the ECO stage,
+       with their final DEFs compared.
+     - ``make signoff`` and ``make signoff-1100`` from empty builds after the ECO stage change, with the final DEFs'
+       sha256 (run record 24); doc/releases.rst, "Release 1.3.1"

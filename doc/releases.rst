@@ -393,3 +393,68 @@ in brackets where it differs):
 The views in ``views/lp/`` were copied by ``make views-refresh`` from this database, and sign-off's ``rebuilt``
 check compares them with each new build. The layout picture of the release database is doc/layout_lp.png. Run record
 21 has the port step, the checks and the figures, "a3 with its output buffers beside their pins".
+
+Release 1.3.1: port buffers held at placement
+---------------------------------------------
+
+Release 1.3.1 replaces 1.3 in the revision's variant (``make signoff-lp``, ``views/lp/``, the ``sawfly_met_lp`` rows
+of ``runs/signoff.csv``). Its RTL, constraints, outline and pins are those of 1.3. The flow differs in two places:
+
+* The revision's detailed placement stage (flow/lp/detail_place.tcl) sets FIRM every buffer that ``buffer_ports``
+  made, before ``improve_placement``, and no later stage frees them. ``make flow-ports`` checks each of the 269
+  against 15 um from its pin, and its FIRM status, after detailed placement, the shift repair, the ECO and in the
+  final database, and fails on a copy with a moved, a freed and a cut buffer. The ECO stage's port step stays as a
+  guard and moved nothing.
+* In every variant, the ECO stage times a cell that its clock or port step moved on an estimate of its new wires
+  (flow/eco_estimate.tcl) before the hold repair. Releases 1.0 and 1.2 move nothing there, so the change reaches
+  them only through the stage's signature.
+
+Release 1.3's own database is built from its tag: ``git checkout v1.3`` and ``make signoff-lp`` there. The
+candidate is commit 82e0bbf, whose views and sign-off figures come from a working build of the flow of commit
+dc35624 (run record 24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Target
+     - Limit
+     - Measured (release 1.3 in brackets)
+     - Run
+   * - Power, workload run
+     - at most 43.0 mW
+     - 41.69 mW (41.75); clock network 3.90, registers 5.74, logic 4.02, register files 28.03; estimate
+     - sign-off power
+   * - Setup, func at SS
+     - no negative slack
+     - +32.2 ps (+35.5)
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack, 10 ps hand-off margin
+     - +12.8 ps (+11.5)
+     - sign-off slack
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 49.7 ps (48.5)
+     - sign-off clocks
+   * - Clock skew, port skew
+     - sign-off's clocks check
+     - 65.0 ps (67.2), 39.3 ps (38.3)
+     - sign-off clocks
+   * - IR drop, 2.5 mW a register file
+     - 3% per rail
+     - 0.70% (0.94; estimate)
+     - sign-off ir
+   * - Port buffers
+     - within 15 um of the pin, held
+     - 269, worst 6.4 um after every placement step (1.3: 53.7 um before its ECO)
+     - ``make flow-ports``
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins unchanged, Liberty ports worst 0.86 ps against 3.0 ps (1.38), hand-off SDC worst 1.27 ps against
+       2.0 ps (1.30)
+     - ``make views``, ``make views-refresh``
+   * - Placed cells
+     - (estimate 49,000 at ``LANES`` = 8)
+     - 68,152 (68,737)
+     - sign-off placement

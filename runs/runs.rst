@@ -47,6 +47,8 @@ lp-a3               LP_GATES, 57,875 cells           global route       +10.4   
 lp-a3 (route)       LP_GATES, 57,875 cells           sign-off           +39.5    0        +10.6     0        0        -          21_lp_attempts
 lp-a3 (port ECO)    lp-a3's detailed route           sign-off           +35.5    0        +11.5     0        0        -          21_lp_attempts
 release-1 rerun 2   gated RTL, 58,897 cells          sign-off           +34.7    0        +10.3     0        0        11,199     21_lp_attempts
+lp-1.3.1            LP_GATES, 57,875 cells           global route       +6.3     0        +12.2     0        -        -          24_release_1_3_1
+lp-1.3.1 (route)    LP_GATES, 57,875 cells           sign-off           +32.2    0        +12.8     0        0        -          24_release_1_3_1
 compact-a1          LP_GATES, 57,875 cells           global route       +4.1     0        +14.1     0        -        10,123     23_compact_attempts
 compact-a2          LP_GATES, 57,875 cells           global route       +12.9    0        +14.2     0        -        10,127     23_compact_attempts
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
@@ -87,3 +89,7 @@ last RTL change, from an empty build; its final DEF is the release's.
 The compact rows are the compact derivative in its own outline (die 161.136 x 108.810 um), run on four threads. Their
 WNS, TNS and hold are those after the repair on global routes, and their area is from global placement. The WNS
 after the placement repairs was +1.6 ps in a1 and +21.7 ps in a2 (run record 23).
+
+lp-1.3.1 is the revision with its port buffers held FIRM from detailed placement on, built stage by stage from an
+empty build at commit dc35624 with its placed WNS +24.3 ps; lp-1.3.1 (route) is its sign-off with ``--record``, the
+candidate of release 1.3.1 (run record 24).

@@ -88,12 +88,14 @@ group runs `signoff run --only lock,design,bench,coverage,mutants` on the power 
 through a core reset at both gate settings (`make status-reset-check`, with `make status-reset-test`). The flow group
 runs synthesis through global placement and scan stitching, checks that database (constraints in both modes, floorplan
 and scan targets, column placement, each seen to fail on planted faults), then runs `signoff run --early` and the SLVT
-share. The flow steps take 14 threads (`CI_FLOW_THREADS`), because global placement put every one of 60,194 instances
-in the same place at 8 and at 14 threads. `CI_SERIAL=1 CI_FLOW_THREADS=8` runs the groups one after the other on 8
-flow threads. On the idle machine of run record 19, `.ci/run` with an empty `HOME` on a clean clone of commit 0e4294e
-took 725 s. Beside other runs it took 1,279 s at commit 5c6d93c, over the 20-minute aim (doc/releases.rst, "CI wall
-time"). With the revision group, at commit 0e22e30 on a clean clone with an empty `HOME`, it passed in 1,234 s beside
-two place-and-route runs; it has not been timed on an idle machine.
+share. Each group is held by `taskset` to cores of its own, so that together they never ask for more than the
+machine has: the flow group takes cores 0 to 7 and 8 threads, the count that `make signoff` pins, the revision group
+the last 3 cores and the source group the rest. Before that, the sign-off command's parallel simulations in two
+groups beside the flow asked for up to 45 runnable threads on 15 cores. `CI_SERIAL=1` runs the groups one after the
+other. On the 15-core machine of run record 24, `.ci/run` with an empty `HOME` on a clean clone took 815 s at commit
+be0a887 (cores held by group) beside two flows, the revision's and the derivative's, and 819 s at commit f044b88 (the same threads without
+the held cores) on the idle machine. The held cores have not yet been timed on an idle machine. The flow group is the
+longest: 812 s beside the two flows, of which synthesis took 185 s and global placement 449 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, with the hand-off views, the
 whole sign-off and our own checks on the final database. A stage is redone only when the content of its inputs
