@@ -458,3 +458,8 @@ dc35624 (run record 24):
      - (estimate 49,000 at ``LANES`` = 8)
      - 68,152 (68,737)
      - sign-off placement
+
+Releases 1.0 and 1.2 were built again from empty builds at commit 0f76bc2, after the ECO stage change, and both
+passed sign-off with their releases' final DEFs (sha256 ``ef085b90...`` and ``748ad621...``, run record 24). The
+candidate's IR drop peaks under a cluster of clock drivers in the south bank channel, and the unbroken run from a
+fresh clone that names the release commit is still to come.

@@ -127,11 +127,75 @@ placement, the shift repair, the ECO and the final database (1,577 registers at 
 and the four-state reset check (RTL, synthesized and final netlists) passed. doc/layout_lp.png was drawn again from
 this database.
 
+``signoff run signoff/sawfly_met_lp.toml --release`` on the same database then passed::
+
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
 A ``make flow-ports`` call made by hand without the variant's settings rewrote the ECO stage's signature and its
 intermediate databases (clock and port steps passing through) before it was stopped; the ECO route and the final
 database were not touched. The signatures were written back to the variant's, and the ECO repair sessions were run
 again with its settings, which printed the lines above once more (1 cell in each mode). The ECO route's input of the
 first run was therefore not kept on disk.
+
+Releases 1.0 and 1.2 after the ECO stage change
+-----------------------------------------------
+
+Both were built from empty builds in clean clones of commit 0f76bc2, the last change to a flow input that they read
+(the ECO stage's estimate step and hold sessions), with ``make`` stage by stage up to the repair on global routes,
+then the detailed route, the ECO repair and the ECO route, each route alone on the machine, then ``make signoff`` or
+``make signoff-1100``. The ECO stage of both ran its new estimate step with no move::
+
+    ECO estimate: no cell moved, the hold repair reads the extraction alone
+
+Release 1.2's ECO added nothing (``ECO nothing to route``), and ``make signoff-1100`` ended with status 0::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met_1100: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SCAN FLUSH PASS: chains of 1016 1017 1016 1018 1018 1016 1017 1017 300 flops in final, 2065 cycles, every bit as predicted
+    DROPIN PASS: build/views/1100/lef/sawfly_met.lef has the outline and the 341 pins (374 shapes) of views/sawfly_met.lef
+
+Its final DEF is the release's file, sha256 ``748ad6212eec1bbc88bdd71c0056470e606353f536f626527c821eeb9729fb77``.
+``lock`` had nothing to compare there, because the clone had no locked folder beside it; ``signoff run
+signoff/sawfly_met_1100.toml`` on the same database with the locked folder in place passed with it judged::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS sawfly_met_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0's ECO repaired 1 endpoint in each mode, as at its release, and routed every net again with no marker.
+``make signoff`` then passed with ``lock``, ``rebuilt`` and ``record`` judged, the locked folder in place::
+
+    SIGNOFF PASS sawfly_met: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its final DEF is the release's file, sha256 ``ef085b90cbb69d4830ec0a94035105d5b09f1b3dad242c588eb0d96b91505b43``.
+
+IR drop
+-------
+
+Sign-off's drop rose from 0.58% in release 1.0 to 0.93% in attempt a3 and reads 0.70% in 1.3.1, while the power fell
+by 5 mW. ``python3 scripts/ir_read.py`` on the sign-off runs of release 1.0's rebuild and of 1.3.1 shows where:
+
+======================================== ============================== ==============================
+Reading                                  Release 1.0 (rebuild)          1.3.1
+======================================== ============================== ==============================
+Worst node, VDD                          4.05 mV at the queue macro     4.62 mV at ``clkbuf_leaf_22``
+                                         (116.5, 58.9 um)               (26.0, 13.2 um)
+Worst node, VSS                          3.64 mV at the queue macro     4.92 mV at ``clkbuf_leaf_62``
+                                         (116.5, 58.9 um)               (26.0, 15.1 um)
+Queue macro bin, VDD                     4.05 mV                        4.04 mV
+Cells in x 24 to 34, y 8 to 22 um        1,549, 227.9 uW                1,403, 212.7 uW
+======================================== ============================== ==============================
+
+The queue macro's own drop did not change. The new worst spot is the 8 um channel between banks 6 and 5 on the south
+edge, at its west side beside bank 6 (x 24.9 um), and the cells there draw less than in 1.0. What changed is where
+the clock drivers stand. In 1.0 the seven BUFx12 leaf drivers in that box are spread over x 27 to 32 um and y 11 to
+20 um, each under 2.4 mV but one (3.62 mV). In 1.3.1 three BUFx12 drivers of the revision's tree (two leaf drivers
+of 17.2 and 11.8 uW and a delay buffer of 7.2 uW) stand within 2.7 um of each other at x 26.0 um, against the
+macro, whose rails feed that row end from one side only. The drop is a cluster of large clock drivers, not the grid
+or the total power. a3's database was not rebuilt, so its 0.93% was not read the same way; its tree came from the
+same stage, and a cluster of the same kind is the likely cause, which is inferred, not measured. The fix would keep
+large clock drivers apart (placement padding on BUFx12 clock cells in the revision's tree stage) and is not made
+here, because it changes the candidate's placement and needs a new build (see below).
 
 CI
 --
@@ -158,4 +222,11 @@ run and the rebuild. The held cores have not been timed on an idle machine.
 Not checked
 -----------
 
-- The working build is not the unbroken ``make signoff-lp`` from a fresh clone that the release asks for.
+- The candidate is a working build, not the unbroken ``make signoff-lp`` from a fresh clone of the release commit that
+  the release asks for, so no tag ``v1.3.1`` was set. Its detailed route and ECO route were run under a schedule that
+  kept one router on the machine at a time.
+- The IR fix at the clock-driver cluster is not made.
+- CI with the held cores was timed beside two flows, not on an idle machine and not beside exactly one
+  place-and-route run.
+- The ECO estimate was shown on a trial database with a lowered clock target and was not routed; the ECO hold repair
+  inserted the same cells with either timing there.

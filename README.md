@@ -20,9 +20,10 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.1 | ECO 1, alpha window dR^2 < 0.09, on the 1.0 database | 43b7c82, `v1.1` | not signed off, open on rerouted nets | runs/15_eco1.rst |
 | 1.2 | 1.1 GHz grade `sawfly_met_1100` | 0e4294e, `v1.2` | SIGNOFF PASS at e5a8d86, `--release` passed | runs/19_speed_clean.rst |
 | 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 1b545e4, `v1.3` | SIGNOFF PASS at 1b545e4, 41.75 mW; `make signoff-lp` ended 0 | runs/21_lp_attempts.rst |
+| 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, no tag yet | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; `make signoff-lp` ended 0 there and `--release` passed; the unbroken run from a fresh clone is still to come | runs/24_release_1_3_1.rst |
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
-(run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
+(run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). Both release 1.0 and release 1.2 were built and signed off again from empty builds at 0f76bc2, after the ECO stage gained its estimate of moved cells, each with its release's final DEF (run record 24). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
 later release, and doc/integration.rst the hand-off views.
 
 ## Targets and results of release 1.0
@@ -102,16 +103,24 @@ whole sign-off and our own checks on the final database. A stage is redone only 
 changes, so a restored `build/` resumes where it ended. From an empty `build/` it took 5 h 02 min with a peak of 20.4
 GiB (run record 14). Other targets are `make tb` (all bench runs in Verilator), `make latency-lanes` (latency at
 LANES=8 and 16), `make flow-route`, `make views`, `make views-check-test` (each view check on a damaged copy) and
-`make signoff-record`, which rewrites `runs/signoff.csv` when figures are meant to move.
+`make signoff-record`, which rewrites `runs/signoff.csv` when figures are meant to move. `make lp TARGET=name`,
+`make grade-1100 TARGET=name` and `make compact TARGET=name` run any target for the power revision, the 1.1 GHz
+grade and the compact derivative, and `make lp TARGET=flow-ports` checks the revision's port buffers against their
+pins with its fault case.
 
 ## Open items
 
-- Release 1.3, the power revision, is signed off at 1b545e4 with 41.75 mW on sign-off's workload run (goal
-  43.0 mW, release 1.0 46.84 mW), and `make signoff-lp` passed every one of our checks on the same build. Its
-  database is attempt a3's detailed route with the ECO stage run again, after a step that moves output port buffers
-  beside their pins was added to it. It was built in stages in one build folder, not in one uninterrupted
-  `make signoff-lp` from a fresh clone; a fresh clone's run gave the same databases byte for byte up to the
-  detailed route and was stopped after it (run record 21, "Not checked").
+- Release 1.3.1 (power revision with its port buffers held FIRM from detailed placement on) is signed off in a
+  working build of commit dc35624's flow, whose views and figures are commit 82e0bbf: 41.69 mW, and `make signoff-lp`
+  ended 0 in the same build. `signoff run --release` passed on it. It is not yet one unbroken `make signoff-lp` from a fresh clone, so
+  it has no tag. Release 1.3's own database is built from tag `v1.3`.
+- The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
+  one attempt that meets the placement and global-route gates (runs/22_compact_budget.rst,
+  runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
+- CI with its groups held to their own cores has been timed beside two flows (815 s), not yet on an idle machine.
+- Sign-off's IR drop of the revision (0.70% in 1.3.1, 0.93% in 1.3, 0.58% in 1.0) peaks under a cluster of three
+  BUFx12 clock drivers against bank 6 in the south channel (run record 24). Keeping large clock drivers apart in
+  the revision's tree stage is not yet done, because it changes the candidate's placement.
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
 - Two mutants survive because they cannot reach the ports, on the ring's status acknowledge and on a register-file
