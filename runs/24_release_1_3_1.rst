@@ -210,6 +210,7 @@ cores while ``function`` and ``function-lp`` ran beside the flow, so the groups 
 ===================================================== ===================== =======================
 f044b88, threads set, cores not held                  idle                  819 s
 be0a887, cores held by group                          beside two flows      815 s
+7e9fac7, cores held by group                          idle                  865 s
 ===================================================== ===================== =======================
 
 The second run had beside it the revision's working build (from synthesis to the shift repair at 8 threads) and,
@@ -217,7 +218,7 @@ from its fourth minute, the derivative's first attempt (synthesis and global pla
 sets the time (815 s and 812 s). CI's global placement at 8 threads is the file that ``make signoff``
 builds: the ``global_place.odb`` of the CI run beside the flow and of release 1.0's rebuild (below) have the same
 sha256, and all 60,194 instances stand in the same place, as do the 60,176 of the stitched databases of the idle CI
-run and the rebuild. The held cores have not been timed on an idle machine.
+run and the rebuild. On the idle machine the held cores took 865 s (flow group 861 s: synthesis 193 s, global placement 459 s), and the run queue held at most 16 runnable tasks, the sampler's own among them. The global placement of that run is again the rebuild's file (same sha256).
 
 Not checked
 -----------
@@ -226,7 +227,7 @@ Not checked
   the release asks for, so no tag ``v1.3.1`` was set. Its detailed route and ECO route were run under a schedule that
   kept one router on the machine at a time.
 - The IR fix at the clock-driver cluster is not made.
-- CI with the held cores was timed beside two flows, not on an idle machine and not beside exactly one
+- CI with the held cores was timed on the idle machine and beside two flows, not beside exactly one
   place-and-route run.
 - The ECO estimate was shown on a trial database with a lowered clock target and was not routed; the ECO hold repair
   inserted the same cells with either timing there.

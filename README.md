@@ -95,7 +95,7 @@ the last 3 cores and the source group the rest. Before that, the sign-off comman
 groups beside the flow asked for up to 45 runnable threads on 15 cores. `CI_SERIAL=1` runs the groups one after the
 other. On the 15-core machine of run record 24, `.ci/run` with an empty `HOME` on a clean clone took 815 s at commit
 be0a887 (cores held by group) beside two flows, the revision's and the derivative's, and 819 s at commit f044b88 (the same threads without
-the held cores) on the idle machine. The held cores have not yet been timed on an idle machine. The flow group is the
+the held cores) on the idle machine. On the idle machine, at commit 7e9fac7 with the held cores, it passed in 865 s (the flow group 861 s, of which synthesis took 193 s and global placement 459 s). The flow group is the
 longest: 812 s beside the two flows, of which synthesis took 185 s and global placement 449 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, with the hand-off views, the
@@ -117,7 +117,7 @@ pins with its fault case.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
   one attempt that meets the placement and global-route gates (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
-- CI with its groups held to their own cores has been timed beside two flows (815 s), not yet on an idle machine.
+- CI with its groups held to their own cores took 865 s on the idle machine and 815 s beside two flows; it has not been timed beside exactly one place-and-route run.
 - Sign-off's IR drop of the revision (0.70% in 1.3.1, 0.93% in 1.3, 0.58% in 1.0) peaks under a cluster of three
   BUFx12 clock drivers against bank 6 in the south channel (run record 24). Keeping large clock drivers apart in
   the revision's tree stage is not yet done, because it changes the candidate's placement.
