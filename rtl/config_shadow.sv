@@ -39,27 +39,44 @@ module config_shadow (
   );
 
   // CONFIGURATION CAPTURE
+  // The ring loads its holding register two clk_ring cycles before it raises cfg_req, so a request that the core sees
+  // soon after its reset may carry the registers from before a write that reached the node before the release. Such
+  // a request is acknowledged but not taken: it neither loads the copy nor sets config_valid nor clears cfg_want, so
+  // the ring sends its registers again in a new transfer. Requests count as stale until the core sees cfg_req low
+  // once status_wait_q is full, 63 cycles after the release. Any later request therefore rose at the ring at least
+  // 60 ns after the release, its holding register was loaded at least 40 ns after it, and a write whose byte 5 the
+  // node took before the release had reached the ring registers by then.
   logic        cfg_ack_q;
   logic        cfg_want_q;
+  logic        cfg_stale_q;
   logic        config_valid_q;
   logic [15:0] median_q;
   logic [15:0] rms_q;
   logic [15:0] floor_q;
   logic        cfg_capture;
+  logic        cfg_take;
+  logic [5:0]  status_wait_q;
 
   assign cfg_capture = cfg_req_sync && !cfg_ack_q;
+  assign cfg_take = cfg_capture && !cfg_stale_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack_q <= 1'b0;
       cfg_want_q <= 1'b1;
+      cfg_stale_q <= 1'b1;
       config_valid_q <= 1'b0;
     end else if (cfg_capture) begin
       cfg_ack_q <= 1'b1;
-      cfg_want_q <= 1'b0;
-      config_valid_q <= 1'b1;
+      if (!cfg_stale_q) begin
+        cfg_want_q <= 1'b0;
+        config_valid_q <= 1'b1;
+      end
     end else if (!cfg_req_sync) begin
       cfg_ack_q <= 1'b0;
+      if (&status_wait_q) begin
+        cfg_stale_q <= 1'b0;
+      end
     end
   end
 
@@ -68,7 +85,7 @@ module config_shadow (
       median_q <= MEDIAN_RESET;
       rms_q <= RMS_RESET;
       floor_q <= FLOOR_RESET;
-    end else if (cfg_capture) begin
+    end else if (cfg_take) begin
       median_q <= cfg_data[15:0];
       rms_q <= cfg_data[31:16];
       floor_q <= cfg_data[47:32];
@@ -83,7 +100,6 @@ module config_shadow (
   assign cfg_floor = floor_q;
 
   // STATUS TRANSFER
-  logic [5:0]   status_wait_q;
   logic         status_req_q;
   logic [127:0] status_hold_q;
   logic         status_start;

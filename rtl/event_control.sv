@@ -38,31 +38,75 @@ module event_control #(
   output logic [127:0]      status_counts
 );
 
-  // HOLD-OFF TIMER
+  logic release_drop;
+  logic event_go_q;
+
+  // HOLD-OFF
+  // One hold-off serves all four links. The first word of an event taken on any link starts it, and first words that
+  // lagging links take of the same event do not. The links may take the first words of the next event, all in the
+  // same cycle, once HOLD_OFF cycles have passed since that first word, the event has started its first pass or
+  // ingest has dropped it, and PASS_HOLD_OFF cycles have passed since the pass started. An event that was skewed or
+  // paused at the ports thus delays the next event's first words by as much, never the next event's pass, so the
+  // lanes never carry a delay from one event into the next.
   // The timer is loaded two cycles after the port accepts a first word, and the link sees first_allowed one cycle
-  // before its ready rises, so a load of HOLD_OFF - 3 gives exactly HOLD_OFF cycles between first words.
+  // before its ready rises, so a load of HOLD_OFF - 3 gives exactly HOLD_OFF cycles between first words. An event in
+  // step and without pauses raises event_go 36 cycles after its first word is taken at LANES = 8 and 12, and 39 at
+  // 16. PASS_START is the largest of these, so for such events the pass timer never ends after the first one, and
+  // first words stay exactly HOLD_OFF cycles apart.
   localparam int HOLD_OFF = 450;
+  localparam int PASS_START = 39;
+  localparam int PASS_HOLD_OFF = HOLD_OFF - PASS_START;
   localparam logic [8:0] HOLD_OFF_LOAD = 9'(HOLD_OFF - 3);
+  localparam logic [8:0] PASS_HOLD_OFF_LOAD = 9'(PASS_HOLD_OFF - 2);
 
   logic [8:0] holdoff_q;
   logic [8:0] holdoff_next;
+  logic [8:0] pass_holdoff_q;
+  logic [8:0] pass_holdoff_next;
+  logic       pass_wait_q;         // the event whose first word started the hold-off has not yet passed or dropped
+  logic       pass_wait_next;
+  logic       event_first;
+  logic       event_left;
   logic       first_allowed_q;
 
+  assign event_first = (first_accepted != 4'b0000) & ~pass_wait_q & (holdoff_q == 9'd0) & (pass_holdoff_q == 9'd0);
+  assign event_left = event_go_q | release_drop | (gate_drop != 4'b0000);
+
   always_comb begin
-    if (holdoff_q == 9'd0) begin
-      holdoff_next = (first_accepted != 4'b0000) ? HOLD_OFF_LOAD : 9'd0;
-    end else begin
+    if (event_first) begin
+      holdoff_next = HOLD_OFF_LOAD;
+    end else if (holdoff_q != 9'd0) begin
       holdoff_next = holdoff_q - 9'd1;
+    end else begin
+      holdoff_next = 9'd0;
+    end
+    if (event_go_q) begin
+      pass_holdoff_next = PASS_HOLD_OFF_LOAD;
+    end else if (pass_holdoff_q != 9'd0) begin
+      pass_holdoff_next = pass_holdoff_q - 9'd1;
+    end else begin
+      pass_holdoff_next = 9'd0;
+    end
+    if (event_first) begin
+      pass_wait_next = 1'b1;
+    end else if (event_left) begin
+      pass_wait_next = 1'b0;
+    end else begin
+      pass_wait_next = pass_wait_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holdoff_q <= 9'd0;
+      pass_holdoff_q <= 9'd0;
+      pass_wait_q <= 1'b0;
       first_allowed_q <= 1'b1;
     end else begin
       holdoff_q <= holdoff_next;
-      first_allowed_q <= holdoff_next == 9'd0;
+      pass_holdoff_q <= pass_holdoff_next;
+      pass_wait_q <= pass_wait_next;
+      first_allowed_q <= (holdoff_next == 9'd0) & (pass_holdoff_next == 9'd0) & ~pass_wait_next;
     end
   end
 
@@ -77,8 +121,6 @@ module event_control #(
   logic [1:0] next_slot_q;
   logic [1:0] ingest_slot_q;
   logic [1:0] go_pointer_q;
-
-  logic release_drop;
 
   assign release_drop = event_done & event_cut;
 
@@ -151,7 +193,6 @@ module event_control #(
   logic       preload_seen_busy_q;
   logic       cordic_owned_q;      // an event has passes or sums in flight up to its vectoring issue
   logic       preload_go_q;
-  logic       event_go_q;
   logic       head_taken;
   logic       head_complete;
   logic       head_skip;

@@ -180,6 +180,14 @@ module ingest #(
     assign mantissa[k] = 10'({pt, 10'd0} >> exponent[k]);
   end
 
+  // A candidate whose charged flag (bit 38) disagrees with its slot (charged slots have index bit 3 clear) is written
+  // with its occupied bit (bit 40) clear, so it is an empty slot for the neighbours and the sums.
+  logic [3:0]       slot_agrees;
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot_kind
+    assign slot_agrees[k] = head_word[k][38] == ~head_index[k][3];
+  end
+
   logic [3:0]       stage1_valid_q;
   logic [3:0]       stage1_upper_q;   // word in the second region of the link
   logic             stage1_region0_q;
@@ -221,7 +229,7 @@ module ingest #(
       always_ff @(posedge stage1_clk) begin
         upper_q <= head_index[k][4];
         address_q <= {write_slot, head_index[k][3:0]};
-        word_q <= head_word[k][40:0];
+        word_q <= {head_word[k][40] & slot_agrees[k], head_word[k][39:0]};
         nonzero_q <= head_word[k][15:0] != 16'd0;
         exponent_q <= exponent[k];
         mantissa_q <= mantissa[k];
@@ -237,7 +245,7 @@ module ingest #(
       always_ff @(posedge clk) begin
         stage1_upper_q[k] <= head_index[k][4];
         stage1_address_q[k] <= {write_slot, head_index[k][3:0]};
-        stage1_word_q[k] <= head_word[k][40:0];
+        stage1_word_q[k] <= {head_word[k][40] & slot_agrees[k], head_word[k][39:0]};
         stage1_nonzero_q[k] <= head_word[k][15:0] != 16'd0;
         stage1_exponent_q[k] <= exponent[k];
         stage1_mantissa_q[k] <= mantissa[k];

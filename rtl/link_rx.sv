@@ -1,4 +1,4 @@
-// Receiver for one regional link with a two-entry skid buffer, framing check and first-word hold-off.
+// Receiver for one regional link with a three-entry skid buffer, framing check and first-word hold-off.
 module link_rx #(
   parameter bit PORT_RESET = 1'b0       // link_ready gated by a reset synchronizer of its own
 ) (
@@ -26,6 +26,7 @@ module link_rx #(
   logic [1:0]  count_q;
   logic [49:0] entry0_q;
   logic [49:0] entry1_q;
+  logic [49:0] entry2_q;
   logic [4:0]  port_position_q;      // 0 is the place of a first word
   logic        first_taken_q;        // a first word was taken in this hold-off period
   logic        allowed_seen_q;
@@ -74,8 +75,9 @@ module link_rx #(
     end
   end
 
-  // Each link takes one first word in every hold-off period. The period ends when first_allowed rises, so a link
-  // whose first word comes a few cycles after another link's is not held back for a whole period.
+  // Each link takes one first word in every hold-off period, and a period starts for all links together when
+  // first_allowed rises. A link whose first word of an event comes after another link's takes it in the same period,
+  // since first_allowed stays low until every link has taken it and the event has passed or been dropped.
   assign period_start = first_allowed & ~allowed_seen_q;
 
   always_comb begin
@@ -112,7 +114,9 @@ module link_rx #(
   assign count_next = count_kept + {1'b0, push};
 
   // A free entry loads the port every cycle, and the count alone says which entries hold words. This keeps
-  // link_valid, which arrives late, off the enables of the entry flops.
+  // link_valid, which arrives late, off the enables of the entry flops. The third entry holds the word that arrives
+  // while the first word waits one cycle for the start gate's registered decision, so a link whose ready is
+  // registered still takes an event's 32 words in 32 consecutive cycles.
   always_ff @(posedge clk) begin
     if (count_kept == 2'd0) begin
       entry0_q <= link_data[49:0];
@@ -121,6 +125,11 @@ module link_rx #(
     end
     if (count_kept == 2'd1) begin
       entry1_q <= link_data[49:0];
+    end else if (pop) begin
+      entry1_q <= entry2_q;
+    end
+    if (count_kept == 2'd2) begin
+      entry2_q <= link_data[49:0];
     end
   end
 
@@ -134,7 +143,7 @@ module link_rx #(
       first_accepted_q <= 1'b0;
     end else begin
       count_q <= count_next;
-      ready_q <= accept_enable & (count_next != 2'd2) & place_open;
+      ready_q <= accept_enable & (count_next != 2'd3) & place_open;
       port_position_q <= port_position_next;
       first_taken_q <= first_taken_next;
       allowed_seen_q <= first_allowed;
