@@ -15,7 +15,9 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
 
 * Link drivers. Each link has a queue of words, each word with a number of idle cycles before it and an earliest
   cycle for first words. A word stays valid until it is taken. While a link is idle its data carries a first bit,
-  an event number and every flag, so that a port that reads data without valid is caught.
+  an event number and every flag, so that a port that reads data without valid is caught. A driver can replace one
+  word of an event, or fill every empty slot with a candidate whose charged flag disagrees with its slot. Such a
+  candidate counts as an empty slot, so the case file's word for the unchanged event is still the model's word.
 * Wait limits. A word may carry a limit on the cycles it stays offered before it is taken. The bench sets one only
   where the specification leaves the block no reason to wait: a first word offered after the hold-off has run out
   (4 cycles), and the words of an event that a link drops at the start gate (16 cycles).
@@ -35,9 +37,17 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
 * Reset checks. From the edge on which ``rst_core_n`` falls until two edges after it rises, no link handshake may
   complete and ``met_valid`` must be low. ``ring_out_valid`` must be low from the edge on which ``rst_ring_n`` falls
   and must follow ``ring_in_valid`` again only for bytes taken three edges after it rises.
-* Hold-off check. In every run except ``framing`` and across core resets, the first word of an event must be taken
-  at least 450 cycles after the first word of the previous event. In ``workload`` and ``system_rate``, where every
-  word is offered as soon as it may be taken, the interval must be exactly 450 cycles.
+* Reset to ready. The bench measures the time from every rise of ``rst_core_n`` to the first rise of any ready.
+  ``core_reset`` prints the largest and the smallest on lines that start with ``NOTE``. Releases while
+  ``rst_ring_n`` is low wait for the ring and are reported on their own line. The bench reports this time and does
+  not bound it.
+* Hold-off check. In every run except ``framing`` and ``slots``, and never across a core reset, the first words of
+  an event must keep the hold-off of the interface note (section "Hold-off and throughput") after the previous
+  event, counted from that event's earliest first word and, for a whole event, from its last taken word. Links that
+  offer the first word of the same event must take it in the same cycle.
+* Word timing. In ``workload`` and ``system_rate``, where every word is offered as soon as it may be taken, the
+  interval between first words must be exactly 450 cycles. With the first word taken at cycle t, every link must
+  take word k at t + k, and every ready must be low from t + 32 to t + 449.
 
 A mismatch prints ``BENCH FAIL`` with the time, the event and the expected and seen values. The run stops after
 twelve mismatches, or at a 60 us watchdog, and ends with ``$error``. A run that passes ends with ``BENCH PASS``.
@@ -85,7 +95,12 @@ Runs
        must use the reset values. Last, sixteen quiet core resets stepped by 4.3 ns across the status handshake, so
        that some fall while a request is pending and some while the ring still sees a request that has fallen. Most
        last 1 to 3 cycles, and every fourth lasts through a status read. Before each, stray words set LINK_ERRORS,
-       which is read in the first ring cycle after the release and 200 ns later.
+       which is read in the first ring cycle after the release and 200 ns later. Then thirteen core resets around
+       three writes that set a configuration with another median, each with an event offered at the fall. The
+       resets last from 1.7 ns to 697 ns and rise from 0.4 ns to 460 ns after the node takes byte 5 of the last
+       write, so some writes come before the fall and some inside the reset. Each event must use the new
+       configuration. Last, twelve pulses that span two or three rising edges of ``clk_core``, released at phases
+       spread over the ``clk_ring`` period, and one more event.
      - R4, R5, R10, R13
    * - ``ring_reset``
      - Two writes, then ``rst_ring_n`` alone during traffic, cutting one write packet and swallowing a whole one, and
@@ -102,7 +117,11 @@ Runs
      - Empty event, every slot full, pT 0 and 65535, regions with 0, 1, 2, 3 and 6 charged pileup candidates, equal
        alphas, a neutral at the median, neighbours at d = 520, 521, 522, 529, 530, 8402, 8405 and 8464, both ways
        across the phi seam, eta at -1024 and 1023, a neutral with alpha 0, the smallest and the largest alpha, weight
-       table indices 136 to 255. Repeated with RMS and floor 0 (``rms_eff`` = 1) and with median 0.
+       table indices 136 to 255. Repeated with RMS and floor 0 (``rms_eff`` = 1) and with median 0. Under the
+       default configuration, candidates whose charged flag disagrees with the slot: pT 1000 with the flag set in
+       neutral slot 10 of region 2 of the empty event, pT 1000 with the flag clear in charged slot 5 of region 0,
+       30 eta units from a charged neighbour, and two events with such a candidate in every empty slot. Each must
+       give the model's word for the event without them.
      - R2, R12
    * - ``saturation``
      - Every sum saturated, a sum that saturates and comes back below the clip, negative saturation, magnitude
@@ -122,7 +141,12 @@ Runs
        cycles after the others, and valid drops within events for up to 40 cycles. Link 0 pauses for 150 cycles
        inside region 0 of an event that reuses a slot, while the other links finish it. After a quiet time, link 0
        offers its first word 24 cycles after the others, and every first word must be taken at once. Then link 0
-       pauses for 150 cycles after its first word in slots 1, 2 and 3 while the lanes are idle.
+       pauses for 150 cycles after its first word in slots 1, 2 and 3 while the lanes are idle. Last, from an idle
+       block, four events that are late or paused at the ports, each followed by eight events in step and without
+       gaps: links 1 to 3 start 100 cycles after link 0, every link pauses 100 cycles after word 9, links 1 and 3
+       start 500 and 660 cycles after links 0 and 2, and link 0 pauses 500 cycles after word 20. Each of the eight
+       must give its MET word at most 500 cycles after its first word, and all four links must take its first word
+       in the same cycle.
      - R9
    * - ``slots``
      - An event whose end link 3 delays by 150 cycles holds slot 0, and three events cut short at their first word
@@ -153,6 +177,10 @@ Choices where the documents are silent
   only with events cut short at their first word, whose next first words skip the hold-off (``slots``).
 * The specification gives no cycle count for the start gate. The bench allows a dropped word 16 cycles, far below
   the hold-off that a gate waiting for the next first words would show.
+* An event's first pass cannot be seen at the ports. The hold-off check takes the event's last taken word as the
+  earliest cycle at which the pass can start, so the next first words must come more than 411 cycles after it.
+* The latency limit of 500 cycles is checked for the events in step that follow a late or paused event in
+  ``stalls``. Elsewhere the bench reports the latency as a figure.
 * An event cut short on all four links counts once in DROPPED_EVENTS and four times in LINK_ERRORS.
 * The specification forbids a ring packet within three ``clk_ring`` cycles after ``rst_ring_n`` rises. The first
   packet after a ring reset starts exactly then, with its first byte taken on the fourth edge.

@@ -25,6 +25,8 @@ module sawfly_met_tb;
 
   // TIMING
   localparam int HOLD_OFF_CYCLES = 450;
+  localparam int PASS_HOLD_OFF_CYCLES = 411;   // from an event's first pass to the next event's first words
+  localparam int LATENCY_LIMIT = 500;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real CONFIG_LAG_NS = 200.0;   // ring write to the last snapshot that may still miss it
   localparam real CONFIG_LEAD_NS = 60.0;   // last accepted word of an event to its snapshot
@@ -244,6 +246,10 @@ module sawfly_met_tb;
   real instance_last_time [MAX_INSTANCES];
   int instance_position [MAX_INSTANCES];
   longint instance_latency [MAX_INSTANCES];
+  int instance_words [MAX_INSTANCES];        // words offered on all links
+  int instance_taken [MAX_INSTANCES];
+  longint instance_last_cycle [MAX_INSTANCES];
+  longint instance_link_first [MAX_INSTANCES][4];
   int match_next = 0;
   int match_position = 0;
 
@@ -271,6 +277,10 @@ module sawfly_met_tb;
   longint holdoff_cycle = 0;
   bit checking = 1'b0;
   int core_high_edges = 0;
+  bit stream_check = 1'b0;     // every word is offered as soon as it may be taken
+  longint stream_first = -1;
+  bit stream_ready_seen = 1'b0;
+  bit stream_word_seen = 1'b0;
 
   bit links_closed = 1'b0;     // no word may be taken, the core cannot have its configuration
 
@@ -287,17 +297,53 @@ module sawfly_met_tb;
       instance_started[i] = 1'b1;
       instance_first_cycle[i] = cycle;
       instance_first_time[i] = $realtime;
+      stream_first = cycle;
+      stream_ready_seen = 1'b0;
+      stream_word_seen = 1'b0;
     end
     instance_last_time[i] = $realtime;
+    instance_last_cycle[i] = cycle;
+    instance_taken[i]++;
+    if (offer.index == 0) begin
+      instance_link_first[i][k] = cycle;
+    end
+
+    // Words offered at once are taken in consecutive cycles on every link
+    if (stream_check && !stream_word_seen && cycle != instance_first_cycle[i] + offer.index) begin
+      fail($sformatf("link %0d took word %0d of event %02h at t + %0d, expected t + %0d", k, offer.index,
+                     instance_number[i], cycle - instance_first_cycle[i], offer.index));
+      stream_word_seen = 1'b1;
+    end
+
     if (offer.index == 0 && holdoff_check) begin
-      if (holdoff_instance >= 0 && holdoff_instance != i && cycle - holdoff_cycle < HOLD_OFF_CYCLES) begin
-        fail($sformatf("link %0d accepted the first word of event %02h %0d cycles after the previous event's",
-                       k, instance_number[i], cycle - holdoff_cycle));
+      if (holdoff_instance >= 0 && holdoff_instance != i) begin
+        holdoff_next_event(k, i, holdoff_instance);
       end
       if (holdoff_instance != i) begin
         holdoff_instance = i;
         holdoff_cycle = cycle;
       end
+    end
+  endtask
+
+  // HOLD-OFF
+  // The first words of event i may be taken once 450 cycles have passed since the first word of the previous
+  // event p and 411 cycles since p's first pass. The pass cannot start before p's last word is taken, which is as
+  // close as the ports come to it.
+  task automatic holdoff_next_event(input int k, input int i, input int p);
+    if (cycle - holdoff_cycle < HOLD_OFF_CYCLES) begin
+      fail($sformatf("link %0d accepted the first word of event %02h %0d cycles after the previous event's",
+                     k, instance_number[i], cycle - holdoff_cycle));
+    end
+    if (instance_fate[p] != MUST) begin
+      return;
+    end
+    if (instance_taken[p] < instance_words[p]) begin
+      fail($sformatf("link %0d took the first word of event %02h with %0d words of event %02h still to come", k,
+                     instance_number[i], instance_words[p] - instance_taken[p], instance_number[p]));
+    end else if (cycle - instance_last_cycle[p] <= PASS_HOLD_OFF_CYCLES) begin
+      fail($sformatf("link %0d took the first word of event %02h %0d cycles after the last word of event %02h",
+                     k, instance_number[i], cycle - instance_last_cycle[p], instance_number[p]));
     end
   endtask
 
@@ -317,6 +363,29 @@ module sawfly_met_tb;
       end
     end
     core_high_edges = rst_core_n ? ((core_high_edges < 8) ? core_high_edges + 1 : 8) : 0;
+
+    // Links that offer the first word of the same event take it in the same cycle
+    if (checking && holdoff_check) begin
+      for (int k = 0; k < 4; k++) begin
+        if (link_valid[k] && link_ready[k] && link_offered[k].index == 0 && link_offered[k].owner >= 0
+            && instance_fate[link_offered[k].owner] == MUST) begin
+          for (int j = 0; j < 4; j++) begin
+            if (link_valid[j] && !link_ready[j] && link_offered[j].owner == link_offered[k].owner
+                && link_offered[j].index == 0) begin
+              fail($sformatf("link %0d took the first word of event %02h while link %0d held it back", k,
+                             instance_number[link_offered[k].owner], j));
+            end
+          end
+        end
+      end
+    end
+
+    // Every ready low from t + 32 to t + 449
+    if (stream_check && stream_first >= 0 && !stream_ready_seen && cycle >= stream_first + 32
+        && cycle < stream_first + HOLD_OFF_CYCLES && link_ready != 4'b0000) begin
+      fail($sformatf("ready %b at t + %0d after a first word at t", link_ready, cycle - stream_first));
+      stream_ready_seen = 1'b1;
+    end
 
     for (int k = 0; k < 4; k++) begin
       busy = link_valid[k];
@@ -382,9 +451,13 @@ module sawfly_met_tb;
   int offer_rest_deadline [4];
   int offer_gap_percent;       // chance of idle cycles before each later word
   int offer_gap_max;
-  int offer_stall_link;        // one long pause inside the event, -1 for none
+  logic [3:0] offer_stall_links;  // links with one long pause inside the event
   int offer_stall_word;
   int offer_stall_cycles;
+  bit offer_disagree;          // every empty slot carries a candidate whose charged flag disagrees with the slot
+  int offer_patch_link;        // one word replaced, -1 for none
+  int offer_patch_word;
+  logic [40:0] offer_patch_data;
   longint offer_not_before;    // earliest cycle for the first words
 
   task automatic offer_defaults();
@@ -397,11 +470,30 @@ module sawfly_met_tb;
     end
     offer_gap_percent = 0;
     offer_gap_max = 0;
-    offer_stall_link = -1;
+    offer_stall_links = 4'b0000;
     offer_stall_word = 0;
     offer_stall_cycles = 0;
+    offer_disagree = 1'b0;
+    offer_patch_link = -1;
+    offer_patch_word = 0;
+    offer_patch_data = '0;
     offer_not_before = 0;
   endtask
+
+  // An empty slot filled with a candidate whose charged flag disagrees with the slot, which the block must still
+  // treat as empty. Slots with no fields of their own take those of the other kind's slot, 30 eta units away, so
+  // that the candidate would be a neighbour or a probe inside the window if it counted.
+  function automatic logic [63:0] disagreeing(input logic [63:0] word, input logic [63:0] partner, input int w);
+    logic [63:0] result = word;
+    if (result[37:0] == '0) begin
+      result[37:0] = partner[37:0];
+      result[26:16] = partner[26:16] + 11'd30;
+    end
+    result[38] = w[3];
+    result[39] = w[0];
+    result[40] = 1'b1;
+    return result;
+  endfunction
 
   task automatic offer_event(input int e, input fate_t fate, output int i);
     offer_t offer;
@@ -417,11 +509,21 @@ module sawfly_met_tb;
     instance_done[i] = 1'b0;
     instance_position[i] = -1;
     instance_latency[i] = 0;
+    instance_words[i] = 0;
+    instance_taken[i] = 0;
     instance_count++;
     for (int k = 0; k < 4; k++) begin
+      instance_link_first[i][k] = -1;
       if (offer_links[k]) begin
+        instance_words[i] += offer_words[k];
         for (int w = 0; w < offer_words[k]; w++) begin
           offer.data = case_link_word(e, k, w);
+          if (offer_disagree && !offer.data[40]) begin
+            offer.data = disagreeing(offer.data, case_link_word(e, k, w ^ 8), w);
+          end
+          if (k == offer_patch_link && w == offer_patch_word) begin
+            offer.data[40:0] = offer_patch_data;
+          end
           offer.owner = i;
           offer.index = w;
           offer.not_before = (w == 0 && offer_not_before != 0) ? offer_not_before + offer_skew[k] : 0;
@@ -433,7 +535,7 @@ module sawfly_met_tb;
           end else begin
             offer.gap = 0;
           end
-          if (k == offer_stall_link && w == offer_stall_word) begin
+          if (offer_stall_links[k] && w == offer_stall_word) begin
             offer.gap = offer_stall_cycles;
           end
           link_queue[k].push_back(offer);
@@ -773,6 +875,46 @@ module sawfly_met_tb;
     end
   endtask
 
+  // CORE RESET TO READY
+  // Time from the rise of rst_core_n to the first rise of any ready. Releases while rst_ring_n is low wait for the
+  // ring, so they are kept apart.
+  bit ready_pending = 1'b0;
+  bit ready_ring_held = 1'b0;
+  real ready_largest = 0.0;
+  real ready_smallest = 1.0e30;
+  int ready_count = 0;
+  real ready_held_largest = 0.0;
+  int ready_held_count = 0;
+  int ready_missed = 0;
+
+  always @(negedge rst_core_n) begin
+    ready_missed += int'(ready_pending);
+    ready_pending = 1'b0;
+  end
+
+  always @(link_ready) begin
+    real delay;
+    real phase;
+    string ring_state;
+    if (ready_pending && link_ready != 4'b0000) begin
+      ready_pending = 1'b0;
+      delay = $realtime - core_release_time;
+      phase = core_release_time - ring_phase_ns;
+      phase = phase - RING_PERIOD_NS * $floor(phase / RING_PERIOD_NS);
+      ring_state = ready_ring_held ? ", rst_ring_n low at the release" : "";
+      $display("core reset released at %0.2f ns (clk_ring phase %0.2f ns), first ready %0.2f ns later%s",
+               core_release_time, phase, delay, ring_state);
+      if (ready_ring_held) begin
+        ready_held_count++;
+        ready_held_largest = (delay > ready_held_largest) ? delay : ready_held_largest;
+      end else begin
+        ready_count++;
+        ready_largest = (delay > ready_largest) ? delay : ready_largest;
+        ready_smallest = (delay < ready_smallest) ? delay : ready_smallest;
+      end
+    end
+  end
+
   // RESETS
   task automatic core_reset_fall();
     int tails = 0;
@@ -781,6 +923,10 @@ module sawfly_met_tb;
     end
     @(posedge clk_core);
     #(0.37 * period_ns);
+    core_reset_low(tails);
+  endtask
+
+  task automatic core_reset_low(input int tails);
     rst_core_n = 1'b0;
 
     // Every event with an accepted word is lost, and each link that is inside an event drops the rest of it.
@@ -799,14 +945,21 @@ module sawfly_met_tb;
     expected_link_errors = tails;
     expected_dropped = 0;
     holdoff_instance = -1;
+    stream_first = -1;
     $display("core reset falls, %0d links inside an event", tails);
   endtask
 
   task automatic core_reset_rise();
     @(posedge clk_core);
     #(0.3 * period_ns);
+    core_reset_high();
+  endtask
+
+  task automatic core_reset_high();
     rst_core_n = 1'b1;
     core_release_time = $realtime;
+    ready_pending = 1'b1;
+    ready_ring_held = !rst_ring_n;
     $display("core reset rises");
   endtask
 
@@ -902,10 +1055,27 @@ module sawfly_met_tb;
     end
   endtask
 
+  // Events that the links deliver in step and without gaps
+  task automatic check_latency(input int first, input int last, input string what);
+    int over = 0;
+    int worst = first;
+    for (int j = first; j <= last; j++) begin
+      if (instance_fate[j] == MUST && instance_done[j] && instance_latency[j] > LATENCY_LIMIT) begin
+        over++;
+        worst = (instance_latency[j] > instance_latency[worst]) ? j : worst;
+      end
+    end
+    if (over != 0) begin
+      fail($sformatf("%s: %0d of %0d events over %0d cycles from first word to MET word, worst %0d (event %02h)",
+                     what, over, last - first + 1, LATENCY_LIMIT, instance_latency[worst], instance_number[worst]));
+    end
+  endtask
+
   task automatic test_workload();
     int i;
     longint interval = 0;
     load_cases("tests/cases/traffic.hex");
+    stream_check = 1'b1;
     start_up();
     offer_defaults();
     for (int e = 0; e < 12; e++) begin
@@ -934,6 +1104,7 @@ module sawfly_met_tb;
     int first = (seed == 2) ? 18 : 12;
     longint start;
     load_cases("tests/cases/traffic.hex");
+    stream_check = 1'b1;
     start_up();
     offer_defaults();
     start = cycle + 200;
@@ -1111,6 +1282,119 @@ module sawfly_met_tb;
       ring_expect(ADDR_LINK_ERRORS, 32'h0, "after a core reset in the status handshake");
     end
     check_status_exact("after core resets in the status handshake");
+
+    // Writes shortly before or during a core reset, with the gap from the last write to the release swept from 0
+    // to 460 ns and resets from two clock edges to 700 ns long. Each write sequence moves the ring to a
+    // configuration with another median, and the event waiting at the release must use it.
+    for (int k = 0; k < 13; k++) begin
+      reset_around_writes(trial_target[k % 8], trial_length[k], trial_gap[k], k);
+    end
+    check_config_readback("after core resets around writes");
+
+    // Pulses that span two or three rising edges of clk_core, released across the clk_ring period
+    for (int k = 0; k < 12; k++) begin
+      int waited = 0;
+      @(posedge clk_ring);
+      repeat (1 + (3 * k) % 10) @(posedge clk_core);
+      #(period_ns - 0.2);
+      core_reset_low(0);
+      #(0.2 + (1 + k % 2) * period_ns + 0.05 + 0.075 * k);
+      core_reset_high();
+      while (ready_pending && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      repeat (30) @(posedge clk_core);
+    end
+    offer_defaults();
+    offer_event(20, MUST, i);
+    wait_drain(600, "after short core resets");
+    check_status_exact("after core resets around writes and short pulses");
+
+    if (ready_count == 0) begin
+      fail("no ready rose after any core reset");
+    end
+    $display("NOTE core reset to first ready, largest %0.2f ns over %0d resets with the ring running", ready_largest,
+             ready_count);
+    $display("NOTE core reset to first ready, smallest %0.2f ns", ready_smallest);
+    $display("NOTE core reset to first ready with rst_ring_n low at the release, largest %0.2f ns over %0d resets",
+             ready_held_largest, ready_held_count);
+    $display("NOTE core resets that fell again before any ready rose: %0d", ready_missed);
+  endtask
+
+  // CONFIGURATION AROUND A CORE RESET
+  real trial_length [13] = '{600.33, 1.73, 450.33, 25.33, 2.63, 240.33, 40.33, 160.33, 12.33, 110.33, 1.73, 25.33,
+                             697.33};
+  real trial_gap [13] = '{0.41, 3.07, 9.63, 17.87, 41.12, 57.41, 76.63, 98.87, 123.94, 183.07, 258.63, 346.94, 460.12};
+  int trial_target [8] = '{7, 2, 5, 0, 6, 3, 4, 1};
+
+  // Three writes set the ring to configuration target. The node takes their byte 5 at 60, 130 and 200 ns after a
+  // rising edge of clk_ring. rst_core_n is low for length ns and rises gap ns after the third byte 5, and case event
+  // e is offered at the fall.
+  task automatic reset_around_writes(input int target, input real length, input real gap, input int e);
+    real writes_at;
+    real release_at;
+    real fall_at;
+    int i = 0;
+    int waited = 0;
+    logic [7:0] address [3];
+    logic [15:0] value [3];
+
+    address = '{ADDR_MEDIAN, ADDR_RMS, ADDR_FLOOR};
+    value = '{config_median[target], config_rms[target], config_floor[target]};
+    ring_wait_sent();
+    @(posedge clk_ring);
+    writes_at = $realtime;
+    if (length > gap + 199.0) begin
+      writes_at += RING_PERIOD_NS * $ceil((length - gap - 199.0) / RING_PERIOD_NS);
+    end
+    release_at = writes_at + 200.0 + gap;
+    fall_at = release_at - length;
+    fork
+      begin
+        #(writes_at + 1.0 - $realtime);
+        for (int w = 0; w < 3; w++) begin
+          ring_push(1'b1, {1'b1, NODE}, 1'b0);
+          ring_push(1'b1, address[w], 1'b0);
+          ring_push(1'b1, 8'h00, 1'b0);
+          ring_push(1'b1, 8'h00, 1'b0);
+          ring_push(1'b1, value[w][15:8], 1'b0);
+          ring_push(1'b1, value[w][7:0], 1'b0);
+          ring_push(1'b0, 8'h00, 1'b0);
+        end
+        for (int w = 0; w < 3; w++) begin
+          #(writes_at + 60.0 + 70.0 * w - $realtime);
+          case (w)
+            0: ring_median = value[w];
+            1: ring_rms = value[w];
+            default: ring_floor = value[w];
+          endcase
+          timeline_add();
+        end
+      end
+      begin
+        int tails = 0;
+        #(fall_at - $realtime);
+        for (int k = 0; k < 4; k++) begin
+          tails += int'(link_next_is_tail(k));
+        end
+        core_reset_low(tails);
+        offer_defaults();
+        offer_event(e, MUST, i);
+        #(release_at - $realtime);
+        core_reset_high();
+      end
+    join
+    $display("writes to configuration %0d, core reset %0.2f ns long released %0.2f ns after the last byte 5",
+             target, length, gap);
+    while (!instance_done[i] && waited < 1500) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!instance_done[i]) begin
+      fail($sformatf("no MET word for event %02h after a core reset around writes", instance_number[i]));
+    end
+    repeat (20) @(posedge clk_core);
   endtask
 
   task automatic test_ring_reset();
@@ -1204,6 +1488,24 @@ module sawfly_met_tb;
       offer_event(e, MUST, i);
     end
     wait_drain(case_events * 600, "edges, default configuration");
+
+    // Charged flag that disagrees with the slot: the candidate is an empty slot, so each event must give the
+    // model's word for the event without it
+    offer_patch_link = 1;
+    offer_patch_word = 10;
+    offer_patch_data = {1'b1, 1'b0, 1'b1, 11'd0, 11'd0, 16'd1000};
+    offer_event(0, MUST, i);
+    offer_defaults();
+    offer_patch_link = 0;
+    offer_patch_word = 5;
+    offer_patch_data = {1'b1, 1'b0, 1'b0, 11'(-630), 11'd30, 16'd1000};
+    offer_event(3, MUST, i);
+    offer_defaults();
+    offer_disagree = 1'b1;
+    offer_event(3, MUST, i);
+    offer_event(8, MUST, i);
+    offer_defaults();
+    wait_drain(5 * 600, "edges, charged flag against the slot");
 
     // RMS and floor of zero give rms_eff = 1
     ring_write(ADDR_RMS, 32'h0);
@@ -1331,7 +1633,7 @@ module sawfly_met_tb;
     // From a quiet start, link 0 misses an event and the other three must drop it at the same decision of the
     // start gate. Link 1 pauses inside the event it drops, and links 2 and 3 must not wait for its next first word.
     offer_links = 4'b1110;
-    offer_stall_link = 1;
+    offer_stall_links = 4'b0010;
     offer_stall_word = 1;
     offer_stall_cycles = 100;
     offer_rest_deadline[2] = 16;
@@ -1355,7 +1657,7 @@ module sawfly_met_tb;
 
     // Link 3 delays the end of the event in slot 0 by 150 cycles, so its MET word comes late
     offer_defaults();
-    offer_stall_link = 3;
+    offer_stall_links = 4'b1000;
     offer_stall_word = 31;
     offer_stall_cycles = 150;
     offer_event(0, MUST, i);
@@ -1415,7 +1717,7 @@ module sawfly_met_tb;
       end
       // Link 0 pauses inside region 0 of an event that reuses a slot, while the other links finish it.
       if (e == 10) begin
-        offer_stall_link = 0;
+        offer_stall_links = 4'b0001;
         offer_stall_word = 5;
         offer_stall_cycles = 150;
       end
@@ -1439,13 +1741,55 @@ module sawfly_met_tb;
     for (int e = 13; e < 16; e++) begin
       offer_defaults();
       offer_not_before = start + 800 * (e - 12);
-      offer_stall_link = 0;
+      offer_stall_links = 4'b0001;
       offer_stall_word = 1;
       offer_stall_cycles = 150;
       offer_event(e, MUST, i);
     end
     wait_drain(4 * 900, "stalls, late link and pauses in region 0");
+
+    // From an idle block, one event skewed or paused at the ports and eight in step behind it. A late link or a
+    // pause must delay the next event's first words, never its pass.
+    skewed_then_in_step(16, '{0, 100, 100, 100}, 4'b0000, 0, 0, "links 1 to 3 start 100 cycles late");
+    skewed_then_in_step(1, '{0, 0, 0, 0}, 4'b1111, 10, 100, "every link pauses 100 cycles after word 9");
+    skewed_then_in_step(10, '{0, 500, 0, 660}, 4'b0000, 0, 0, "links 1 and 3 start 500 and 660 cycles late");
+    skewed_then_in_step(19, '{0, 0, 0, 0}, 4'b0001, 21, 500, "link 0 pauses 500 cycles after word 20");
     check_status_exact("stalls");
+  endtask
+
+  // Each link offers the next event as soon as it has delivered the one before, so the eight events after the first
+  // are in step and without gaps, and each must give its MET word within the latency limit.
+  task automatic skewed_then_in_step(input int e, input int skew [4], input logic [3:0] pause_links,
+                                     input int pause_word, input int pause_cycles, input string what);
+    int i;
+    int first;
+    offer_defaults();
+    offer_not_before = cycle + 20;
+    for (int k = 0; k < 4; k++) begin
+      offer_skew[k] = skew[k];
+    end
+    offer_stall_links = pause_links;
+    offer_stall_word = pause_word;
+    offer_stall_cycles = pause_cycles;
+    offer_event(e % 24, MUST, first);
+    offer_defaults();
+    for (int n = 1; n <= 8; n++) begin
+      offer_event((e + n) % 24, MUST, i);
+    end
+    wait_drain(9 * 900, {"stalls, ", what});
+    check_latency(first + 1, first + 8, what);
+
+    // Links open together
+    for (int j = first + 1; j <= first + 8; j++) begin
+      if (instance_link_first[j][0] != instance_first_cycle[j] || instance_link_first[j][1] != instance_first_cycle[j]
+          || instance_link_first[j][2] != instance_first_cycle[j]
+          || instance_link_first[j][3] != instance_first_cycle[j]) begin
+        fail($sformatf("%s: links took the first word of event %02h at cycles %0d %0d %0d %0d", what,
+                       instance_number[j], instance_link_first[j][0], instance_link_first[j][1],
+                       instance_link_first[j][2], instance_link_first[j][3]));
+        break;
+      end
+    end
   endtask
 
   task automatic test_ring_protocol();
