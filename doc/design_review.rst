@@ -49,7 +49,8 @@ the derivative alone and join the table with it.
      - high
      - yes
      - Sub-pass order C0 C1 N0 C2 N1 ... C7 N6 N7, charged entries weighted without waiting for the median, and
-       statistics that accept a region every 24 cycles. The budget is now 333 cycles at 16 lanes and 487 at 8.
+       statistics that accept a region every 24 cycles. The MET word then comes within 500 cycles at both lane
+       counts (specification, section "Latency").
      - ``+test=system_rate`` (``FIGURE latency_cycles``, limit 500), built at ``LANES`` = 8 and 16 by the
        ``latency-lanes`` make target
    * - R2
@@ -143,8 +144,8 @@ the derivative alone and join the table with it.
      - high
      - yes
      - The first pass of an event waits until the previous event's vectoring operation has entered the CORDIC. With
-       the hold-off this never binds. At 8 lanes the previous event's last projection is summed at cycle 469, and
-       the next event's first broadcast comes at 488 or later.
+       the hold-off this never binds. At 8 lanes the previous event's last projection is summed at cycle 474, and
+       the next event's first broadcast comes at 489 or later.
      - ``+test=workload`` and ``+test=system_rate`` (every MET word checked against the model), both ``LANES``
        through the ``latency-lanes`` make target, and two RTL assertions checked in every bench run: the CORDIC's
        rotation and vectoring inputs are never valid together (rtl/cordic.sv), and no projection reaches the sums

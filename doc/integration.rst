@@ -192,7 +192,8 @@ Seen at the ports  ``rst_core_n`` alone                           ``rst_ring_n``
 ================== ============================================== ==============================================
 ``link*_ready``    low from the falling edge, and after the       not affected
                    release until a configuration transfer has
-                   been captured (about 40 ns)
+                   been taken (bounded in "Sawfly-MET
+                   interface", section "Resets")
 ``met_valid``      low from the falling edge, and events in       not affected
                    flight are lost without a MET word
 ``ring_out_valid`` not affected                                   low from the falling edge, ``ring_in`` is
@@ -200,10 +201,17 @@ Seen at the ports  ``rst_core_n`` alone                           ``rst_ring_n``
 ring registers     not affected                                   back to their reset values
 ================== ============================================== ==============================================
 
-The top must keep two rules. No ring packet may start within three ``clk_ring`` cycles after ``rst_ring_n`` rises, and
-``test_mode`` must stay low in functional use, because it bypasses every reset synchronizer. Link words offered during
-a core reset or before the transfer after it are not taken. The full behaviour is specified in "Sawfly-MET
-interface", section "Resets".
+The top must keep these rules:
+
+* No ring packet may start within three ``clk_ring`` cycles after ``rst_ring_n`` rises.
+* ``test_mode`` must stay low in functional use, because it bypasses every reset synchronizer.
+* With ``test_mode`` high each reset must span at least two rising edges of its own clock.
+* After power-up, ``clk_ring`` must give at least two rising edges while ``rst_ring_n`` is low before ``rst_core_n``
+  rises. Otherwise the ring's transfer request is undefined, and a core released first can run an event with a
+  configuration that nobody wrote.
+
+Link words offered during a core reset or before the transfer after it are not taken. The full behaviour, and the
+bound on the first ready after a core reset, are specified in "Sawfly-MET interface", section "Resets".
 
 Ring and scan
 -------------

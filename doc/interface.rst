@@ -105,32 +105,54 @@ Event start and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An event starts when all four links present a first word and one of the four event slots is free. The links need not
-be in step. A link that has offered its first word waits at the start gate, its two-entry buffer fills and its ready
-falls until the other links catch up. After the start each link's words are taken as they arrive.
+be in step. A link that has offered its first word waits at the start gate, its three-entry buffer fills and its
+ready falls until the other links catch up. After the start each link's words are taken as they arrive. The first
+words wait one cycle at the gate, and the buffer holds the words that arrive meanwhile, so links in step take the 32
+words of an event in 32 consecutive cycles.
 
-If the four event numbers differ, every link whose number is behind the newest drops its event up to its next first
-word, and the gate waits again. A number n is behind when ``(newest - n) mod 256`` lies from 1 to 127. Each such drop
-counts once in DROPPED_EVENTS. This realigns links that a reset or a framing fault has left one or more events apart.
+The four event numbers are compared at the gate. A number n is behind another number m when ``(m - n) mod 256`` lies
+from 1 to 127, and every link whose number is behind another link's drops its event up to its next first word. If
+the numbers differ and none is behind another (two numbers 128 apart), every link drops its event. The gate then
+waits again. Each link's drop counts once in DROPPED_EVENTS. This realigns links that a reset or a framing fault has
+left one or more events apart.
 
 Hold-off and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A link is at a first-word position after reset and after it has taken the 32nd word of an event. The count of words
-restarts at every first word taken. At a first-word position ``linkN_ready`` stays low until 450 cycles have passed
-since the first word of the previous event was taken on any link. A sender that offers events back to back therefore
-sees one event taken every 450 cycles, and the throughput is one event in 450 cycles.
+restarts at every first word taken.
+
+One hold-off serves the four links. It starts when the first word of an event is taken on any link (the earliest
+link). Each link takes one first word at a first-word position in each hold-off period, so a lagging link takes the
+first word of the same event whenever it comes. A link that has taken it keeps ``linkN_ready`` low at its next
+first-word position until all of these hold:
+
+* 450 cycles have passed since the event's first word was taken on the earliest link.
+* Every link has taken the event's first word, and the event has started its first pass through the lanes or has
+  been dropped.
+* 411 cycles have passed since the event's first pass started.
+
+The links then open together, so links whose next events are already waiting take their first words in the same
+cycle. A sender that offers events back to back and in step sees one event taken every 450 cycles, and the
+throughput is one event in 450 cycles.
 
 For example, if the first word of an event is taken at cycle t and the links deliver every word at once, the 32nd
-words are taken at t + 31 and every ready stays low from t + 32 to t + 449. The next first words are taken at t + 450
+words are taken at t + 31 and every ready stays low from t + 32 to t + 449. Such an event starts its first pass at
+most 39 cycles after its first word (specification, section "Latency"), so the next first words are taken at t + 450
 at the earliest.
 
 Latency
 ~~~~~~~
 
-``met_valid`` rises at most 500 cycles after the first word of its event was taken on any link. This holds for every
-event whose links deliver their 32 words without gaps. A gap delays that event's MET word by about the same number of
-cycles, and can delay the next one. The budget in the specification (section "Latency") gives 333 cycles at 16
-lanes and 487 cycles at 8 lanes for an event that finds the block idle.
+``met_valid`` rises at most 500 cycles after the first word of its event was taken on any link, counted in
+``clk_core`` cycles from the edge that takes the first word to the edge at which ``met_valid`` is sampled high. This
+holds for every event whose links deliver their 32 words in step and without gaps. The specification (section
+"Latency") gives the figure at 8 and 16 lanes.
+
+A pause within an event, or a skew between its links, delays that event's MET word by about as many cycles. Its
+latency still counts from its earliest first word, so it is late by its skew. The hold-off then delays the next
+event's first words by as many cycles, but the next event's MET word still comes within its own latency, because the
+lanes never carry the delay into the next event.
 
 Framing faults
 ~~~~~~~~~~~~~~
@@ -149,10 +171,13 @@ Framing faults
      - taken without waiting for the hold-off. It ends the current event on that link (cut short) and starts the next
        one. The cut event gives no MET word.
      - LINK_ERRORS + 1, DROPPED_EVENTS + 1
-   * - event number behind at the start gate
+   * - event number behind another link's at the start gate
      - the link drops that event up to its next first word
      - DROPPED_EVENTS + 1 for each link
-   * - event number ahead at the start gate
+   * - event numbers differ at the start gate and none is behind another
+     - every link drops its event up to its next first word
+     - DROPPED_EVENTS + 1 for each link
+   * - event number behind no other, while another link's is behind
      - the link waits at the gate with its first word
      - none
    * - valid low within an event
@@ -174,7 +199,8 @@ Bits   Field
 ====== ===========================================================================
 15:0   magnitude, 0.25 GeV, saturating at 65535
 26:16  angle, signed, pi/720 rad, -720 to 719
-27     saturation: a sum saturated during the event, or the magnitude saturated
+27     saturation: an addition to Sx or Sy was clipped (its exact result lay outside -524288 to 524287),
+       or the magnitude was clipped (above 65535)
 31:28  low four bits of the event number
 ====== ===========================================================================
 
@@ -232,17 +258,26 @@ framing faults above.
 Configuration reaches the core through a handshake. Each transfer carries all three RW registers as they stood when it
 began, so the core copy never holds a mix of two transfers. A write that arrives during a transfer goes with the next
 one, so no write is lost, but a value that is overwritten before its transfer begins never reaches the core. An event
-uses the core copy as it stood at the event's first pass (about 38 cycles after its first word when the block is
-idle), and keeps it until its MET word.
+uses the core copy as it stood at the event's first pass (see "Hold-off and throughput"), and keeps it until its MET
+word.
 
-Status registers are copies that the core refreshes continuously. A status read returns a value that the counter held
-at most about 90 ns before, and its four data bytes always come from one value.
+Status registers are copies that the core refreshes continuously. A status read returns a value that the counter
+held at most nine ``clk_ring`` cycles (twelve if a synchronizer resolves late) before byte 1 of the read arrives,
+and its four data bytes always come from one value.
 
 Resets
 ------
 
 Each reset port is synchronized in its own domain. The reset is asserted as soon as the port falls, and it ends two
-edges of that domain's clock after the port rises. With ``test_mode`` high the port drives the reset directly.
+edges of that domain's clock after the port rises. With ``test_mode`` high the port drives the reset directly. The
+logic behind each synchronizer is reset synchronously, at the rising edges of its own clock. The top must therefore
+keep two rules:
+
+* With ``test_mode`` high each reset must span at least two rising edges of its own clock. A pulse that spans no
+  rising edge resets nothing.
+* After power-up, ``clk_ring`` must give at least two rising edges while ``rst_ring_n`` is low before ``rst_core_n``
+  rises. If ``clk_ring`` has given no rising edge since power-up, the ring's transfer request is undefined, and a
+  core released first can run an event with a configuration that nobody wrote.
 
 .. list-table::
    :header-rows: 1
@@ -268,13 +303,19 @@ edges of that domain's clock after the port rises. With ``test_mode`` high the p
      - return to their reset values
    * - status registers
      - keep the last values copied, then restart from zero once the core is out of reset
-     - zero during the reset, then the core's counts again
+     - zero during the reset. Until the second status capture after it (about twelve ``clk_ring`` cycles after
+       ``rst_ring_n`` rises) a read can return a value from before the reset or from during it, then the bound
+       above holds again.
    * - configuration used by later events
      - the ring registers, loaded before any word is taken
      - the reset values, sent to the core when the reset ends
 
-After ``rst_core_n`` rises, the core asks the ring for a transfer and keeps every ready low until it has been
-captured, which takes about 40 ns. The hold-off has then run out, so each link takes its next first word at once.
+After ``rst_core_n`` rises, the core asks the ring for a transfer and keeps every ready low until it has taken one.
+The transfer that opens the links carries every write whose byte 5 the node took before ``rst_core_n`` rose, however
+short the reset. With the ring out of reset and ``clk_ring`` running, the first ready rises at most 170 ns after
+``rst_core_n`` rises. This is about 80 to 100 ns after a reset long enough for the ring to be waiting on its request
+(tens of ns or more), and up to about 160 ns after a very short reset, when a request that rose just after the
+release is refused and sent again. The hold-off has then run out, so each link takes its next first word at once.
 Words of an event that was cut by the reset are dropped at the link as a framing fault (one LINK_ERRORS count for each
 such link), and the start gate realigns the links by event number.
 
@@ -296,7 +337,7 @@ Concurrent requests
    * - ring write and ring read of the same register
      - Packets pass the node one after another, so a read returns the value of the last write that passed before it.
    * - status read while the counter changes
-     - The read buffer is loaded at byte 1, so the read gives one value, at most about 90 ns old.
+     - The read buffer is loaded at byte 1, so the read gives one value, within the age bound of "Registers".
    * - ring write during a configuration transfer
      - The write goes with the next transfer.
    * - ring read of a configuration register before its transfer is captured
@@ -316,7 +357,7 @@ Concurrent requests
    * - ring packet while ``rst_core_n`` is low
      - Served normally by the ring node.
    * - link word offered while ``rst_core_n`` is low, or in the first cycle after it
-     - Not taken. Ready rises once the configuration transfer after the reset has been captured.
+     - Not taken. Ready rises once the core has taken a configuration transfer after the reset (see "Resets").
    * - MET word due while ``rst_core_n`` is low
      - Not sent, and the event is lost.
 

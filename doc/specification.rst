@@ -102,7 +102,7 @@ Bits   Field
 ====== ===========================================================================
 15:0   magnitude, 0.25 GeV counts, saturating at 65535
 26:16  angle, signed, pi/720 rad, -720 to 719
-27     saturation: a sum saturated during the event, or the magnitude saturated
+27     saturation (see "MET sums")
 31:28  low four bits of the event number
 ====== ===========================================================================
 
@@ -251,8 +251,9 @@ MET sums
 For each event the projections are summed into signed 20-bit sums Sx and Sy that saturate at -524288 and 524287 after
 every addition. The order of addition is fixed, because saturation makes it matter: regions 0 to 7, and within a region
 slots 0 to 15 (charged slots first). Every slot is added, unoccupied ones with weight 0. The MET vector is then
-``X = -Sx``, ``Y = -Sy`` (21-bit), and its vectoring result fills the MET word. The saturation bit is set if any addition
-saturated or the magnitude was clipped.
+``X = -Sx``, ``Y = -Sy`` (21-bit), and its vectoring result fills the MET word. The saturation bit is set if an
+addition to Sx or Sy was clipped (its exact result lay outside -524288 to 524287), or the magnitude was clipped (above
+65535).
 
 Units and pipeline
 ------------------
@@ -263,7 +264,7 @@ name in rtl/.
 ================ ========================================================================================
 Unit             Function
 ================ ========================================================================================
-link_rx (4)      two-entry skid buffer, registered ready, framing, port hold-off
+link_rx (4)      three-entry skid buffer, registered ready, framing, port hold-off
 ingest           start gate and alignment, log2 pT, bank writes of link k into banks 2k and 2k+1
 event_control    event slots, hold-off timer, pass sequence, snapshots, slot release, status counters
 config_shadow    core copy of the ring configuration, status copy to the ring (both handshakes, core side)
@@ -299,11 +300,14 @@ first word, then 1 to 31). While a link expects a first word it drops words whos
 arrives before index 31 ends the event on that link early (the event is *cut short*) and starts the next one.
 
 The start gate in ``ingest`` opens when all four links present a first word and a slot is free. If the four event
-numbers agree, the four first words are written in one cycle and the event takes the slot. Otherwise each link whose
-number is behind the newest (``(newest - n) mod 256`` in 1 to 127) drops its event, up to its next first word, and the
-gate waits again. After the start every link writes its own words as they arrive, word w into bank ``2k + w/16`` at
-candidate ``w mod 16``. An event is complete when all four links have written word 31. An event that was cut short on any
-link is dropped when all four links are done with it: its slot is released without a MET word.
+numbers agree, the four first words are written in one cycle and the event takes the slot. Otherwise links drop
+their events by the rule of the interface note (section "Event start and alignment"), and the gate waits again. The
+gate's decision is registered, so the first words wait one cycle at the head of their skid buffers. The third
+entry of each buffer holds the word that arrives meanwhile, so links in step take the words of an event at t to
+t + 31, and word k leaves the buffer at t + k + 2. After the start every link writes its own words as they arrive,
+word w into bank ``2k + w/16`` at candidate ``w mod 16``. An event is complete when all four links have written
+word 31. An event that was cut short on any link is dropped when all four links are done with it: its slot is
+released without a MET word.
 
 The slot's event number is written at the start gate. The slot is released when its MET word leaves, or when it is
 dropped. Slots are taken in order 0, 1, 2, 3, 0, and so on.
@@ -311,12 +315,27 @@ dropped. Slots are taken in order 0, 1, 2, 3, 0, and so on.
 Port hold-off
 ~~~~~~~~~~~~~
 
-The first word of an event is accepted no sooner than 450 cycles after the first word of the previous event was
-accepted on any link. Each link_rx counts the words it accepts at the port, and its ``ready`` stays low in the place of
-a first word (after the 32nd word of an event, and after reset) until the hold-off timer in ``event_control`` has run
-out. Without this, events offered back to back would queue in the banks, and an event that found the lanes busy would
-miss the 500-cycle latency (an event 64 cycles behind at 16 lanes would see 644 cycles). With it, the lanes of two
-events never overlap at any ``LANES``, and the throughput is exactly one event in 450 cycles.
+One hold-off in ``event_control`` serves the four links. It starts when the first word of an event is accepted on
+any link (the earliest link), and first words that lagging links accept for the same event do not restart it. Each
+link_rx counts the words it accepts at the port and accepts one first word in each hold-off period. Once it has, its
+``ready`` stays low in the place of a first word (after the 32nd word of an event, and after reset) until
+``first_allowed`` rises, which needs all of:
+
+* 450 cycles since the first word on the earliest link,
+* every link has accepted the event's first word, and the event has started its first pass (``event_go``) or ingest
+  has dropped it,
+* 411 cycles since ``event_go``, which is 450 less the 39 cycles from first word to first pass at 16 lanes.
+
+``first_allowed`` is common to the links, so links whose next events wait take their first words in the same cycle.
+An event in step and without gaps starts its first pass no later than cycle 39 (see "Latency"), so the third
+condition never outlasts the first and such events start exactly 450 cycles apart. A skew or a pause delays the
+event's first pass by as many cycles, and the third condition delays the next event's first words by as many. The
+next event's first words then come at least 411 cycles after this event's first pass, so the lanes never carry a
+delay from one event into the next.
+
+Without a hold-off, events offered back to back would queue in the banks, and an event that found the lanes busy
+would miss the 500-cycle latency (an event 64 cycles behind at 16 lanes would see 644 cycles). With it, the lanes of
+two events never overlap at any ``LANES``, and the throughput is exactly one event in 450 cycles.
 
 Pass sequence
 ~~~~~~~~~~~~~
@@ -468,25 +487,33 @@ cycle in which their valid bit rises, and the valid bits are cleared by reset.
 Latency
 ~~~~~~~
 
-Latency runs from the first accepted word of an event to ``met_valid``. The limit is 500 cycles for every event. The
-budget below is the plan for an event that finds the block idle. The testbench measures the real figure.
+Latency runs from the first accepted word of an event to ``met_valid``, and the interface note gives the limit of
+500 cycles and how it is counted (section "Latency"). The table gives the clock edge of each step for an event whose
+links deliver every word in step and without gaps, counted from the edge that accepts its first words (t = 0). We
+measured it on the RTL in the testbench run ``system_rate`` at both lane counts. Every event of a back-to-back
+stream gives the same figures, because the hold-off keeps the lanes of two events apart.
 
 ============================================ ========== ==========
-Step (cycle after the first accepted word)   16 lanes   8 lanes
+Step (edge after the first accepted word)    16 lanes   8 lanes
 ============================================ ========== ==========
-region 0 written, preload starts             19         19
+first words accepted at the ports            0          0
+first words leave the skid buffers           2          2
+region 0 written                             19         19
+32nd words accepted at the ports             31         31
+last words leave the skid buffers            33         33
 last bank write of the event                 35         35
-first broadcast                              38         38
-last broadcast                               229        421
-last lane sum                                237        429
-last neutral alpha of region 7 written       257        441
-median and RMS of region 7                   281        424
-last weighted pT enters the CORDIC           298        452
-last projection summed                       315        469
-MET word                                     333        487
+first pass starts (``event_go``)             39         36
+first broadcast                              42         39
+last broadcast                               233        422
+last lane sum                                241        430
+last neutral alpha of region 7 written       259        440
+median and RMS of region 7                   288        421
+last weighted pT enters the CORDIC           306        459
+last projection summed                       321        474
+MET word                                     338        491
 ============================================ ========== ==========
 
-At 8 lanes the margin is 13 cycles. A stage added for timing below 16 lanes must be paid for elsewhere: the weight
+At 8 lanes the margin is 9 cycles. A stage added for timing below 16 lanes must be paid for elsewhere: the weight
 unit may take at most 10 cycles from queue read to CORDIC input, the CORDIC at most 16 cycles in either mode, and
 ``alpha_collect`` at most 4 cycles from a serialized lane sum to its queue write.
 
@@ -515,10 +542,19 @@ no link word is accepted and no MET word is sent. Every event in flight is lost 
 lanes, queue contents and sums are cleared, and the status counters return to zero. The core copy of the configuration
 returns to the register defaults.
 
-When the reset ends, the core requests a configuration transfer and keeps every ``link*_ready`` low until the transfer
-has been captured. Without this, a first word accepted at once would reach its snapshot by about cycle 38, before a
-transfer (about 60 ns: two ring cycles of hold, two ring edges to synchronize, one to answer) could arrive, and the event would run with the
-defaults. The links then resume at their next first words, and the start gate realigns them by event number.
+When the reset ends, the core requests a configuration transfer (``cfg_want``) and keeps every ``link*_ready`` low
+until it has taken one. Without this, a first word accepted at once would reach its snapshot at its first pass (see
+"Latency"), before the ring could send its registers, and the event would run with the defaults.
+
+The ring loads its holding register two ``clk_ring`` cycles before it raises ``cfg_req``, so a request that the core
+sees soon after its reset may carry the registers from before a write. The core therefore acknowledges without taking
+every request that it sees before it has seen ``cfg_req`` low once 63 cycles have passed since its reset synchronizer
+released. Such a request loads no copy, does not set ``config_valid`` and leaves ``cfg_want`` high, so the ring sends its
+registers again in a new transfer. A request taken later rose at the ring at least 60 ns after the release, and its
+holding register was loaded at least 40 ns after it. The transfer that opens the readies therefore carries every
+write whose byte 5 the node took before ``rst_core_n`` rose, however short the reset. The interface note gives the
+bound on the time to the first ready (section "Resets"). The links then resume at their next first words, and the
+start gate realigns them by event number.
 
 Reset of the ring alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,18 +573,22 @@ synchronizes ``cfg_req``, captures the holding register into its copy and raises
 acknowledge, lowers ``cfg_req``, and waits for ``cfg_ack`` to fall before the next transfer (four-phase handshake). The
 holding register does not change while ``cfg_req`` or the synchronized ``cfg_ack`` is high, so the copy is never torn.
 The ring starts a transfer when a configuration register has been written since the last transfer began, when the core
-asks for one (``cfg_want``, high from the core's reset until its first capture), and when the ring leaves its reset. A
-write that arrives during a transfer is sent by the next one, so no update is lost.
+asks for one (``cfg_want``, high from the core's reset until it takes a transfer), and when the ring leaves its
+reset. A write that arrives during a transfer is sent by the next one, so no update is lost. After a core reset the
+core acknowledges the first requests without taking them (see "Reset of the core alone").
 
 Status transfer
 ~~~~~~~~~~~~~~~
 
 The core repeats a second four-phase handshake without pause: it copies its four 32-bit status counters into a holding
 register, raises ``status_req``, and waits for ``status_ack`` to rise and fall. The ring captures the holding register
-into its status copies when it sees the request. One round trip takes about 60 ns and the held data are already up to
-30 ns old when captured, so a status read returns a value that the counter held at most about 90 ns before. After a
-core reset the core waits 64 cycles before its first status request, so that a request raised before the reset is
-never answered with data reloaded after it.
+into its status copies once its synchronizer passes the request, on the third ``clk_ring`` edge after the request
+rises. A round trip takes six ring cycles (eight if the ring's synchronizers resolve late), and the held data are up
+to three ring cycles old (four) when captured. This gives the age bound of a status read in the interface note
+(section "Registers").
+After a core reset the core waits 64 cycles before its first status request, so that a request raised before the
+reset is never answered with data reloaded after it. After a ring reset the first capture answers the request that
+the core raised before or during the reset, so the status copies are fresh again only from the second capture.
 
 Crossing signals
 ~~~~~~~~~~~~~~~~
@@ -605,7 +645,7 @@ Address Register          Access Reset value  Content
 Bits 31:16 of the RW registers read as zero and are ignored on write. Other addresses read as zero and ignore writes.
 The status counters are 32-bit and wrap. LINK_ERRORS counts, for each link, every start of a run of dropped words while
 the link expects a first word, and every event cut short. DROPPED_EVENTS counts every event dropped because it was cut
-short, and every event that a link drops at the start gate because its number is behind.
+short, and every event that a link drops at the start gate.
 
 Scan
 ----
