@@ -41,7 +41,7 @@ function:
 # The checks on the sources, the power revision's source checks and the flow through global placement share no
 # files, so they run side by side unless CI_SERIAL=1. Each step keeps its output in build/ci/ and prints it whole
 # when it ends, with its wall time on a line of its own. A step that fails stops its group.
-CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function function-1100 eco1-function xcheck-rtl \
+CI_SOURCE_STEPS = model-test tables-check constraints-1100-check function function-1100 xcheck-rtl \
 	xcheck-test xcheck-rtl-1100 xcheck-test-1100 edge-reset-check edge-reset-test dropin-test
 CI_FLOW_STEPS = ci-flow slvt-share
 CI_LP_STEPS = function-lp status-reset-check status-reset-test

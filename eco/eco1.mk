@@ -212,8 +212,9 @@ eco1-signoff: $(ECO1_BUILD)/final.gds eco1-tree-test
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
-# CONTINUOUS INTEGRATION
-# The patched copy's model, generated files and bench, judged by the ECO's own configuration.
+# SOURCE CHECK
+# The patched copy's model, generated files and bench, judged by the ECO's own configuration. Not part of CI, since
+# the current layout does not carry ECO 1.
 .PHONY: eco1-function
 eco1-function: eco1-tree-test
 	signoff run signoff/sawfly_met_eco1.toml --only lock,design,bench --out build/signoff/eco1_function
