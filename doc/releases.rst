@@ -463,3 +463,77 @@ Releases 1.0 and 1.2 were built again from empty builds at commit 0f76bc2, after
 passed sign-off with their releases' final DEFs (sha256 ``ef085b90...`` and ``748ad621...``, run record 24). The
 candidate's IR drop peaks under a cluster of clock drivers in the south bank channel, and the unbroken run from a
 fresh clone that names the release commit is still to come.
+
+Release 1.5: RTL mends on the power revision
+--------------------------------------------
+
+Release 1.5 is the power revision (``make signoff-lp``, ``views/lp/``, the ``sawfly_met_lp`` rows of
+``runs/signoff.csv``) on the RTL of commit d5ec527, which mends four faults (run record 25):
+
+* A candidate whose charged flag disagrees with its slot is an empty slot, as "Sawfly-MET interface" (section
+  "Link word") states. Before, it was weighted by its flag.
+* One hold-off serves the four links (interface, "Hold-off and throughput"). Before, an event skewed or paused at
+  the ports delayed the events after it past 500 cycles, and links whose first words came far apart stayed apart.
+* The transfer that opens the readies after a core reset carries every write that reached the node before the
+  release. Before, a write made during a core reset could miss the first event after it.
+* Links in step take an event's 32 words in 32 consecutive cycles. Before, every ready fell for one cycle after the
+  second word.
+
+Its constraints, outline, pins and flow are those of 1.3.1. Releases 1.0, 1.1, 1.2, 1.3 and the 1.3.1 candidate
+carry all four faults, and their tags and databases are unchanged. The RTL of release 1.0's setting (``make
+signoff``) and of the 1.1 GHz grade now carries the mends too, but neither was laid out on it. ECO 1's patch and
+scripts (``eco/``) apply up to commit d5ec527 and ran last at commit b4cb9de. They are outside CI, because the
+layout does not carry ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Target
+     - Limit
+     - Measured (1.3.1 candidate in brackets)
+     - Run
+   * - Power, workload run
+     - at most 43.0 mW
+     - 41.80 mW (41.69); clock network 3.99, registers 5.97, logic 3.87, register files 27.97; estimate
+     - sign-off power
+   * - Setup, func at SS
+     - no negative slack
+     - +25.7 ps (+32.2)
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack, 10 ps hand-off margin
+     - +8.4 ps (+12.8), missing the hand-off margin by 1.6 ps
+     - sign-off slack
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 49.8 ps (49.7)
+     - sign-off clocks
+   * - Clock skew, port skew
+     - sign-off's clocks check
+     - 55.5 ps (65.0), 30.2 ps (39.3)
+     - sign-off clocks
+   * - IR drop, 2.5 mW a register file
+     - 3% per rail
+     - 0.59% (0.70); estimate
+     - sign-off ir
+   * - Latency, in-step events
+     - at most 500 cycles
+     - 491 at ``LANES`` = 8, also after skewed or paused events (``stalls``)
+     - sign-off bench
+   * - Port buffers
+     - within 15 um of the pin, held
+     - 268, worst 6.4 um
+     - ``make flow-ports``
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins unchanged, Liberty ports worst 0.94 ps against 3.0 ps, hand-off SDC worst 0.60 ps against 2.0 ps
+     - ``make views``, ``make views-refresh``
+   * - Placed cells
+     - (estimate 49,000 at ``LANES`` = 8)
+     - 68,878 (68,152)
+     - sign-off placement
+
+The Liberty models keep their pins and arcs, so a top that used 1.3's views needs no change of its netlist. The
+ready timing at the ports differs as the interface states: words taken at t to t + 31, the first ready after a core
+reset within 170 ns, and the next first words of a skewed or paused event's successor held back by the skew or pause.

@@ -202,7 +202,10 @@ with bit 0 stuck at 1) are caught by ``slots`` alone. The draw of the freeze run
 two survivors. With the runs above, the sign-off mutants check draws the same mutants and catches 30 of 30 and 19 of
 20, with the ring mutant below as the one survivor. On the RTL with the register files' clock gates the draw
 changed, and the run of ``make signoff`` at commit 50ab580 caught 29 of 30 and 19 of 20. Its two survivors are the
-ring mutant and the clock gate mutant below, and neither can reach the ports.
+ring mutant and the clock gate mutant below, and neither can reach the ports. On the RTL of commit d5ec527 the draw
+changed again. ``make function`` and ``make function-lp`` (with ``LP_GATES``) each caught 28 of 30
+and 19 of 20. Besides the ring mutant they leave the slot mutant below, and the clock gate mutant (``make
+function``) or the link-error counter's gate mutant (``make function-lp``). None of them can reach the ports.
 
 * ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot, is caught by ``slots``. An
   event cut short after its region 0 is written leaves ``region0_q`` set for its slot. When three whole events
@@ -249,6 +252,15 @@ ring mutant and the clock gate mutant below, and neither can reach the ports.
   resets fall while a request is pending, before and after the ring has seen it, and after it has fallen while the
   ring still sees it, and the check never fires. With the 64-cycle wait removed from that copy it fires twice in
   ``core_reset``, so the sweep reaches the case that step 4 excludes.
+
+* ``event_control``, the value after ``taken_q[s] <= 1'b0`` for a dropped event stuck at 0 in the logic of
+  ``complete_q``, cannot reach the ports. The mutant clears ``complete_q[s]`` when a cut event releases its slot.
+  The flag is cleared when the slot is taken at the start gate and set only by the done pulse of an event that was
+  not cut, which takes the other branch, so it is already low whenever that branch runs.
+
+* With ``LP_GATES``, ``error_step_q[0]`` stuck at 1 in the enable of the LINK_ERRORS counter's clock gate cannot
+  reach the ports. The gate then opens on every edge, but the counter adds ``error_step_q``, which is zero on every
+  edge that the real enable leaves closed, so the count is the same.
 
 * The clock gate of a register-file port with its enable stuck at 1 (in that draw ``u_ingest.bank_wen_q[4]`` at
   pin ``ENA`` of ``g_bank[4].u_bank.u_write_gate.u_icg``) cannot reach the ports, and no run catches it. The gate

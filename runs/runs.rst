@@ -51,6 +51,8 @@ lp-1.3.1            LP_GATES, 57,875 cells           global route       +6.3    
 lp-1.3.1 (route)    LP_GATES, 57,875 cells           sign-off           +32.2    0        +12.8     0        0        -          24_release_1_3_1
 compact-a1          LP_GATES, 57,875 cells           global route       +4.1     0        +14.1     0        -        10,123     23_compact_attempts
 compact-a2          LP_GATES, 57,875 cells           global route       +12.9    0        +14.2     0        -        10,127     23_compact_attempts
+lp-1.5              LP_GATES, mended RTL, 58,744     global route       +11.4    0        +13.5     0        -        -          25_release_1_5
+lp-1.5 (route)      LP_GATES, mended RTL, 58,744     sign-off           +25.7    0        +8.4      0        0        11,305     25_release_1_5
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -93,3 +95,8 @@ after the placement repairs was +1.6 ps in a1 and +21.7 ps in a2 (run record 23)
 lp-1.3.1 is the revision with its port buffers held FIRM from detailed placement on, built stage by stage from an
 empty build at commit dc35624 with its placed WNS +24.3 ps; lp-1.3.1 (route) is its sign-off with ``--record``, the
 candidate of release 1.3.1 (run record 24).
+
+lp-1.5 is the revision on the RTL with the four mends of commit d5ec527 (a disagreeing charged flag, the common
+hold-off, the three-entry skid buffer and the configuration after a core reset), built from an empty build in a
+clean clone of that commit. Its WNS on global routes is after the repair there (-21.8 ps before it); lp-1.5 (route)
+is its sign-off with ``--record``, release 1.5 (run record 25).

@@ -21,10 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # PORT REFERENCE
 # Budgets count from the clock pin of one register for every corner, the one whose arrival lies nearest that of the
 # register picked at each corner by the mean clock arrival.
-# clk_core: within 1.27 ps of the picks (SS u_collect.delay_word_q[72]_reg/CLK, FF u_collect.serial_index_q[2]_reg/CLK).
-set core_reference [list -clock clk_core -reference_pin [get_pins {u_weight.median_q[11]_reg/CLK}]]
-# clk_ring: within 0.11 ps of the picks (SS u_ring.status_copy_q[72]_reg/CLK, FF u_ring.floor_q[9]_reg/CLK).
-set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[118]_reg/CLK}]]
+# clk_core: within 0.60 ps of the picks (SS g_lane[4].u_lane.stage_first_q[1]_reg/CLK, FF g_lane[4].u_lane.sum_q[34]_reg/CLK).
+set core_reference [list -clock clk_core -reference_pin [get_pins {u_collect.set_done_slot_q[1]_reg/CLK}]]
+# clk_ring: within 0.17 ps of the picks (SS u_ring.status_copy_q[61]_reg/CLK, FF u_ring.floor_q[13]_reg/CLK).
+set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[1]_reg/CLK}]]
 
 # RING TO CORE AND BACK
 # clk_ring and clk_core are asynchronous. Every path between their registers is a handshake request or acknowledge
