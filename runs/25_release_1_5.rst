@@ -120,3 +120,25 @@ skid entries of link 2 (``entry1_q``, ``entry2_q``). The ECO stage's hold sessio
 and ended at +10.2 ps on the extraction it read, and the ECO route then routed every net again on its guides, which
 took the repaired paths back to +8.4 ps. This is the known drift of the full ECO route (pending row
 ``eco:touched_route``). Another ECO round would route every net again in the same way and was not run.
+
+Release run
+-----------
+
+With the views and figures committed (commit 4b7c9d8), ``make signoff-lp FLOW_THREADS=8`` in the same build rebuilt
+the views, judged the database against the committed views and figures, and ran our own checks and the drop-in
+check. No flow stage ran again, since no input of one had changed. It ended with status 0::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+
+The final DEF has sha256 ``2e0421076c804e6e145ab152b5a6ca124a591f353a4cf04f97ad245b563f8d22``. The build ran from
+a clean clone of d5ec527, the last commit to change a flow input, and later commits change only the bench,
+documents, views and figures, so it is not one unbroken ``make signoff-lp`` from a clone of the release commit.
+
+``.ci/run`` on a clean clone of 4b7c9d8 with an empty ``HOME`` passed in 976 s beside that sign-off run.
+
+``signoff run signoff/sawfly_met_lp.toml --release`` on the same database then passed::
+
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults

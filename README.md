@@ -20,7 +20,14 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.1 | ECO 1, alpha window dR^2 < 0.09, on the 1.0 database | 43b7c82, `v1.1` | not signed off, open on rerouted nets | runs/15_eco1.rst |
 | 1.2 | 1.1 GHz grade `sawfly_met_1100` | 0e4294e, `v1.2` | SIGNOFF PASS at e5a8d86, `--release` passed | runs/19_speed_clean.rst |
 | 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 1b545e4, `v1.3` | SIGNOFF PASS at 1b545e4, 41.75 mW; `make signoff-lp` ended 0 | runs/21_lp_attempts.rst |
-| 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, no tag yet | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; `make signoff-lp` ended 0 there and `--release` passed; the unbroken run from a fresh clone is still to come | runs/24_release_1_3_1.rst |
+| 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, never tagged | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; superseded by 1.5 | runs/24_release_1_3_1.rst |
+| 1.5 | power revision on the RTL with four mends | 4b7c9d8, `v1.5` | SIGNOFF PASS at 4b7c9d8, 41.80 mW, `make signoff-lp` ended 0 and `--release` passed; hold +8.4 ps, under the 10 ps hand-off margin | runs/25_release_1_5.rst |
+
+Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
+whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
+past 500 cycles, a configuration write during a core reset can miss the next event, and in-step links lose a cycle
+at the start gate. The RTL in the tree carries the mends for every setting, but only the power revision was laid
+out on it.
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
 (run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). Both release 1.0 and release 1.2 were built and signed off again from empty builds at 0f76bc2, after the ECO stage gained its estimate of moved cells, each with its release's final DEF (run record 24). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
@@ -82,8 +89,7 @@ The test command, which `.ci/run` calls:
 
 It runs three groups side by side and prints each step's output with a `CI STEP` line of its wall time. The source group
 runs the model tests, checks the generated files and the grade's constraints, and runs `signoff run --only
-lock,design,bench,coverage,mutants` for release 1.0 and the 1.1 GHz grade and `--only lock,design,bench` on the
-patched copy of ECO 1. It also runs the four-state reset check on the RTL of both settings and the comparison of the
+lock,design,bench,coverage,mutants` for the settings of release 1.0 and the 1.1 GHz grade. It also runs the four-state reset check on the RTL of both settings and the comparison of the
 reset copies (`make edge-reset-check`), each with its fault cases, and the drop-in check's fault case. The revision
 group runs `signoff run --only lock,design,bench,coverage,mutants` on the power revision and the status transfer
 through a core reset at both gate settings (`make status-reset-check`, with `make status-reset-test`). The flow group
@@ -95,7 +101,7 @@ the last 3 cores and the source group the rest. Before that, the sign-off comman
 groups beside the flow asked for up to 45 runnable threads on 15 cores. `CI_SERIAL=1` runs the groups one after the
 other. On the 15-core machine of run record 24, `.ci/run` with an empty `HOME` on a clean clone took 815 s at commit
 be0a887 (cores held by group) beside two flows, the revision's and the derivative's, and 819 s at commit f044b88 (the same threads without
-the held cores) on the idle machine. On the idle machine, at commit 7e9fac7 with the held cores, it passed in 865 s (the flow group 861 s, of which synthesis took 193 s and global placement 459 s). The flow group is the
+the held cores) on the idle machine. At commit 4b7c9d8 (release 1.5) it passed in 976 s beside `make signoff-lp` of the release build, which ran its views and sign-off meanwhile (the flow group 972 s). On the idle machine, at commit 7e9fac7 with the held cores, it passed in 865 s (the flow group 861 s, of which synthesis took 193 s and global placement 459 s). The flow group is the
 longest: 812 s beside the two flows, of which synthesis took 185 s and global placement 449 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, with the hand-off views, the
@@ -110,21 +116,25 @@ pins with its fault case.
 
 ## Open items
 
-- Release 1.3.1 (power revision with its port buffers held FIRM from detailed placement on) is signed off in a
-  working build of commit dc35624's flow, whose views and figures are commit 82e0bbf: 41.69 mW, and `make signoff-lp`
-  ended 0 in the same build. `signoff run --release` passed on it. It is not yet one unbroken `make signoff-lp` from a fresh clone, so
-  it has no tag. Release 1.3's own database is built from tag `v1.3`.
+- Release 1.5's hold at FF is +8.4 ps, on input ports of link 2 into the new skid entries. Sign-off passes, but the
+  ECO stage's repair to 10 ps (+10.2 ps on its extraction) was undone by the ECO route, which routes every net again
+  (pending row `eco:touched_route`, runs/25_release_1_5.rst).
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
-  one attempt that meets the placement and global-route gates (runs/22_compact_budget.rst,
+  one attempt that meets the placement and global-route gates on the RTL before the mends (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
-- CI with its groups held to their own cores took 865 s on the idle machine and 815 s beside two flows; it has not been timed beside exactly one place-and-route run.
-- Sign-off's IR drop of the revision (0.70% in 1.3.1, 0.93% in 1.3, 0.58% in 1.0) peaks under a cluster of three
-  BUFx12 clock drivers against bank 6 in the south channel (run record 24). Keeping large clock drivers apart in
-  the revision's tree stage is not yet done, because it changes the candidate's placement.
+- Release 1.0's setting and the 1.1 GHz grade pass sign-off's source checks on the mended RTL in CI, but were not laid
+  out on it. Their releases are built from their tags.
+- ECO 1's patch and scripts (`eco/`) stay in the tree outside CI and `make signoff`. They ran last at commit b4cb9de,
+  and the patch applies up to d5ec527.
+- The configuration capture after a core reset counts 63 clk_core cycles against the ring's two clk_ring cycles of
+  hold and its synchronizers, about 20 ns of margin at the specified clocks (specification, "Reset of the core
+  alone"). A slower clk_ring is outside the specification and untested.
+- The bench run `core_reset` simulates 50 us against its watchdog of 60 us.
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
-- Two mutants survive because they cannot reach the ports, on the ring's status acknowledge and on a register-file
-  clock gate whose enable is stuck at 1 (doc/verification.rst).
+- Mutants that cannot reach the ports survive sign-off's draw on the mended RTL: the ring's status acknowledge, a slot
+  flag cleared when already low, and a clock-gate enable stuck at 1 (a register file's, or with `LP_GATES` the
+  LINK_ERRORS counter's); 28 of 30 and 19 of 20 are caught (doc/verification.rst).
 - The ECO stage routes every net again on its guides, so a wire that sign-off passed can change in an ECO (setup at
   SS moved by 2.1 ps in run record 12). Routing the touched nets alone left 1, 2 and 46 markers in three attempts
   (runs/07_eco_stage.rst) and 15 corner spacing markers in a fourth, in ECO 1 (runs/15_eco1.rst), as pending row
@@ -134,7 +144,7 @@ pins with its fault case.
 - Sixty-seven flops still carry no register name after synthesis (runs/10_synthesis_gates.rst).
 - The north-east and south-east corners stay sparse around the fixed CORDIC and lane columns. A lower density
   target cost 6% of wire length for no gain (runs/09_grid_density.rst).
-- Hold at FF is +10.3 ps. Extraction cut the repairs' 20 and 15 ps on estimates to +8.7 ps, and the ECO stage
+- Release 1.0's hold at FF is +10.3 ps. Extraction cut the repairs' 20 and 15 ps on estimates to +8.7 ps, and the ECO stage
   repaired to 10 ps (doc/floorplan.rst derives the margins).
 - The locked limits hold the outline only as a die-area goal, and the floorplan check holds the keep-out and core.
 - `make views-check-test` is not part of `make signoff`. For release 1.0 it ran on the database of run record 13,
