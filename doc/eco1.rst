@@ -20,9 +20,9 @@ cone.
 How the ECO is built
 --------------------
 
-The frozen design's RTL and scripts are not changed: ``make signoff`` still rebuilds and signs off release 1.0. ECO 1
-lives in ``eco/`` and is built by ``make eco1`` from the routed 1.0 database ``build/flow/base/final.odb``, which
-``make signoff`` leaves in the build folder or rebuilds.
+ECO 1 lives in ``eco/`` and is built by ``make eco1`` from the routed database of release 1.0's setting,
+``build/flow/base/final.odb``, which ``make signoff`` leaves in the build folder or rebuilds. Which RTL that database
+is built on, and the commits at which ECO 1 runs, are in doc/releases.rst.
 
 * ``eco/eco1.patch`` holds the RTL change, the model, the specification's window text, the case generator and its
   hex files, and a bench option for the case folder. ``make eco1-tree`` lays a copy of the checkout in

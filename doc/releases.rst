@@ -1,10 +1,11 @@
 Sawfly-MET releases
 ===================
 
-Release 1.0 is the block ``sawfly_met`` at 1.0 GHz, commit a32d75b. Every later release starts from its frozen RTL
-and scripts, which stay as they are, so ``make signoff`` still rebuilds and signs off release 1.0. Each later release
-has its own make targets, sign-off configuration, views folder and rows in ``runs/signoff.csv``. The README gives
-release 1.0's targets and results and the table of releases.
+Release 1.0 is the block ``sawfly_met`` at 1.0 GHz, commit a32d75b. The RTL in the tree carries the mends of
+release 1.5 for every setting. Releases 1.0 to 1.3 are built from their tags. ``make signoff`` and ``make
+signoff-1100`` build release 1.0's setting and the 1.1 GHz grade on the current RTL, which has not been laid out in
+those settings. Each later release has its own make targets, sign-off configuration, views folder and rows in
+``runs/signoff.csv``. The README gives release 1.0's targets and results and the table of releases.
 
 Release 1.1: ECO 1
 ------------------
@@ -480,8 +481,7 @@ Release 1.5 is the power revision (``make signoff-lp``, ``views/lp/``, the ``saw
   second word.
 
 Its constraints, outline, pins and flow are those of 1.3.1. Releases 1.0, 1.1, 1.2, 1.3 and the 1.3.1 candidate
-carry all four faults, and their tags and databases are unchanged. The RTL of release 1.0's setting (``make
-signoff``) and of the 1.1 GHz grade now carries the mends too, but neither was laid out on it. ECO 1's patch and
+carry all four faults, and their tags and databases are unchanged. ECO 1's patch and
 scripts (``eco/``) apply up to commit d5ec527 and ran last at commit b4cb9de. They are outside CI, because the
 layout does not carry ECO 1.
 

@@ -26,8 +26,8 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
 whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
 past 500 cycles, a configuration write during a core reset can miss the next event, and in-step links lose a cycle
-at the start gate. The RTL in the tree carries the mends for every setting, but only the power revision was laid
-out on it.
+at the start gate. Which RTL each setting builds on, and which releases are built from their tags, is in
+doc/releases.rst (opening paragraph).
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
 (run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). Both release 1.0 and release 1.2 were built and signed off again from empty builds at 0f76bc2, after the ECO stage gained its estimate of moved cells, each with its release's final DEF (run record 24). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
@@ -122,8 +122,8 @@ pins with its fault case.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
   one attempt that meets the placement and global-route gates on the RTL before the mends (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
-- Release 1.0's setting and the 1.1 GHz grade pass sign-off's source checks on the mended RTL in CI, but were not laid
-  out on it. Their releases are built from their tags.
+- Release 1.0's setting and the 1.1 GHz grade pass sign-off's source checks on the current RTL in CI, but were not
+  laid out on it (doc/releases.rst, opening paragraph).
 - ECO 1's patch and scripts (`eco/`) stay in the tree outside CI and `make signoff`. They ran last at commit b4cb9de,
   and the patch applies up to d5ec527.
 - The configuration capture after a core reset counts 63 clk_core cycles against the ring's two clk_ring cycles of
