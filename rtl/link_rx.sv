@@ -28,7 +28,7 @@ module link_rx #(
   logic [49:0] entry1_q;
   logic [49:0] entry2_q;
   logic [4:0]  port_position_q;      // 0 is the place of a first word
-  logic        first_taken_q;        // a first word was taken in this hold-off period
+  logic        first_taken_q;        // the link has the first word of this hold-off period's event
   logic        allowed_seen_q;
   logic        first_accepted_q;
   logic        expect_first_q;
@@ -43,6 +43,8 @@ module link_rx #(
   logic        first_taken_next;
   logic        period_start;
   logic        place_open;
+  logic        gate_took_first;
+  logic        head_first;
 
   // With PORT_RESET the ready output is gated by a reset synchronizer beside the link's pins, so that its path does
   // not start at the core's shared synchronizer across the die. Both release two clock edges after the port.
@@ -77,11 +79,15 @@ module link_rx #(
 
   // Each link takes one first word in every hold-off period, and a period starts for all links together when
   // first_allowed rises. A link whose first word of an event comes after another link's takes it in the same period,
-  // since first_allowed stays low until every link has taken it and the event has passed or been dropped.
+  // since first_allowed stays low until every link has taken it and the event has passed or been dropped. A link
+  // whose first word the start gate takes while the hold-off runs counts as having taken it, even if it took that
+  // word before the period began (it cut the event before, or it waited at the gate through a drop), so it waits for
+  // the next period at its next first-word position like the others.
   assign period_start = first_allowed & ~allowed_seen_q;
+  assign gate_took_first = head_pop & head_first & ~first_allowed;
 
   always_comb begin
-    if (push_first && port_position_q == 5'd0) begin
+    if ((push_first && port_position_q == 5'd0) || gate_took_first) begin
       first_taken_next = 1'b1;
     end else if (period_start) begin
       first_taken_next = 1'b0;
@@ -93,7 +99,6 @@ module link_rx #(
   assign place_open = (port_position_next != 5'd0) | first_allowed | ~first_taken_next;
 
   // HEAD AND FRAMING
-  logic head_first;
   logic head_present;
   logic head_discard;
   logic pop;
