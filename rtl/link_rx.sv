@@ -12,6 +12,7 @@ module link_rx #(
   input  logic        first_allowed,
   input  logic        head_pop,
   input  logic        drop_event,
+  input  logic        drop_every,       // the gate drops every link's event, since no number is newest
   output logic        link_ready,
   output logic        first_accepted,
   output logic        head_valid,
@@ -82,9 +83,11 @@ module link_rx #(
   // since first_allowed stays low until every link has taken it and the event has passed or been dropped. A link
   // whose first word the start gate takes while the hold-off runs counts as having taken it, even if it took that
   // word before the period began (it cut the event before, or it waited at the gate through a drop), so it waits for
-  // the next period at its next first-word position like the others.
+  // the next period at its next first-word position like the others. The same holds when the gate drops every
+  // link's event, but not when it drops only the links that are behind, since those still have the period's event
+  // to come.
   assign period_start = first_allowed & ~allowed_seen_q;
-  assign gate_took_first = head_pop & head_first & ~first_allowed;
+  assign gate_took_first = (head_pop | drop_every) & head_first & ~first_allowed;
 
   always_comb begin
     if ((push_first && port_position_q == 5'd0) || gate_took_first) begin
