@@ -122,14 +122,17 @@ Hold-off and throughput
 A link is at a first-word position after reset and after it has taken the 32nd word of an event. The count of words
 restarts at every first word taken.
 
-One hold-off serves the four links. It starts when the first word of an event is taken on any link (the earliest
-link). Each link takes one first word at a first-word position in each hold-off period, so a lagging link takes the
-first word of the same event whenever it comes. A link that has taken it keeps ``linkN_ready`` low at its next
-first-word position until all of these hold:
+One hold-off serves the four links. A period starts when the first word of an event is taken at a first-word
+position on any link (the earliest link). A first word that cuts an event (see "Framing faults") neither waits for
+the hold-off nor starts a period. Each link takes one first word at a first-word position in each period, so a
+lagging link takes the first word of the same event whenever it comes. A link that is within an event when a period
+starts, because it cut that event or waited at the start gate with its first word through a drop, has taken the
+period's first word once the start gate takes that word, or drops it with every other link's event. A link that
+has taken it keeps ``linkN_ready`` low at its next first-word position until all of these hold:
 
 * 450 cycles have passed since the event's first word was taken on the earliest link.
-* Every link has taken the event's first word, and the event has started its first pass through the lanes or has
-  been dropped.
+* The event has started its first pass through the lanes, or it has been dropped, either when it was cut or at the
+  start gate on any link.
 * 411 cycles have passed since the event's first pass started.
 
 The links then open together, so links whose next events are already waiting take their first words in the same
@@ -147,7 +150,9 @@ Latency
 ``met_valid`` rises at most 500 cycles after the first word of its event was taken on any link, counted in
 ``clk_core`` cycles from the edge that takes the first word to the edge at which ``met_valid`` is sampled high. This
 holds for every event whose links deliver their 32 words in step and without gaps. The specification (section
-"Latency") gives the figure at 8 and 16 lanes.
+"Latency") gives the figure at 8 and 16 lanes. Two exceptions are known and open (README, "Open items"): the events
+after one whose first words were all cuts, which starts no hold-off of its own, and an event that waits at the
+start gate for a free slot.
 
 A pause within an event, or a skew between its links, delays that event's MET word by about as many cycles. Its
 latency still counts from its earliest first word, so it is late by its skew. The hold-off then delays the next

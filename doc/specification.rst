@@ -315,15 +315,21 @@ dropped. Slots are taken in order 0, 1, 2, 3, 0, and so on.
 Port hold-off
 ~~~~~~~~~~~~~
 
-One hold-off in ``event_control`` serves the four links. It starts when the first word of an event is accepted on
-any link (the earliest link), and first words that lagging links accept for the same event do not restart it. Each
-link_rx counts the words it accepts at the port and accepts one first word in each hold-off period. Once it has, its
-``ready`` stays low in the place of a first word (after the 32nd word of an event, and after reset) until
-``first_allowed`` rises, which needs all of:
+One hold-off in ``event_control`` serves the four links. It starts when the first word of an event is accepted in
+the place of a first word on any link (the earliest link), and first words that lagging links accept for the same
+event do not restart it. A first word that cuts an event is accepted at once and starts no hold-off. Each link_rx
+counts the words it accepts at the port and accepts one first word in each hold-off period. It records that it has
+(``first_taken_q``) when it accepts a first word in the place of a first word, and also when, while
+``first_allowed`` is low, the start gate pops a first word from it or drops the events of all four links (no number
+newest). The second case covers a link that was within the event when the period began, because it had cut the
+event or had waited at the gate through a drop. A gate drop of the links that are behind sets no record, since they
+still have the period's event to come. Once the record is set, the
+link's ``ready`` stays low in the place of a first word (after the 32nd word of an event, and after reset) until
+``first_allowed`` rises, which clears every record and needs all of:
 
 * 450 cycles since the first word on the earliest link,
-* every link has accepted the event's first word, and the event has started its first pass (``event_go``) or ingest
-  has dropped it,
+* the event has started its first pass (``event_go``), or ingest has dropped it, or a link has dropped its event at
+  the start gate (``gate_drop``),
 * 411 cycles since ``event_go``, which is 450 less the 39 cycles from first word to first pass at 16 lanes.
 
 ``first_allowed`` is common to the links, so links whose next events wait take their first words in the same cycle.
