@@ -45,6 +45,7 @@ module link_rx #(
   logic        period_start;
   logic        place_open;
   logic        gate_took_first;
+  logic        gate_dropped_behind;
   logic        head_first;
 
   // With PORT_RESET the ready output is gated by a reset synchronizer beside the link's pins, so that its path does
@@ -84,15 +85,16 @@ module link_rx #(
   // whose first word the start gate takes while the hold-off runs counts as having taken it, even if it took that
   // word before the period began (it cut the event before, or it waited at the gate through a drop), so it waits for
   // the next period at its next first-word position like the others. The same holds when the gate drops every
-  // link's event, but not when it drops only the links that are behind, since those still have the period's event
-  // to come.
+  // link's event. A link that the gate drops as behind has not taken the period's event, so its record is cleared
+  // and it takes the next first word as a lagging link.
   assign period_start = first_allowed & ~allowed_seen_q;
   assign gate_took_first = (head_pop | drop_every) & head_first & ~first_allowed;
+  assign gate_dropped_behind = drop_event & ~drop_every;
 
   always_comb begin
     if ((push_first && port_position_q == 5'd0) || gate_took_first) begin
       first_taken_next = 1'b1;
-    end else if (period_start) begin
+    end else if (period_start || gate_dropped_behind) begin
       first_taken_next = 1'b0;
     end else begin
       first_taken_next = first_taken_q;
