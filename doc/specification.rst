@@ -322,10 +322,10 @@ counts the words it accepts at the port and accepts one first word in each hold-
 (``first_taken_q``) when it accepts a first word in the place of a first word, and also when, while
 ``first_allowed`` is low, the start gate pops a first word from it or drops the events of all four links (no number
 newest). The second case covers a link that was within the event when the period began, because it had cut the
-event or had waited at the gate through a drop. A gate drop of the links that are behind sets no record, since they
-still have the period's event to come. Once the record is set, the
-link's ``ready`` stays low in the place of a first word (after the 32nd word of an event, and after reset) until
-``first_allowed`` rises, which clears every record and needs all of:
+event or had waited at the gate through a drop. A gate drop of the links that are behind clears their records,
+since they still have the period's event to come. Once the record is set, the link's ``ready`` stays low in the
+place of a first word (after the 32nd word of an event, and after reset) until ``first_allowed`` rises, which clears
+every record and needs all of:
 
 * 450 cycles since the first word on the earliest link,
 * the event has started its first pass (``event_go``), or ingest has dropped it, or a link has dropped its event at
