@@ -12,7 +12,6 @@ module link_rx #(
   input  logic        first_allowed,
   input  logic        head_pop,
   input  logic        drop_event,
-  input  logic        drop_every,       // the gate drops every link's event, since no number is newest
   output logic        link_ready,
   output logic        first_accepted,
   output logic        head_valid,
@@ -45,7 +44,6 @@ module link_rx #(
   logic        period_start;
   logic        place_open;
   logic        gate_took_first;
-  logic        gate_dropped_behind;
   logic        head_first;
 
   // With PORT_RESET the ready output is gated by a reset synchronizer beside the link's pins, so that its path does
@@ -82,19 +80,16 @@ module link_rx #(
   // Each link takes one first word in every hold-off period, and a period starts for all links together when
   // first_allowed rises. A link whose first word of an event comes after another link's takes it in the same period,
   // since first_allowed stays low until every link has taken it and the event has passed or been dropped. A link
-  // whose first word the start gate takes while the hold-off runs counts as having taken it, even if it took that
-  // word before the period began (it cut the event before, or it waited at the gate through a drop), so it waits for
-  // the next period at its next first-word position like the others. The same holds when the gate drops every
-  // link's event. A link that the gate drops as behind has not taken the period's event, so its record is cleared
-  // and it takes the next first word as a lagging link.
+  // whose first word the start gate takes or drops while the hold-off runs counts as having taken it, even if it
+  // took that word before the period began (it cut the event before, or it waited at the gate through a drop), so
+  // it waits for the next period at its next first-word position like the others.
   assign period_start = first_allowed & ~allowed_seen_q;
-  assign gate_took_first = (head_pop | drop_every) & head_first & ~first_allowed;
-  assign gate_dropped_behind = drop_event & ~drop_every;
+  assign gate_took_first = (head_pop | drop_event) & head_first & ~first_allowed;
 
   always_comb begin
     if ((push_first && port_position_q == 5'd0) || gate_took_first) begin
       first_taken_next = 1'b1;
-    end else if (period_start || gate_dropped_behind) begin
+    end else if (period_start) begin
       first_taken_next = 1'b0;
     end else begin
       first_taken_next = first_taken_q;

@@ -99,7 +99,6 @@ module sawfly_met #(
       .first_allowed(first_allowed),
       .head_pop(head_pop[k]),
       .drop_event(drop_event[k]),
-      .drop_every(&drop_event),
       .link_ready(link_ready[k]),
       .first_accepted(first_accepted[k]),
       .head_valid(head_valid[k]),
