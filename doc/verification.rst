@@ -41,10 +41,13 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
   ``core_reset`` prints the largest and the smallest on lines that start with ``NOTE``. Releases while
   ``rst_ring_n`` is low wait for the ring and are reported on their own line. The bench reports this time and does
   not bound it.
-* Hold-off check. In every run except ``framing`` and ``slots``, and never across a core reset, the first words of
-  an event must keep the hold-off of the interface note (section "Hold-off and throughput") after the previous
-  event, counted from that event's earliest first word and, for a whole event, from its last taken word. Links that
-  offer the first word of the same event must take it in the same cycle.
+* Hold-off check. In every run, and never across a core reset, the bench counts the words that each link takes as
+  the port does and follows the hold-off periods of the interface note (section "Hold-off and throughput"). Each
+  link may take one first word at a first-word position in a period, periods must begin at least 450 cycles apart,
+  and a link's next first word must come more than 411 cycles after the last word of its previous whole event.
+  A link that waited at the start gate with the first word of the whole event that begins a period is held by that
+  period. Links held by the same period that offer the first word of the same event must take it in the same cycle.
+  First words that cut an event short take no part, because they do not wait for the hold-off.
 * Word timing. In ``workload`` and ``system_rate``, where every word is offered as soon as it may be taken, the
   interval between first words must be exactly 450 cycles. With the first word taken at cycle t, every link must
   take word k at t + k, and every ready must be low from t + 32 to t + 449.
@@ -132,9 +135,12 @@ Runs
    * - ``framing``
      - Stray words after reset and between events, events cut short at word 20 and at word 31, an event repeated on
        one link and on two, an event missing on link 0, on link 2 and on link 3 (across the wrap from 0xFF to 0x00),
-       and a link two events ahead. Last, from a quiet start, link 0 misses an event while link 1 pauses for 100
-       cycles inside it, and links 2 and 3 must drop it at once. LINK_ERRORS (11), DROPPED_EVENTS (23) and the
-       events that give MET words are checked.
+       and a link two events ahead. Then, from a quiet start, link 0 misses an event while link 1 pauses for 100
+       cycles inside it, and links 2 and 3 must drop it at once. Last, from an idle block, link 0 cuts an event
+       short after six words, and link 3 offers an event before the others' and drops it at the start gate. Each is
+       followed by eight events in step and without gaps, which must give their MET words within 500 cycles and be
+       taken in one cycle on all four links. LINK_ERRORS (12), DROPPED_EVENTS (25) and the events that give MET
+       words are checked.
      - R10
    * - ``stalls``
      - Eight events queued at once, so that four or more always wait at the ports. Each link starts an event up to 11
@@ -180,7 +186,8 @@ Choices where the documents are silent
 * An event's first pass cannot be seen at the ports. The hold-off check takes the event's last taken word as the
   earliest cycle at which the pass can start, so the next first words must come more than 411 cycles after it.
 * The latency limit of 500 cycles is checked for the events in step that follow a late or paused event in
-  ``stalls``. Elsewhere the bench reports the latency as a figure.
+  ``stalls`` and those that follow a cut and a drop at the start gate in ``framing``. Elsewhere the bench reports
+  the latency as a figure.
 * An event cut short on all four links counts once in DROPPED_EVENTS and four times in LINK_ERRORS.
 * The specification forbids a ring packet within three ``clk_ring`` cycles after ``rst_ring_n`` rises. The first
   packet after a ring reset starts exactly then, with its first byte taken on the fourth edge.

@@ -272,9 +272,10 @@ module sawfly_met_tb;
   offer_t link_next [4];
   bit link_loaded [4];
   int link_wait [4];
-  bit holdoff_check = 1'b1;
-  int holdoff_instance = -1;
-  longint holdoff_cycle = 0;
+  int link_position [4];       // words taken since the last first word, 0 at a first-word position
+  int link_event [4];          // instance of the last first word taken, -1 for none
+  longint period_start = -1;   // cycle of the first word that began the current hold-off period
+  logic [3:0] period_links = 4'b0000;  // links that have a first word in the current period
   bit checking = 1'b0;
   int core_high_edges = 0;
   bit stream_check = 1'b0;     // every word is offered as soon as it may be taken
@@ -289,6 +290,15 @@ module sawfly_met_tb;
     if (links_closed) begin
       fail($sformatf("link %0d took a word before the core can have received a configuration", k));
     end
+
+    // Port word count, restarted by every first word
+    if (offer.data[41]) begin
+      link_position[k] = 1;
+      link_event[k] = offer.owner;
+    end else if (link_position[k] != 0) begin
+      link_position[k] = (link_position[k] + 1) % 32;
+    end
+
     if (offer.owner < 0) begin
       return;
     end
@@ -314,28 +324,50 @@ module sawfly_met_tb;
                      instance_number[i], cycle - instance_first_cycle[i], offer.index));
       stream_word_seen = 1'b1;
     end
+  endtask
 
-    if (offer.index == 0 && holdoff_check) begin
-      if (holdoff_instance >= 0 && holdoff_instance != i) begin
-        holdoff_next_event(k, i, holdoff_instance);
+  // HOLD-OFF
+  // Each link takes one first word at a first-word position in each hold-off period, and periods begin at least
+  // 450 cycles apart. A link that takes a second first word in a period therefore begins the next period, and a
+  // link with no first word in the period yet is lagging and joins it. A link that waited at the start gate with
+  // the first word of the whole event that begins a period is held by that period too. Links waiting with an event
+  // that is dropped or cut short are not counted, because the interface does not say which period holds them.
+  task automatic holdoff_period(input logic [3:0] takes);
+    int owner;
+    if (period_start >= 0 && (takes & period_links) == 4'b0000) begin
+      period_links = period_links | takes;
+      return;
+    end
+    if (period_start >= 0 && cycle - period_start < HOLD_OFF_CYCLES) begin
+      for (int k = 0; k < 4; k++) begin
+        if (takes[k] && period_links[k]) begin
+          fail($sformatf("link %0d took the first word of event %02h %0d cycles after the hold-off period began", k,
+                         instance_number[link_offered[k].owner], cycle - period_start));
+          break;
+        end
       end
-      if (holdoff_instance != i) begin
-        holdoff_instance = i;
-        holdoff_cycle = cycle;
+    end
+    period_start = cycle;
+    period_links = takes;
+    for (int k = 0; k < 4; k++) begin
+      owner = link_offered[k].owner;
+      if (takes[k] && owner >= 0 && instance_fate[owner] == MUST) begin
+        for (int j = 0; j < 4; j++) begin
+          if (!takes[j] && link_event[j] == owner) begin
+            period_links[j] = 1'b1;
+          end
+        end
       end
     end
   endtask
 
-  // HOLD-OFF
-  // The first words of event i may be taken once 450 cycles have passed since the first word of the previous
-  // event p and 411 cycles since p's first pass. The pass cannot start before p's last word is taken, which is as
-  // close as the ports come to it.
-  task automatic holdoff_next_event(input int k, input int i, input int p);
-    if (cycle - holdoff_cycle < HOLD_OFF_CYCLES) begin
-      fail($sformatf("link %0d accepted the first word of event %02h %0d cycles after the previous event's",
-                     k, instance_number[i], cycle - holdoff_cycle));
-    end
-    if (instance_fate[p] != MUST) begin
+  // The first pass of a whole event p cannot start before p's last word is taken, which is as close as the ports
+  // come to it, so a link's next first word must come more than 411 cycles after that word. An event that is
+  // dropped or cut short has no pass, so only the 450 cycles of its period apply after it.
+  task automatic holdoff_after_event(input int k);
+    int i = link_offered[k].owner;
+    int p = link_event[k];
+    if (i < 0 || p < 0 || p == i || instance_fate[p] != MUST) begin
       return;
     end
     if (instance_taken[p] < instance_words[p]) begin
@@ -350,6 +382,7 @@ module sawfly_met_tb;
   always @(posedge clk_core) begin
     bit busy;
     bit in_reset;
+    logic [3:0] holdoff_takes;
 
     // No link word and no MET word may pass from the edge on which rst_core_n falls until its synchronizer
     // releases two edges after it rises.
@@ -364,20 +397,35 @@ module sawfly_met_tb;
     end
     core_high_edges = rst_core_n ? ((core_high_edges < 8) ? core_high_edges + 1 : 8) : 0;
 
-    // Links that offer the first word of the same event take it in the same cycle
-    if (checking && holdoff_check) begin
+    // First words at a first-word position. A first word that cuts an event short is taken without waiting for
+    // the hold-off, so it takes no part in these checks.
+    for (int k = 0; k < 4; k++) begin
+      holdoff_takes[k] = link_valid[k] && link_ready[k] && link_offered[k].data[41] && link_position[k] == 0;
+    end
+
+    // Links held by the same period open together, so those that offer the first word of the same event take it
+    // in the same cycle. A link with no first word in the period is not held and may take its own at once.
+    if (checking && period_start >= 0) begin
       for (int k = 0; k < 4; k++) begin
-        if (link_valid[k] && link_ready[k] && link_offered[k].index == 0 && link_offered[k].owner >= 0
-            && instance_fate[link_offered[k].owner] == MUST) begin
+        if (holdoff_takes[k] && period_links[k] && link_offered[k].owner >= 0) begin
           for (int j = 0; j < 4; j++) begin
-            if (link_valid[j] && !link_ready[j] && link_offered[j].owner == link_offered[k].owner
-                && link_offered[j].index == 0) begin
+            if (link_valid[j] && !link_ready[j] && period_links[j] && link_position[j] == 0
+                && link_offered[j].owner == link_offered[k].owner && link_offered[j].index == 0) begin
               fail($sformatf("link %0d took the first word of event %02h while link %0d held it back", k,
                              instance_number[link_offered[k].owner], j));
             end
           end
         end
       end
+    end
+
+    if (checking && holdoff_takes != 4'b0000) begin
+      for (int k = 0; k < 4; k++) begin
+        if (holdoff_takes[k]) begin
+          holdoff_after_event(k);
+        end
+      end
+      holdoff_period(holdoff_takes);
     end
 
     // Every ready low from t + 32 to t + 449
@@ -944,7 +992,12 @@ module sawfly_met_tb;
     last_event_count_read = 0;
     expected_link_errors = tails;
     expected_dropped = 0;
-    holdoff_instance = -1;
+    period_start = -1;
+    period_links = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      link_position[k] = 0;
+      link_event[k] = -1;
+    end
     stream_first = -1;
     $display("core reset falls, %0d links inside an event", tails);
   endtask
@@ -1546,8 +1599,8 @@ module sawfly_met_tb;
   // after a drop at the start gate are not counted.
   task automatic test_framing();
     int i;
+    int first;
     load_cases("tests/cases/traffic.hex");
-    holdoff_check = 1'b0;
     start_up();
 
     // Stray words after reset and after a whole event
@@ -1643,16 +1696,42 @@ module sawfly_met_tb;
     offer_defaults();
     offer_event(18, MUST, i);
     wait_drain(2 * 1200, "framing, one decision for every link behind");
+
+    // From an idle block, link 0 cuts an event short after six words. The next event's first word then waits at
+    // the start gate until the other links take theirs after the hold-off, and eight events in step follow.
+    offer_defaults();
+    offer_words[0] = 6;
+    offer_event(0, MUST_NOT, first);
+    expected_link_errors += 1;
+    expected_dropped += 1;
+    offer_defaults();
+    for (int e = 1; e < 10; e++) begin
+      offer_event(e, MUST, i);
+    end
+    wait_drain(10 * 600, "framing, cut short after six words");
+    check_in_step(first + 2, first + 9, "framing, cut short after six words");
+
+    // From an idle block, link 3 offers the event before the others' and drops it at the start gate, while the
+    // others wait there with theirs. Eight events in step follow.
+    offer_defaults();
+    offer_links = 4'b1000;
+    offer_rest_deadline[3] = 16;
+    offer_event(11, MUST_NOT, first);
+    expected_dropped += 1;
+    offer_defaults();
+    for (int e = 12; e < 21; e++) begin
+      offer_event(e, MUST, i);
+    end
+    wait_drain(10 * 600, "framing, link 3 behind at the start gate");
+    check_in_step(first + 2, first + 9, "framing, link 3 behind at the start gate");
     check_status_exact("framing");
   endtask
 
   // Three events cut short at their first word take and free the three slots after an event that still holds its
   // own, so the event after them finds every slot taken and must wait at the start gate until that slot is released.
-  // First words that cut an event short skip the hold-off, so its check is off.
   task automatic test_slots();
     int i;
     load_cases("tests/cases/traffic.hex");
-    holdoff_check = 1'b0;
     start_up();
 
     // Link 3 delays the end of the event in slot 0 by 150 cycles, so its MET word comes late
@@ -1777,10 +1856,14 @@ module sawfly_met_tb;
       offer_event((e + n) % 24, MUST, i);
     end
     wait_drain(9 * 900, {"stalls, ", what});
-    check_latency(first + 1, first + 8, what);
+    check_in_step(first + 1, first + 8, what);
+  endtask
 
-    // Links open together
-    for (int j = first + 1; j <= first + 8; j++) begin
+  // Events that the links deliver in step and without gaps: each must give its MET word within the latency limit,
+  // and every link must take its first word in the same cycle.
+  task automatic check_in_step(input int first, input int last, input string what);
+    check_latency(first, last, what);
+    for (int j = first; j <= last; j++) begin
       if (instance_link_first[j][0] != instance_first_cycle[j] || instance_link_first[j][1] != instance_first_cycle[j]
           || instance_link_first[j][2] != instance_first_cycle[j]
           || instance_link_first[j][3] != instance_first_cycle[j]) begin
@@ -1884,6 +1967,8 @@ module sawfly_met_tb;
     for (int k = 0; k < 4; k++) begin
       link_loaded[k] = 1'b0;
       link_wait[k] = 0;
+      link_position[k] = 0;
+      link_event[k] = -1;
     end
     for (int i = 0; i < MAX_INSTANCES; i++) begin
       instance_started[i] = 1'b0;
