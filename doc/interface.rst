@@ -127,10 +127,8 @@ position on any link (the earliest link). A first word that cuts an event (see "
 the hold-off nor starts a period. Each link takes one first word at a first-word position in each period, so a
 lagging link takes the first word of the same event whenever it comes. A link that is within an event when a period
 starts, because it cut that event or waited at the start gate with its first word through a drop, has taken the
-period's first word once the start gate takes that word, or drops it with every other link's event. A link whose
-first word the start gate drops because its number is behind has not taken the period's first word, and it takes
-its next one as a lagging link. A link that has taken it keeps ``linkN_ready`` low at its next first-word position
-until all of these hold:
+period's first word once the start gate takes or drops that word. A link that has taken it keeps ``linkN_ready`` low
+at its next first-word position until all of these hold:
 
 * 450 cycles have passed since the event's first word was taken on the earliest link.
 * The event has started its first pass through the lanes, or it has been dropped, either when it was cut or at the

@@ -319,13 +319,13 @@ One hold-off in ``event_control`` serves the four links. It starts when the firs
 the place of a first word on any link (the earliest link), and first words that lagging links accept for the same
 event do not restart it. A first word that cuts an event is accepted at once and starts no hold-off. Each link_rx
 counts the words it accepts at the port and accepts one first word in each hold-off period. It records that it has
-(``first_taken_q``) when it accepts a first word in the place of a first word, and also when, while
-``first_allowed`` is low, the start gate pops a first word from it or drops the events of all four links (no number
-newest). The second case covers a link that was within the event when the period began, because it had cut the
-event or had waited at the gate through a drop. A gate drop of the links that are behind clears their records,
-since they still have the period's event to come. Once the record is set, the link's ``ready`` stays low in the
-place of a first word (after the 32nd word of an event, and after reset) until ``first_allowed`` rises, which clears
-every record and needs all of:
+(``first_taken_q``) when it accepts a first word in the place of a first word, and also when the start gate pops
+or drops a first word of the link while ``first_allowed`` is low. The second case covers a link that was within the
+event when the period began, because it had cut the event or had waited at the gate through a drop. The pop and the
+fall of ``first_allowed`` both come two cycles after the port accepts a first word, so the gate never pops the
+period's event from a waiting link before the record can see the hold-off. Once the record is set, the link's
+``ready`` stays low in the place of a first word (after the 32nd word of an event, and after reset) until
+``first_allowed`` rises, which clears every record and needs all of:
 
 * 450 cycles since the first word on the earliest link,
 * the event has started its first pass (``event_go``), or ingest has dropped it, or a link has dropped its event at

@@ -47,7 +47,9 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
   and a link's next first word must come more than 411 cycles after the last word of its previous whole event.
   A link that waited at the start gate with the first word of the whole event that begins a period is held by that
   period. Links held by the same period that offer the first word of the same event must take it in the same cycle.
-  First words that cut an event short take no part, because they do not wait for the hold-off.
+  First words that cut an event short take no part, because they do not wait for the hold-off. A link that waits
+  at the gate from before a period with an event that is then dropped or cut short is not counted in that period,
+  although the interface counts it, so the check is looser than the interface there.
 * Word timing. In ``workload`` and ``system_rate``, where every word is offered as soon as it may be taken, the
   interval between first words must be exactly 450 cycles. With the first word taken at cycle t, every link must
   take word k at t + k, and every ready must be low from t + 32 to t + 449.
