@@ -2,7 +2,7 @@ Sawfly-MET releases
 ===================
 
 Release 1.0 is the block ``sawfly_met`` at 1.0 GHz, commit a32d75b. The RTL in the tree carries the mends of
-release 1.5 for every setting. Releases 1.0 to 1.3 are built from their tags. ``make signoff`` and ``make
+releases 1.5 and 1.6 for every setting. Releases 1.0 to 1.5 are built from their tags. ``make signoff`` and ``make
 signoff-1100`` build release 1.0's setting and the 1.1 GHz grade on the current RTL, which has not been laid out in
 those settings. Each later release has its own make targets, sign-off configuration, views folder and rows in
 ``runs/signoff.csv``. The README gives release 1.0's targets and results and the table of releases.
@@ -537,3 +537,68 @@ layout does not carry ECO 1.
 The Liberty models keep their pins and arcs, so a top that used 1.3's views needs no change of its netlist. The
 ready timing at the ports differs as the interface states: words taken at t to t + 31, the first ready after a core
 reset within 170 ns, and the next first words of a skewed or paused event's successor held back by the skew or pause.
+
+Release 1.6: hold-off period after a framing fault
+--------------------------------------------------
+
+Release 1.6 is the power revision on the RTL of commit eb6dccf, which mends one more fault of the hold-off (run
+record 26). After a cut or a drop at the start gate, a link that was within an event when a hold-off period began
+took the next event's first word at once, while the other links waited for the next period, and every later event
+missed the 500-cycle latency. A first word that the start gate takes or drops during the hold-off now counts as the
+link's first word of the period (interface, "Hold-off and throughput").
+
+Releases 1.0 to 1.5 carry this fault. Its constraints, outline, pins and flow are those of 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Target
+     - Limit
+     - Measured (1.5 in brackets)
+     - Run
+   * - Power, workload run
+     - at most 43.0 mW
+     - 41.91 mW (41.80); clock network 4.03, registers 5.98, logic 3.93, register files 27.97; estimate
+     - sign-off power
+   * - Setup, func at SS
+     - no negative slack
+     - +31.3 ps (+25.7)
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack, 10 ps hand-off margin
+     - +10.1 ps (+8.4)
+     - sign-off slack
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 48.1 ps (49.8)
+     - sign-off clocks
+   * - Clock skew, port skew
+     - sign-off's clocks check
+     - 57.1 ps (55.5), 33.5 ps (30.2)
+     - sign-off clocks
+   * - IR drop, 2.5 mW a register file
+     - 3% per rail
+     - 0.71% (0.59); estimate
+     - sign-off ir
+   * - Latency, in-step events
+     - at most 500 cycles
+     - 491 at ``LANES`` = 8, also after a cut and after a drop at the start gate (``framing``)
+     - sign-off bench
+   * - Port buffers
+     - within 15 um of the pin, held
+     - 266 (268), worst 6.4 um
+     - ``make flow-ports``
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins unchanged, Liberty ports worst 0.98 ps against 3.0 ps, hand-off SDC worst 0.49 ps against 2.0 ps
+     - ``make views``, ``make views-refresh``
+   * - Placed cells
+     - (estimate 49,000 at ``LANES`` = 8)
+     - 69,369 (68,878)
+     - sign-off placement
+
+The Liberty models keep their pins and arcs, so a top that used the views of 1.5 needs no change of its netlist.
+ECO 1's patch and scripts (``eco/``) still apply up to commit d5ec527 and ran last at commit b4cb9de, outside CI
+and the build.
+

@@ -53,6 +53,8 @@ compact-a1          LP_GATES, 57,875 cells           global route       +4.1    
 compact-a2          LP_GATES, 57,875 cells           global route       +12.9    0        +14.2     0        -        10,127     23_compact_attempts
 lp-1.5              LP_GATES, mended RTL, 58,744     global route       +11.4    0        +13.5     0        -        -          25_release_1_5
 lp-1.5 (route)      LP_GATES, mended RTL, 58,744     sign-off           +25.7    0        +8.4      0        0        11,305     25_release_1_5
+lp-1.6              LP_GATES, eb6dccf, 58,655        global route       +9.6     0        +14.1     0        -        -          26_release_1_6
+lp-1.6 (route)      LP_GATES, eb6dccf, 58,655        sign-off           +31.3    0        +10.1     0        0        11,341     26_release_1_6
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -100,3 +102,7 @@ lp-1.5 is the revision on the RTL with the four mends of commit d5ec527 (a disag
 hold-off, the three-entry skid buffer and the configuration after a core reset), built from an empty build in a
 clean clone of that commit. Its WNS on global routes is after the repair there (-21.8 ps before it); lp-1.5 (route)
 is its sign-off with ``--record``, release 1.5 (run record 25).
+
+lp-1.6 is the revision on the RTL of commit eb6dccf (the hold-off period after a cut or a gate drop), built from an
+empty build in a clean clone of that commit. Its WNS on global routes is after the repair there (-20.8 ps before
+it); lp-1.6 (route) is its sign-off with ``--record``, release 1.6 (run record 26).

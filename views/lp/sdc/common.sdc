@@ -21,10 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # PORT REFERENCE
 # Budgets count from the clock pin of one register for every corner, the one whose arrival lies nearest that of the
 # register picked at each corner by the mean clock arrival.
-# clk_core: within 0.60 ps of the picks (SS g_lane[4].u_lane.stage_first_q[1]_reg/CLK, FF g_lane[4].u_lane.sum_q[34]_reg/CLK).
-set core_reference [list -clock clk_core -reference_pin [get_pins {u_collect.set_done_slot_q[1]_reg/CLK}]]
-# clk_ring: within 0.17 ps of the picks (SS u_ring.status_copy_q[61]_reg/CLK, FF u_ring.floor_q[13]_reg/CLK).
-set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[1]_reg/CLK}]]
+# clk_core: within 0.49 ps of the picks (SS u_collect.pick_probe_q[27]_reg/CLK, FF u_weight.divisor3_stage_q[0][183]_reg/CLK).
+set core_reference [list -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.term_q[14]_reg/CLK}]]
+# clk_ring: within 0.08 ps of the picks (SS u_ring.status_copy_q[41]_reg/CLK, FF u_ring.cfg_hold_q[24]_reg/CLK).
+set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.median_q[2]_reg/CLK}]]
 
 # RING TO CORE AND BACK
 # clk_ring and clk_core are asynchronous. Every path between their registers is a handshake request or acknowledge

@@ -22,12 +22,15 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 1b545e4, `v1.3` | SIGNOFF PASS at 1b545e4, 41.75 mW; `make signoff-lp` ended 0 | runs/21_lp_attempts.rst |
 | 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, never tagged | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; superseded by 1.5 | runs/24_release_1_3_1.rst |
 | 1.5 | power revision on the RTL with four mends | 4b7c9d8, `v1.5` | SIGNOFF PASS at 4b7c9d8, 41.80 mW, `make signoff-lp` ended 0 and `--release` passed; hold +8.4 ps, under the 10 ps hand-off margin | runs/25_release_1_5.rst |
+| 1.6 | power revision with the hold-off period mended after a framing fault | `v1.6` | SIGNOFF PASS (`--record`) in a build of eb6dccf, 41.91 mW, setup +31.3 ps, hold +10.1 ps | runs/26_release_1_6.rst |
 
 Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
 whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
 past 500 cycles, a configuration write during a core reset can miss the next event, and in-step links lose a cycle
-at the start gate. Which RTL each setting builds on, and which releases are built from their tags, is in
-doc/releases.rst (opening paragraph).
+at the start gate. Releases 1.0 to 1.5 carry a fifth that release 1.6 mends ("Release 1.6"): after a cut or a drop
+at the start gate, the links take every later event a hold-off period apart, and each misses the 500-cycle latency.
+Which RTL each setting builds on, and which releases are built from their tags, is in doc/releases.rst (opening
+paragraph).
 
 At e5a8d86 release 1.0 was built and signed off again from an empty `build/`, with views equal to those of `views/`
 (run record 19), and again at 0e22e30, after the power revision's RTL, with the release's final DEF (run record 21). Both release 1.0 and release 1.2 were built and signed off again from empty builds at 0f76bc2, after the ECO stage gained its estimate of moved cells, each with its release's final DEF (run record 24). The commits from e5a8d86 to 0e4294e change only documents and records. doc/releases.rst covers each
@@ -116,9 +119,12 @@ pins with its fault case.
 
 ## Open items
 
-- Release 1.5's hold at FF is +8.4 ps, on input ports of link 2 into the new skid entries. Sign-off passes, but the
-  ECO stage's repair to 10 ps (+10.2 ps on its extraction) was undone by the ECO route, which routes every net again
-  (pending row `eco:touched_route`, runs/25_release_1_5.rst).
+- Three causes outside the period record still make in-step events miss the 500-cycle latency, as a probe bench
+  outside the repository showed at 8 lanes (runs/26_release_1_6.rst, "Tests"; interface, "Latency"). An event whose
+  first words were all cuts starts no hold-off of its own, so the next event follows it 32 cycles behind (900
+  cycles). The pass or drop of any event ends the hold-off, so a pause of 700 cycles inside such an event made four
+  later events 899 to 926 cycles late. An event that waits at the start gate for a free slot took 532 cycles. The
+  bench does not cover these cases.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
   one attempt that meets the placement and global-route gates on the RTL before the mends (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
