@@ -547,7 +547,9 @@ took the next event's first word at once, while the other links waited for the n
 missed the 500-cycle latency. A first word that the start gate takes or drops during the hold-off now counts as the
 link's first word of the period (interface, "Hold-off and throughput").
 
-Releases 1.0 to 1.5 carry this fault. Its constraints, outline, pins and flow are those of 1.5.
+Releases 1.0 to 1.5 carry this fault. Its constraints, outline, pins and flow are those of 1.5. It was built from
+an empty build in a clean clone of eb6dccf, and ``make signoff-lp`` in that build at the release commit e7c809e
+ended with status 0 (``SIGNOFF PASS sawfly_met_lp: 30 passed``, run record 26).
 
 .. list-table::
    :header-rows: 1

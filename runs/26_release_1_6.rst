@@ -125,3 +125,22 @@ Our own checks on the same database::
 
 The port check failed on its fault copy as it must. The views pass every check: LEF pins as 1.5, Liberty ports worst
 0.98 ps against 3.0 ps (``met_data[18]`` clock-to-output), hand-off SDC worst 0.49 ps against 2.0 ps.
+
+Release run
+-----------
+
+With the views and figures committed (commit e7c809e), ``make signoff-lp FLOW_THREADS=8`` in the same build rebuilt
+the views, judged the database against the committed views and figures, and ran our own checks and the drop-in
+check. No flow stage ran again, since no input of one had changed. It ended with status 0::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    DROPIN PASS: build/views/lp/lef/sawfly_met.lef has the outline and the 341 pins (374 shapes) of views/sawfly_met.lef
+
+The final DEF has sha256 ``65b6fabdf4fc7eb6da65284d2a7de3b1e2116f9901018954aa9b1d438d5513e4``. The build ran from
+a clean clone of eb6dccf, the last commit to change a flow input, and later commits change only the bench,
+documents, views and figures, so it is not one unbroken ``make signoff-lp`` from a clone of the release commit.
+
+``.ci/run`` on a clean clone of e7c809e with an empty ``HOME`` passed in 1,044 s beside that sign-off run.
