@@ -143,4 +143,6 @@ The final DEF has sha256 ``65b6fabdf4fc7eb6da65284d2a7de3b1e2116f9901018954aa9b1
 a clean clone of eb6dccf, the last commit to change a flow input, and later commits change only the bench,
 documents, views and figures, so it is not one unbroken ``make signoff-lp`` from a clone of the release commit.
 
-``.ci/run`` on a clean clone of e7c809e with an empty ``HOME`` passed in 1,044 s beside that sign-off run.
+After it, ``signoff run signoff/sawfly_met_lp.toml --release`` on the same build ended ``SIGNOFF PASS
+sawfly_met_lp: 30 passed``. ``.ci/run`` on a clean clone of e7c809e with an empty ``HOME`` passed in 1,044 s beside
+the sign-off run.

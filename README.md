@@ -22,7 +22,7 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.3 | power revision `sawfly_met_lp`, at most 43.0 mW | 1b545e4, `v1.3` | SIGNOFF PASS at 1b545e4, 41.75 mW; `make signoff-lp` ended 0 | runs/21_lp_attempts.rst |
 | 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, never tagged | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; superseded by 1.5 | runs/24_release_1_3_1.rst |
 | 1.5 | power revision on the RTL with four mends | 4b7c9d8, `v1.5` | SIGNOFF PASS at 4b7c9d8, 41.80 mW, `make signoff-lp` ended 0 and `--release` passed; hold +8.4 ps, under the 10 ps hand-off margin | runs/25_release_1_5.rst |
-| 1.6 | power revision with the hold-off period mended after a framing fault | e7c809e, `v1.6` | SIGNOFF PASS at e7c809e, 41.91 mW, setup +31.3 ps, hold +10.1 ps; `make signoff-lp` ended 0 | runs/26_release_1_6.rst |
+| 1.6 | power revision with the hold-off period mended after a framing fault | e7c809e, `v1.6` | SIGNOFF PASS at e7c809e, 41.91 mW, setup +31.3 ps, hold +10.1 ps; `make signoff-lp` ended 0 and `--release` passed | runs/26_release_1_6.rst |
 
 Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
 whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
