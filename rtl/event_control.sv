@@ -7,6 +7,7 @@ module event_control #(
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic [3:0]        first_accepted,
+  input  logic [3:0]        first_held,
   input  logic              event_start,
   input  logic [1:0]        event_start_slot,
   input  logic [7:0]        event_start_number,
@@ -44,10 +45,12 @@ module event_control #(
   // HOLD-OFF
   // One hold-off serves all four links. The first word of an event taken on any link starts it, and first words that
   // lagging links take of the same event do not. The links may take the first words of the next event, all in the
-  // same cycle, once HOLD_OFF cycles have passed since that first word, the event has started its first pass or
-  // ingest has dropped it, and PASS_HOLD_OFF cycles have passed since the pass started. An event that was skewed or
-  // paused at the ports thus delays the next event's first words by as much, never the next event's pass, so the
-  // lanes never carry a delay from one event into the next.
+  // same cycle, once HOLD_OFF cycles have passed since that first word, no event is waiting for its first pass, and
+  // PASS_HOLD_OFF cycles have passed since the last pass started. An event waits for its pass from its first word
+  // on the first link until every link holds it (pass_wait_q), then at the start gate, and then in its slot. This
+  // holds as well for an event whose first words all cut the one before, which starts no hold-off of its own. An
+  // event that was skewed or paused at the ports thus delays the next event's first words by as much, never the
+  // next event's pass, so the lanes never carry a delay from one event into the next.
   // The timer is loaded two cycles after the port accepts a first word, and the link sees first_allowed one cycle
   // before its ready rises, so a load of HOLD_OFF - 3 gives exactly HOLD_OFF cycles between first words. An event in
   // step and without pauses raises event_go 36 cycles after its first word is taken at LANES = 8 and 12, and 39 at
@@ -67,7 +70,10 @@ module event_control #(
   logic       pass_wait_next;
   logic       event_first;
   logic       event_left;
+  logic       pass_pending;        // an event held by every link, at the start gate or in its slot, before its pass
   logic       first_allowed_q;
+  logic [3:0] taken_q;
+  logic [3:0] started_q;           // the slot's event has had its first pass
 
   assign event_first = (first_accepted != 4'b0000) & ~pass_wait_q & (holdoff_q == 9'd0) & (pass_holdoff_q == 9'd0);
   assign event_left = event_go_q | release_drop | (gate_drop != 4'b0000);
@@ -106,18 +112,22 @@ module event_control #(
       holdoff_q <= holdoff_next;
       pass_holdoff_q <= pass_holdoff_next;
       pass_wait_q <= pass_wait_next;
-      first_allowed_q <= (holdoff_next == 9'd0) & (pass_holdoff_next == 9'd0) & ~pass_wait_next;
+      first_allowed_q <= (holdoff_next == 9'd0) & (pass_holdoff_next == 9'd0) & ~pass_wait_next & ~pass_pending;
     end
   end
+
+  // An event that every link holds cannot wait for a period start, so counting it here never holds the links that
+  // still have to take its first word. The heads keep the first words until the cycle the gate acts, event_start
+  // follows, and the slot is taken the cycle after.
+  assign pass_pending = (&first_held) | event_start | (|(taken_q & ~started_q));
 
   assign first_allowed = first_allowed_q;
 
   // SLOTS
-  // A slot is taken at the start gate and released when its MET word leaves or when ingest drops its event.
-  logic [3:0] taken_q;
+  // A slot is taken at the start gate and released when its MET word leaves or when ingest drops its event. The
+  // dropped event is always the newest, so the next event takes its slot again and never waits for an older one.
   logic [3:0] complete_q;
   logic [3:0] region0_q;
-  logic [3:0] started_q;  // the slot's event has had its first pass
   logic [1:0] next_slot_q;
   logic [1:0] ingest_slot_q;
   logic [1:0] go_pointer_q;
@@ -135,6 +145,8 @@ module event_control #(
       if (event_start) begin
         next_slot_q <= event_start_slot + 2'd1;
         ingest_slot_q <= event_start_slot;
+      end else if (release_drop) begin
+        next_slot_q <= ingest_slot_q;
       end
       for (int s = 0; s < 4; s++) begin
         if (event_start && event_start_slot == 2'(s)) begin
@@ -157,8 +169,9 @@ module event_control #(
     end
   end
 
-  assign slot_free = ~taken_q[next_slot_q];
-  assign slot_next = next_slot_q;
+  // The gate may act in the cycle of the release, so the released slot is offered at once.
+  assign slot_free = release_drop | ~taken_q[next_slot_q];
+  assign slot_next = release_drop ? ingest_slot_q : next_slot_q;
 
   if (LP_GATES) begin : g_number_gate
     logic number_clk;
@@ -188,23 +201,23 @@ module event_control #(
   end
 
   // PASS START
-  // Events start their passes in slot order. A slot that ingest dropped before its first pass is stepped over.
+  // Events start their passes in slot order.
   logic       preload_issued_q;
   logic       preload_seen_busy_q;
   logic       cordic_owned_q;      // an event has passes or sums in flight up to its vectoring issue
   logic       preload_go_q;
   logic       head_taken;
   logic       head_complete;
-  logic       head_skip;
+  logic       head_release;
   logic       preload_done;
   logic       preload_start;
   logic       go_start;
 
-  // The pointer can come round to a slot whose event started earlier, when the slots after it were dropped.
-  // That event must wait for its MET word and release, not run again.
+  // The pointer can come round to a slot whose event started earlier and has not yet sent its MET word. That event
+  // must wait for its release, not run again.
   assign head_taken = taken_q[go_pointer_q] & ~started_q[go_pointer_q];
   assign head_complete = complete_q[go_pointer_q] | (event_done & ~event_cut & (ingest_slot_q == go_pointer_q));
-  assign head_skip = ~taken_q[go_pointer_q] & (go_pointer_q != next_slot_q);
+  assign head_release = release_drop & (ingest_slot_q == go_pointer_q);
   assign preload_done = preload_issued_q & preload_seen_busy_q & ~gather_busy;
   assign preload_start = head_taken & region0_q[go_pointer_q] & ~preload_issued_q & ~gather_busy & ~event_go_q;
   assign go_start = head_taken & head_complete & preload_done & ~cordic_owned_q;
@@ -220,8 +233,12 @@ module event_control #(
     end else begin
       preload_go_q <= preload_start;
       event_go_q <= go_start;
-      if (go_start || head_skip) begin
+      if (go_start) begin
         go_pointer_q <= go_pointer_q + 2'd1;
+        preload_issued_q <= 1'b0;
+        preload_seen_busy_q <= 1'b0;
+      end else if (head_release) begin
+        // The pointer stays for the event that takes the slot again, which must preload its own probes.
         preload_issued_q <= 1'b0;
         preload_seen_busy_q <= 1'b0;
       end else if (preload_start) begin

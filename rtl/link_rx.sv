@@ -14,6 +14,7 @@ module link_rx #(
   input  logic        drop_event,
   output logic        link_ready,
   output logic        first_accepted,
+  output logic        first_held,
   output logic        head_valid,
   output logic [49:0] head_word,
   output logic [4:0]  head_index,
@@ -104,6 +105,8 @@ module link_rx #(
   logic pop;
 
   assign head_first = entry0_q[FIRST_BIT];
+  assign first_held = (head_present & head_first) | (count_q[1] & entry1_q[FIRST_BIT])
+                      | ((count_q == 2'd3) & entry2_q[FIRST_BIT]);
   assign head_present = count_q != 2'd0;
   assign head_discard = head_present & expect_first_q & ~head_first;
   assign head_valid = head_present & ~head_discard;

@@ -80,6 +80,7 @@ module sawfly_met #(
   logic [3:0]       head_pop;
   logic [3:0]       drop_event;
   logic [3:0]       first_accepted;
+  logic [3:0]       first_held;
   logic [3:0]       head_valid;
   logic [3:0][49:0] head_word;
   logic [3:0][4:0]  head_index;
@@ -101,6 +102,7 @@ module sawfly_met #(
       .drop_event(drop_event[k]),
       .link_ready(link_ready[k]),
       .first_accepted(first_accepted[k]),
+      .first_held(first_held[k]),
       .head_valid(head_valid[k]),
       .head_word(head_word[k]),
       .head_index(head_index[k]),
@@ -195,6 +197,7 @@ module sawfly_met #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .first_accepted(first_accepted),
+    .first_held(first_held),
     .event_start(event_start),
     .event_start_slot(event_start_slot),
     .event_start_number(event_start_number),

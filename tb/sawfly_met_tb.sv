@@ -31,7 +31,7 @@ module sawfly_met_tb;
   localparam real CONFIG_LAG_NS = 200.0;   // ring write to the last snapshot that may still miss it
   localparam real CONFIG_LEAD_NS = 60.0;   // last accepted word of an event to its snapshot
   localparam real STATUS_LAG_NS = 200.0;   // counter change to the ring's status copy
-  localparam int MAX_INSTANCES = 48;
+  localparam int MAX_INSTANCES = 64;
   localparam int MAX_POSITIONS = 128;
 
   typedef enum int {
@@ -143,7 +143,7 @@ module sawfly_met_tb;
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
-    if (errors >= 12) begin
+    if (errors >= 24) begin
       finish_bench();
     end
   endtask
@@ -1724,13 +1724,57 @@ module sawfly_met_tb;
     end
     wait_drain(10 * 600, "framing, link 3 behind at the start gate");
     check_in_step(first + 2, first + 9, "framing, link 3 behind at the start gate");
+
+    // From an idle block, every link takes ten words of an event and pauses for 600 cycles. The next event's first
+    // words then cut the event short on every link, and eight events in step follow that one.
+    offer_defaults();
+    for (int k = 0; k < 4; k++) begin
+      offer_words[k] = 10;
+    end
+    offer_event(3, MUST_NOT, first);
+    expected_link_errors += 4;
+    expected_dropped += 1;
+    offer_defaults();
+    for (int k = 0; k < 4; k++) begin
+      offer_skew[k] = 600;
+    end
+    offer_event(4, MUST, i);
+    offer_defaults();
+    for (int e = 5; e < 13; e++) begin
+      offer_event(e, MUST, i);
+    end
+    wait_drain(10 * 600, "framing, cut short after a pause");
+    check_in_step(first + 2, first + 9, "framing, cut short after a pause");
+
+    // From an idle block, every link cuts an event short after six words, and link 1 pauses for 700 cycles before
+    // the last word of the event that cut it. Eight events follow back to back. The first of them is skewed if the
+    // links take it before that pause ends, so the check starts at the first one taken in step.
+    offer_defaults();
+    for (int k = 0; k < 4; k++) begin
+      offer_words[k] = 6;
+    end
+    offer_event(13, MUST_NOT, first);
+    expected_link_errors += 4;
+    expected_dropped += 1;
+    offer_defaults();
+    offer_stall_links = 4'b0010;
+    offer_stall_word = 31;
+    offer_stall_cycles = 700;
+    offer_event(14, MUST, i);
+    offer_defaults();
+    for (int e = 15; e < 23; e++) begin
+      offer_event(e, MUST, i);
+    end
+    wait_drain(10 * 900, "framing, cut short and a pause on link 1");
+    check_in_step(first_in_step(first + 2, first + 3), first + 9, "framing, cut short and a pause on link 1");
     check_status_exact("framing");
   endtask
 
-  // Three events cut short at their first word take and free the three slots after an event that still holds its
-  // own, so the event after them finds every slot taken and must wait at the start gate until that slot is released.
+  // Three events cut short at their first word each take and free the slot after an event that still holds its own,
+  // and the event after them takes that slot again.
   task automatic test_slots();
     int i;
+    int last;
     load_cases("tests/cases/traffic.hex");
     start_up();
 
@@ -1755,10 +1799,9 @@ module sawfly_met_tb;
     offer_event(5, MUST, i);
     wait_drain(4 * 1200, "slots");
 
-    // Link 1 cuts an event short at word 20, after region 0 is written, and four whole events follow. The pass
-    // pointer waits at the freed slot until the fourth of them takes it, and that event must preload its own
-    // probes. It comes 600 cycles late, so the lanes are idle while the pointer waits. Six events have taken slots
-    // so far, so the four cut events land in slots 2, 3, 0 and 1.
+    // Link 1 cuts an event short at word 20, after region 0 is written, and four whole events follow. The first of
+    // them takes the freed slot again and must preload its own probes. The fourth comes 600 cycles late, so the
+    // lanes are idle in between.
     for (int group = 0; group < 4; group++) begin
       offer_defaults();
       offer_words[1] = 20;
@@ -1774,6 +1817,23 @@ module sawfly_met_tb;
       end
     end
     wait_drain(20 * 700, "slots, reuse of a slot dropped after region 0");
+
+    // From an idle block, a whole event and then three events of one word, each cut short by the next, followed by
+    // a whole event. The last event must take the slot that the cut events freed, not wait for the first event's.
+    offer_defaults();
+    offer_event(2, MUST, i);
+    for (int k = 0; k < 4; k++) begin
+      offer_words[k] = 1;
+    end
+    for (int e = 3; e < 6; e++) begin
+      offer_event(e, MUST_NOT, i);
+      expected_link_errors += 4;
+      expected_dropped += 1;
+    end
+    offer_defaults();
+    offer_event(6, MUST, last);
+    wait_drain(2 * 1200, "slots, wait for the slot of an earlier event");
+    check_latency(last, last, "slots, wait for the slot of an earlier event");
     check_status_exact("slots");
   endtask
 
@@ -1874,6 +1934,18 @@ module sawfly_met_tb;
       end
     end
   endtask
+
+  // The first of the events from first to last whose links took the first word in one cycle, or last if none did
+  function automatic int first_in_step(input int first, input int last);
+    for (int j = first; j < last; j++) begin
+      if (instance_link_first[j][0] == instance_first_cycle[j] && instance_link_first[j][1] == instance_first_cycle[j]
+          && instance_link_first[j][2] == instance_first_cycle[j]
+          && instance_link_first[j][3] == instance_first_cycle[j]) begin
+        return j;
+      end
+    end
+    return last;
+  endfunction
 
   task automatic test_ring_protocol();
     int i;
