@@ -130,10 +130,16 @@ starts, because it cut that event or waited at the start gate with its first wor
 period's first word once the start gate takes or drops that word. A link that has taken it keeps ``linkN_ready`` low
 at its next first-word position until all of these hold:
 
-* 450 cycles have passed since the event's first word was taken on the earliest link.
-* The event has started its first pass through the lanes, or it has been dropped, either when it was cut or at the
-  start gate on any link.
-* 411 cycles have passed since the event's first pass started.
+* 450 cycles have passed since the period's first word was taken on the earliest link.
+* Every event whose first words the links have taken has started its first pass through the lanes, or it has been
+  dropped, either when it was cut or at the start gate. This includes an event whose first words all cut the event
+  before, which starts no period of its own.
+* 411 cycles have passed since the latest first pass started.
+
+An event counts in the second rule from the cycle its first word is taken on the earliest link, if that word starts
+the period, and otherwise from the cycle all four links hold its first word. A lagging link is therefore never held
+back by the event whose first word it has still to take. A link that has missed an event can take the next event's
+first word while the other links still hold the missed one, which the start gate then drops.
 
 The links then open together, so links whose next events are already waiting take their first words in the same
 cycle. A sender that offers events back to back and in step sees one event taken every 450 cycles, and the
@@ -150,9 +156,7 @@ Latency
 ``met_valid`` rises at most 500 cycles after the first word of its event was taken on any link, counted in
 ``clk_core`` cycles from the edge that takes the first word to the edge at which ``met_valid`` is sampled high. This
 holds for every event whose links deliver their 32 words in step and without gaps. The specification (section
-"Latency") gives the figure at 8 and 16 lanes. Two exceptions are known and open (README, "Open items"): the events
-after one whose first words were all cuts, which starts no hold-off of its own, and an event that waits at the
-start gate for a free slot.
+"Latency") gives the figure at 8 and 16 lanes.
 
 A pause within an event, or a skew between its links, delays that event's MET word by about as many cycles. Its
 latency still counts from its earliest first word, so it is late by its skew. The hold-off then delays the next

@@ -310,7 +310,12 @@ word 31. An event that was cut short on any link is dropped when all four links 
 released without a MET word.
 
 The slot's event number is written at the start gate. The slot is released when its MET word leaves, or when it is
-dropped. Slots are taken in order 0, 1, 2, 3, 0, and so on.
+dropped. Each event takes the slot after the previous event's, so slots are taken in order 0, 1, 2, 3, 0, and so
+on, except after a drop. The event that ingest drops is always the newest, so its release sets the next slot back to
+it, and the gate can take it again in the cycle of the release. The slots from the pass pointer up to the next slot
+then always hold events that wait for their first pass, and an event never waits at the gate for an older event's
+slot while another slot is free. When the pointer's own slot is released, the pointer stays and clears its preload,
+so the event that takes the slot again preloads its own probes.
 
 Port hold-off
 ~~~~~~~~~~~~~
@@ -328,14 +333,23 @@ period's event from a waiting link before the record can see the hold-off. Once 
 ``first_allowed`` rises, which clears every record and needs all of:
 
 * 450 cycles since the first word on the earliest link,
-* the event has started its first pass (``event_go``), or ingest has dropped it, or a link has dropped its event at
-  the start gate (``gate_drop``),
-* 411 cycles since ``event_go``, which is 450 less the 39 cycles from first word to first pass at 16 lanes.
+* ``pass_wait_q`` is clear, which the first word that starts the hold-off sets and the next first pass
+  (``event_go``) or drop clears, by ingest or at the start gate (``gate_drop``),
+* not all four link_rx hold a first word in their skid buffers (``first_held``), no event is starting at the gate
+  (``event_start``), and no slot holds an event that has not started its first pass (``taken_q`` and ``started_q``),
+* 411 cycles since the latest ``event_go``, which is 450 less the 39 cycles from first word to first pass at 16 lanes.
+
+The third condition covers every event from the cycle all four links hold its first word to its first pass, however
+its first words were taken, so an event whose first words all cut the event before holds the next period as well.
+The heads keep the first words until the gate acts, ``event_start`` follows in the next cycle and ``taken_q`` in the
+one after, so the condition has no gap. It waits only for events that every link holds, so it never holds a link
+that has still to take the event's first word. ``pass_wait_q`` covers the period's own event before that, while
+lagging links take it.
 
 ``first_allowed`` is common to the links, so links whose next events wait take their first words in the same cycle.
-An event in step and without gaps starts its first pass no later than cycle 39 (see "Latency"), so the third
+An event in step and without gaps starts its first pass no later than cycle 39 (see "Latency"), so the last
 condition never outlasts the first and such events start exactly 450 cycles apart. A skew or a pause delays the
-event's first pass by as many cycles, and the third condition delays the next event's first words by as many. The
+event's first pass by as many cycles, and the last condition delays the next event's first words by as many. The
 next event's first words then come at least 411 cycles after this event's first pass, so the lanes never carry a
 delay from one event into the next.
 

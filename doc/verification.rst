@@ -55,7 +55,7 @@ at 3.3 ns, or at 6.15 ns with ``+seed=2``, so its edges never meet the core's.
   take word k at t + k, and every ready must be low from t + 32 to t + 449.
 
 A mismatch prints ``BENCH FAIL`` with the time, the event and the expected and seen values. The run stops after
-twelve mismatches, or at a 60 us watchdog, and ends with ``$error``. A run that passes ends with ``BENCH PASS``.
+24 mismatches, or at a 60 us watchdog, and ends with ``$error``. A run that passes ends with ``BENCH PASS``.
 
 Case files
 ----------
@@ -138,11 +138,13 @@ Runs
      - Stray words after reset and between events, events cut short at word 20 and at word 31, an event repeated on
        one link and on two, an event missing on link 0, on link 2 and on link 3 (across the wrap from 0xFF to 0x00),
        and a link two events ahead. Then, from a quiet start, link 0 misses an event while link 1 pauses for 100
-       cycles inside it, and links 2 and 3 must drop it at once. Last, from an idle block, link 0 cuts an event
-       short after six words, and link 3 offers an event before the others' and drops it at the start gate. Each is
-       followed by eight events in step and without gaps, which must give their MET words within 500 cycles and be
-       taken in one cycle on all four links. LINK_ERRORS (12), DROPPED_EVENTS (25) and the events that give MET
-       words are checked.
+       cycles inside it, and links 2 and 3 must drop it at once. Last, from an idle block, four cases: link 0 cuts
+       an event short after six words, link 3 offers an event before the others' and drops it at the start gate,
+       every link pauses for 600 cycles after word 9 and then cuts that event with the next, and every link cuts an
+       event after six words while link 1 pauses for 700 cycles before the last word of the event that cut it. Each
+       is followed by eight events in step and without gaps, which must give their MET words within 500 cycles and
+       be taken in one cycle on all four links. In the last case the check starts at the first of them that is taken
+       in step. LINK_ERRORS (20), DROPPED_EVENTS (27) and the events that give MET words are checked.
      - R10
    * - ``stalls``
      - Eight events queued at once, so that four or more always wait at the ports. Each link starts an event up to 11
@@ -158,13 +160,12 @@ Runs
      - R9
    * - ``slots``
      - An event whose end link 3 delays by 150 cycles holds slot 0, and three events cut short at their first word
-       take and free slots 1 to 3, so the next event waits at the start gate until slot 0 is released. Every full
-       event must give its own MET word and the cut events none. It found an RTL fault, now fixed: the event in
-       slot 0 was started a second time once the pass pointer came round past the dropped slots, and gave a second
-       MET word with the next event's number. Then four groups of an event cut short on link 1 at word 20, after
-       region 0 is written, and four whole events, the last of them offered 600 cycles late. The pass pointer waits
-       at each freed slot in turn (2, 3, 0 and 1) with the lanes idle, until the late event takes the slot and must
-       preload its own probes. LINK_ERRORS (16) and DROPPED_EVENTS (7) are checked.
+       each take and free slot 1, which the next event then takes. Every full event must give its own MET word and
+       the cut events none. Then four groups of an event cut short on link 1 at word 20, after region 0 is written,
+       and four whole events, the last of them offered 600 cycles late. The first whole event takes the freed slot
+       and must preload its own probes. Last, from an idle block, a whole event, three events of one word each cut
+       short by the next, and a whole event, which must give its MET word within 500 cycles. LINK_ERRORS (28) and
+       DROPPED_EVENTS (10) are checked.
      - R10
    * - ``ring_protocol``
      - Every register after reset, reads and writes for three other nodes, writes of all ones to addresses 0 to 15, a
@@ -188,8 +189,8 @@ Choices where the documents are silent
 * An event's first pass cannot be seen at the ports. The hold-off check takes the event's last taken word as the
   earliest cycle at which the pass can start, so the next first words must come more than 411 cycles after it.
 * The latency limit of 500 cycles is checked for the events in step that follow a late or paused event in
-  ``stalls`` and those that follow a cut and a drop at the start gate in ``framing``. Elsewhere the bench reports
-  the latency as a figure.
+  ``stalls``, for those that follow cuts, pauses and a drop at the start gate in ``framing``, and for the event
+  after the chain of one-word events in ``slots``. Elsewhere the bench reports the latency as a figure.
 * An event cut short on all four links counts once in DROPPED_EVENTS and four times in LINK_ERRORS.
 * The specification forbids a ring packet within three ``clk_ring`` cycles after ``rst_ring_n`` rises. The first
   packet after a ring reset starts exactly then, with its first byte taken on the fourth edge.

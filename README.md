@@ -119,12 +119,10 @@ pins with its fault case.
 
 ## Open items
 
-- Three causes outside the period record still make in-step events miss the 500-cycle latency, as a probe bench
-  outside the repository showed at 8 lanes (runs/26_release_1_6.rst, "Tests"; interface, "Latency"). An event whose
-  first words were all cuts starts no hold-off of its own, so the next event follows it 32 cycles behind (900
-  cycles). The pass or drop of any event ends the hold-off, so a pause of 700 cycles inside such an event made four
-  later events 899 to 926 cycles late. An event that waits at the start gate for a free slot took 532 cycles. The
-  bench does not cover these cases.
+- Releases 1.0 to 1.6 carry two faults that the RTL mends from commit d7b1729 (runs/27_release_1_7.rst). After an
+  event whose first words all cut the one before, or a pause inside such an event, in-step events missed the
+  500-cycle latency (900 and 926 cycles), and an event could wait at the start gate for an older event's slot while
+  other slots were free (529 cycles). The mended RTL is not yet laid out.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
   one attempt that meets the placement and global-route gates on the RTL before the mends (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
