@@ -162,8 +162,9 @@ Runs
      - An event whose end link 3 delays by 150 cycles holds slot 0, and three events cut short at their first word
        each take and free slot 1, which the next event then takes. Every full event must give its own MET word and
        the cut events none. Then four groups of an event cut short on link 1 at word 20, after region 0 is written,
-       and four whole events, the last of them offered 600 cycles late. The first whole event takes the freed slot
-       and must preload its own probes. Last, from an idle block, a whole event, three events of one word each cut
+       and three whole events, the last of them offered 600 cycles late. The cut events fall in slots 3, 2, 1 and 0,
+       and the pass pointer waits at each freed slot with the lanes idle until the first whole event takes it and
+       preloads its own probes, since the links that sent all 32 words wait for their next period. Last, from an idle block, a whole event, three events of one word each cut
        short by the next, and a whole event, which must give its MET word within 500 cycles. LINK_ERRORS (28) and
        DROPPED_EVENTS (10) are checked.
      - R10
@@ -182,8 +183,9 @@ Choices where the documents are silent
   bench uses the nearest distances on both sides. A change of the RTL bounds anywhere from 523 to 529, or from 8403
   to 8404, is invisible at the ports.
 * Complete events alone never hold all four event slots, because of the 450-cycle hold-off. We read "four events
-  waiting" as four or more events queued at the ports (``stalls``). The slot-full path of the start gate is reached
-  only with events cut short at their first word, whose next first words skip the hold-off (``slots``).
+  waiting" as four or more events queued at the ports (``stalls``). Since a dropped event's slot is given back at
+  once, the start gate never finds its next slot taken, and its slot-full path cannot be reached (see "Mutants and
+  coverage").
 * The specification gives no cycle count for the start gate. The bench allows a dropped word 16 cycles, far below
   the hold-off that a gate waiting for the next first words would show.
 * An event's first pass cannot be seen at the ports. The hold-off check takes the event's last taken word as the
@@ -207,8 +209,7 @@ Mutants and coverage
 --------------------
 
 Every mutant that survives the sign-off draw gets a run that catches it, unless its change cannot reach the ports.
-The two mutants of the start gate's slot check in ``event_control`` (``slot_free`` stuck at 1, and the slot select
-with bit 0 stuck at 1) are caught by ``slots`` alone. The draw of the freeze run caught 29 of 30 and 19 of 20 and left
+The draw of the freeze run caught 29 of 30 and 19 of 20 and left
 two survivors. With the runs above, the sign-off mutants check draws the same mutants and catches 30 of 30 and 19 of
 20, with the ring mutant below as the one survivor. On the RTL with the register files' clock gates the draw
 changed, and the run of ``make signoff`` at commit 50ab580 caught 29 of 30 and 19 of 20. Its two survivors are the
@@ -216,17 +217,27 @@ ring mutant and the clock gate mutant below, and neither can reach the ports. On
 changed again. ``make function`` and ``make function-lp`` (with ``LP_GATES``) each caught 28 of 30
 and 19 of 20. Besides the ring mutant they leave the slot mutant below, and the clock gate mutant (``make
 function``) or the link-error counter's gate mutant (``make function-lp``). None of them can reach the ports.
+On the RTL of commit d7b1729, which gives a dropped event's slot back at once, ``make function`` and ``make
+function-lp`` each catch 28 of 30 and 18 of 20. They leave the slot flag mutant and the gate mutant as before, and
+the two mutants of the start gate's slot check, which that RTL makes unreachable (below).
 
 * ``event_control``, ``taken_q[1]`` stuck at 1 where the pass pointer tests its slot, is caught by ``slots``. An
-  event cut short after its region 0 is written leaves ``region0_q`` set for its slot. When three whole events
-  follow, the pass pointer comes round to that slot and waits there for the next event. The mutant treats slot 1 as
-  taken and issues a preload from the dropped event's bank as soon as the lanes are idle. Its preload flag stays set
-  when the next event takes the slot, so that event never preloads its own probes, and its first pass runs with the
-  dropped event's region 0. In the last group of ``slots`` its MET word is ``d7a80226`` where the model gives
-  ``d78c01d8``. The late event keeps the lanes idle while the pointer waits, so that the catch does not rest on the
-  few cycles between the end of a pass and the next start at the hold-off. No run reaches a preload in
-  the cycle in which the pointer steps over a freed slot, the case this section first suspected, and the mutant
-  does not need it.
+  event cut short after its region 0 is written leaves ``region0_q`` set for its slot, and the pass pointer waits
+  at the freed slot for about 418 cycles with the lanes idle, until the links that sent all 32 words take the next
+  event's first words in their next period. The mutant treats slot 1 as taken and issues a preload from the dropped
+  event's bank. Its preload flag stays set when the next event takes the slot, so that event never preloads its own
+  probes, and its first pass runs with the dropped event's region 0. In the group whose cut event falls in slot 1
+  the MET word is ``32be0080`` where the model gives ``354300ab`` (``3279006a`` at 16 lanes).
+
+* ``event_control``, ``~taken_q[next_slot_q]`` stuck at 1 in ``slot_free``, and ``next_slot_q[0]`` stuck at 1 in
+  its select, cannot reach the ports, because the start gate never finds its next slot, or the slot after it,
+  taken. The gate starts a whole event E only once every link has taken the period's first word, and
+  ``first_allowed`` then stays low until E's first pass has started and 411 more cycles have passed. A first word
+  that a link takes inside E cuts E, which is then dropped. The next event that is not dropped therefore starts more
+  than 411 cycles after E's pass, by which time the event before E has sent its MET word, since its vectoring was
+  issued before E's pass could start. At most two events that are not dropped hold slots at a time, and a cut event
+  holds the slot after them only until its release sets ``next_slot_q`` back. A scratch copy of the bench that
+  checked this in every cycle never fired in the twelve runs at 8 and 16 lanes, and saw at most two slots held.
 
 * ``ring_node``, ``!status_ack_q`` stuck at 1 in the status capture, cannot reach the ports, and no run catches it.
   The ring copies ``status_data`` when it sees the request (``status_req_sync``) with ``status_ack_q`` low, a

@@ -1799,19 +1799,20 @@ module sawfly_met_tb;
     offer_event(5, MUST, i);
     wait_drain(4 * 1200, "slots");
 
-    // Link 1 cuts an event short at word 20, after region 0 is written, and four whole events follow. The first of
-    // them takes the freed slot again and must preload its own probes. The fourth comes 600 cycles late, so the
-    // lanes are idle in between.
+    // Link 1 cuts an event short at word 20, after region 0 is written, and three whole events follow. The first of
+    // them takes the freed slot again and must preload its own probes. The third comes 600 cycles late, so the
+    // lanes are idle in between. With three whole events in a group the cut event falls in slots 3, 2, 1 and 0 in
+    // turn, and the pass pointer waits at each of them while the other links wait for their next period.
     for (int group = 0; group < 4; group++) begin
       offer_defaults();
       offer_words[1] = 20;
-      offer_event(4 + 5 * group, MUST_NOT, i);
+      offer_event(4 + 4 * group, MUST_NOT, i);
       expected_link_errors += 1;
       expected_dropped += 1;
       offer_defaults();
-      for (int e = 5 + 5 * group; e < 9 + 5 * group; e++) begin
+      for (int e = 5 + 4 * group; e < 8 + 4 * group; e++) begin
         for (int k = 0; k < 4; k++) begin
-          offer_skew[k] = (e == 8 + 5 * group) ? 600 : 0;
+          offer_skew[k] = (e == 7 + 4 * group) ? 600 : 0;
         end
         offer_event(e, MUST, i);
       end

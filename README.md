@@ -136,9 +136,10 @@ pins with its fault case.
 - The bench run `core_reset` simulates 50 us against its watchdog of 60 us.
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
-- Mutants that cannot reach the ports survive sign-off's draw on the mended RTL: the ring's status acknowledge, a slot
-  flag cleared when already low, and a clock-gate enable stuck at 1 (a register file's, or with `LP_GATES` the
-  LINK_ERRORS counter's); 28 of 30 and 19 of 20 are caught (doc/verification.rst).
+- Mutants that cannot reach the ports survive sign-off's draw on the RTL of d7b1729: a slot flag cleared when
+  already low, a clock-gate enable stuck at 1 (a register file's, or with `LP_GATES` the LINK_ERRORS counter's), and
+  the two mutants of the start gate's slot check, which the slot roll-back after a drop makes unreachable. `make
+  function` and `make function-lp` each catch 28 of 30 and 18 of 20 (doc/verification.rst).
 - The ECO stage routes every net again on its guides, so a wire that sign-off passed can change in an ECO (setup at
   SS moved by 2.1 ps in run record 12). Routing the touched nets alone left 1, 2 and 46 markers in three attempts
   (runs/07_eco_stage.rst) and 15 corner spacing markers in a fourth, in ECO 1 (runs/15_eco1.rst), as pending row
