@@ -128,7 +128,8 @@ the derivative alone and join the table with it.
        first word on any link, so the lanes of two events never overlap and the throughput is one event in 450
        cycles.
      - ``+test=workload`` (``FIGURE event_interval_cycles``), ``+test=system_rate`` (``FIGURE latency_cycles``),
-       ``+test=stalls`` (four events offered waiting)
+       ``+test=stalls`` (four events offered waiting), ``+test=framing`` and ``+test=slots`` (in-step events after
+       cuts, pauses and a chain of cut events)
    * - R10
      - A core reset ends after link 0 has delivered the first word of event N, which the reset lost, but before
        links 1 to 3 have. Link 0 then drops the rest of N and offers N+1 while links 1 to 3 offer N. A gate that
