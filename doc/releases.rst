@@ -2,7 +2,7 @@ Sawfly-MET releases
 ===================
 
 Release 1.0 is the block ``sawfly_met`` at 1.0 GHz, commit a32d75b. The RTL in the tree carries the mends of
-releases 1.5 and 1.6 for every setting. Releases 1.0 to 1.5 are built from their tags. ``make signoff`` and ``make
+releases 1.5, 1.6 and 1.7 for every setting. Releases 1.0 to 1.6 are built from their tags. ``make signoff`` and ``make
 signoff-1100`` build release 1.0's setting and the 1.1 GHz grade on the current RTL, which has not been laid out in
 those settings. Each later release has its own make targets, sign-off configuration, views folder and rows in
 ``runs/signoff.csv``. The README gives release 1.0's targets and results and the table of releases.
@@ -603,4 +603,76 @@ ended with status 0 (``SIGNOFF PASS sawfly_met_lp: 30 passed``, run record 26).
 The Liberty models keep their pins and arcs, so a top that used the views of 1.5 needs no change of its netlist.
 ECO 1's patch and scripts (``eco/``) still apply up to commit d5ec527 and ran last at commit b4cb9de, outside CI
 and the build.
+
+Release 1.7: hold-off for every event before its pass, and slot reuse
+---------------------------------------------------------------------
+
+Release 1.7 is the power revision on the RTL of commit d7b1729, which mends two more faults (run record 27). The
+hold-off waited only for the event whose first word started the period, and the pass or drop of any event ended
+that wait. After an event whose first words all cut the one before, or a pause inside such an event, the links took
+the next event's first words before the lanes were free, and in-step events gave their MET words 900 to 926 cycles
+after their first words. The hold-off now waits for every event that all four links hold, at the start gate or in
+a slot, until its first pass (interface, "Hold-off and throughput"). Slots were taken strictly in order, so an event
+after three cut events waited 529 cycles for an older event's slot. A dropped event's slot is now taken again by the
+next event (specification, "Event slots and ingest").
+
+Releases 1.0 to 1.6 carry both faults. In releases 1.0 to 1.3.1 the first is part of the skew fault that release 1.5
+mends. Its constraints, outline, pins and flow are those of 1.6. It was built from an empty build in a clean clone of
+d7b1729, in 2 h 17 min to the GDS and 14 min for the views, and signed off with ``--record`` after the clone was
+brought to 13e1fe6, whose later commits change only the bench and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Target
+     - Limit
+     - Measured (1.6 in brackets)
+     - Run
+   * - Power, workload run
+     - at most 43.0 mW
+     - 41.85 mW (41.91); clock network 4.02, registers 5.98, logic 3.89, register files 27.97; estimate
+     - sign-off power
+   * - Setup, func at SS
+     - no negative slack
+     - +29.4 ps (+31.3)
+     - sign-off slack
+   * - Hold, both modes at FF
+     - no negative slack, 10 ps hand-off margin
+     - +9.4 ps (+10.1), under the margin
+     - sign-off slack
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 48.7 ps (48.1)
+     - sign-off clocks
+   * - Clock skew, port skew in func at SS
+     - sign-off's clocks check
+     - 66.6 ps (57.1), 25.7 ps
+     - sign-off clocks
+   * - IR drop, 2.5 mW a register file
+     - 3% per rail
+     - 0.63% (0.71); estimate
+     - sign-off ir
+   * - Latency, in-step events
+     - at most 500 cycles
+     - 491 at ``LANES`` = 8, also after an all-cut event, a pause inside it and a chain of cut events
+       (``framing``, ``slots``)
+     - sign-off bench
+   * - Port buffers
+     - within 15 um of the pin, held
+     - 267 (266), worst 6.4 um
+     - ``make flow-ports``
+   * - Hand-off views
+     - checks of 1.0's views
+     - LEF pins unchanged, Liberty ports worst 0.94 ps against 3.0 ps, hand-off SDC worst 0.41 ps against 2.0 ps
+     - ``make views``, ``make views-refresh``
+   * - Placed cells
+     - (estimate 49,000 at ``LANES`` = 8)
+     - 68,877 (69,369)
+     - sign-off placement
+
+The worst hold path runs from ``u_ingest.bank_wen_q[1]`` to the write enable of register file 1 at FF. The ECO
+stage repaired it to +12.3 ps on its own extraction, and the route of every net on its guides that follows left
++9.4 ps. It rests on the register files' typical-only view, and it is an open item of the README. The Liberty models
+keep their pins and arcs, so a top that used the views of 1.6 needs no change of its netlist.
 

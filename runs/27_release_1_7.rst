@@ -1,5 +1,5 @@
-Hold-off for every event before its pass, and slot reuse after a drop
-=====================================================================
+Release 1.7: hold-off for every event before its pass, and slot reuse after a drop
+==================================================================================
 
 Release 1.6 still let in-step events miss the 500-cycle latency in three cases, each from legal input at 8 lanes:
 
@@ -62,3 +62,70 @@ The probe bench of run record 26, outside the repository, ran its nineteen seque
 events on both RTLs at 8 lanes. On d7b1729 the in-step events after an all-cut event take 491 (900 before), those
 after the 700-cycle pause take 491 (926 to 899 before), and every other sequence gives the same latencies as on
 eb6dccf. It was not run with ``LP_GATES`` or ``EDGE_RESETS``.
+
+The bench gained one more change on the way. With the slot roll-back every cut event of the second part of
+``slots`` fell in slot 3, and the mutant ``taken_q[1]`` stuck at 1 in ``head_taken`` survived. With three whole
+events in each group (commit c45b901) the cut events fall in slots 3, 2, 1 and 0, and ``slots`` catches it (MET
+word ``32be0080`` where the model gives ``354300ab``). ``make function`` and ``make function-lp`` then caught 28
+of 30 and 18 of 20. The two mutants of ``slot_free`` survive, and doc/verification.rst gives the argument why they
+cannot reach the ports. A scratch copy of the bench that checked that argument in every cycle was not kept.
+
+Build
+-----
+
+The revision was built from an empty ``build/`` in a clean clone of commit d7b1729 with ``make lp
+TARGET="flow-route views" FLOW_THREADS=8`` on cores 0 to 7, with bench and mutant runs on the other cores. It took
+2 h 17 min to the GDS, of which the detailed route 55 min and the ECO stage about 50 min, and 14 min for the views.
+Synthesis gave 58,071 cells (1.6: 58,655). The repair on global routes started from -20.3 ps and ended at +9.6 ps
+with hold at +14.9 ps::
+
+    ECO func: 2 cells added, 4 nets touched
+    ECO shift: 1 cells added, 2 nets touched
+    ECO ports: 0 output port buffers moved
+    ECO route ends with no marker
+
+The ECO stage's hold sessions read +7.5 ps (func) and +6.2 ps (shift) and repaired both to +12.3 ps. After the
+route of every net on its guides, sign-off reads +9.4 ps on the path from ``u_ingest.bank_wen_q[1]`` to the write
+enable of register file 1 at FF, under the 10 ps hand-off margin, as in release 1.5. No further ECO round was run.
+
+Sign-off
+--------
+
+The clone was brought to commit 13e1fe6, which changes only the bench and documents, so no flow stage ran again.
+``make lp TARGET=views-refresh`` copied the views, and ``make lp TARGET=signoff-record`` wrote the figures::
+
+    SIGNOFF PASS sawfly_met_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=========================== =========== ===========
+Sign-off figure             1.6         1.7
+=========================== =========== ===========
+``power_mw``                41.91       41.85
+``clock_power_mw``          4.03        4.02
+``sequential_power_mw``     5.98        5.98
+``combinational_power_mw``  3.93        3.89
+``setup_slack_func_SS_ns``  0.0313      0.0294
+``hold_slack_ns``           0.0101      0.0094
+``clock_skew_ns``           0.057       0.067
+``clock_slew_ps`` (TT)      48.1        48.7
+``ir_drop_pct``             0.71        0.63
+``placed_cells``            69,369      68,877
+``wire_length_um``          278,226     274,704
+=========================== =========== ===========
+
+Power and IR drop rest on the register files' typical-only view and are estimates. The mutants check caught 28 of
+30 and 18 of 20, with the survivors named above.
+
+Our own checks on the same database::
+
+    COLUMNS 1577 registers checked, worst 0.000 um from its site, 0 beyond 1 um or missing
+    PORTS 267 port buffers checked, worst 6.4 um from its pin (scan_out[0] output3403), 0 beyond 15 um or not held
+    FLOORPLAN PASS build/flow/lp/final.odb
+    TIMING final func SS setup_wns_ps 29.4 setup_tns_ps 0.0 hold_wns_ps 32.8 hold_tns_ps 0.0
+    TIMING final shift FF setup_wns_ps 896.4 setup_tns_ps 0.0 hold_wns_ps 9.4 hold_tns_ps 0.0
+    SCAN FLUSH PASS: chains of 1045 1046 1046 1048 1045 1046 1046 1046 300 flops in final, 2125 cycles, every bit as predicted
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    SLVT SHARE PASS: 6511 of 68877 standard cells (9.5%) are SLVT in final, limit 32%
+
+The port check failed on its fault copy as it must. The views pass every check: LEF pins as 1.6, Liberty ports worst
+0.94 ps against 3.0 ps (``met_data[22]`` clock-to-output), hand-off SDC worst 0.41 ps against 2.0 ps.
+

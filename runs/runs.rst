@@ -55,6 +55,8 @@ lp-1.5              LP_GATES, mended RTL, 58,744     global route       +11.4   
 lp-1.5 (route)      LP_GATES, mended RTL, 58,744     sign-off           +25.7    0        +8.4      0        0        11,305     25_release_1_5
 lp-1.6              LP_GATES, eb6dccf, 58,655        global route       +9.6     0        +14.1     0        -        -          26_release_1_6
 lp-1.6 (route)      LP_GATES, eb6dccf, 58,655        sign-off           +31.3    0        +10.1     0        0        11,341     26_release_1_6
+lp-1.7              LP_GATES, d7b1729, 58,071        global route       +9.6     0        +14.9     0        -        -          27_release_1_7
+lp-1.7 (route)      LP_GATES, d7b1729, 58,071        sign-off           +29.4    0        +9.4      0        0        11,290     27_release_1_7
 =================== ================================ ================== ======== ======== ========= ======== ======== ========== ===============
 
 Area is cells and macros, from Yosys after synthesis, from ``report_design_area`` after placement and from sign-off
@@ -106,3 +108,7 @@ is its sign-off with ``--record``, release 1.5 (run record 25).
 lp-1.6 is the revision on the RTL of commit eb6dccf (the hold-off period after a cut or a gate drop), built from an
 empty build in a clean clone of that commit. Its WNS on global routes is after the repair there (-20.8 ps before
 it); lp-1.6 (route) is its sign-off with ``--record``, release 1.6 (run record 26).
+
+lp-1.7 is the revision on the RTL of commit d7b1729 (the hold-off for every event before its pass, and slot reuse
+after a drop), built from an empty build in a clean clone of that commit. Its WNS on global routes is after the
+repair there (-20.3 ps before it); lp-1.7 (route) is its sign-off with ``--record``, release 1.7 (run record 27).

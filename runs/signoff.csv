@@ -46,16 +46,16 @@ sawfly_met_eco1,timed_endpoints,43688
 sawfly_met_eco1,wire_length_um,273670
 sawfly_met_lp,bench_event_interval_cycles,450
 sawfly_met_lp,bench_latency_cycles,491
-sawfly_met_lp,cell_area_um2,9234.93
+sawfly_met_lp,cell_area_um2,9183.05
 sawfly_met_lp,core_area_um2,19396.6
 sawfly_met_lp,die_area_um2,20643.5
 sawfly_met_lp,excepted_endpoints,9514
 sawfly_met_lp,exceptions,11
-sawfly_met_lp,hold_slack_ns,0.010124
+sawfly_met_lp,hold_slack_ns,0.009366
 sawfly_met_lp,max_delays_ns,1
 sawfly_met_lp,period_ns,1
-sawfly_met_lp,power_mw,41.9121
-sawfly_met_lp,setup_slack_ns,0.03128
-sawfly_met_lp,synth_cells,58655
+sawfly_met_lp,power_mw,41.8525
+sawfly_met_lp,setup_slack_ns,0.029415
+sawfly_met_lp,synth_cells,58071
 sawfly_met_lp,timed_endpoints,44955
-sawfly_met_lp,wire_length_um,278226
+sawfly_met_lp,wire_length_um,274704

@@ -21,10 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # PORT REFERENCE
 # Budgets count from the clock pin of one register for every corner, the one whose arrival lies nearest that of the
 # register picked at each corner by the mean clock arrival.
-# clk_core: within 0.49 ps of the picks (SS u_collect.pick_probe_q[27]_reg/CLK, FF u_weight.divisor3_stage_q[0][183]_reg/CLK).
-set core_reference [list -clock clk_core -reference_pin [get_pins {g_lane[2].u_lane.term_q[14]_reg/CLK}]]
-# clk_ring: within 0.08 ps of the picks (SS u_ring.status_copy_q[41]_reg/CLK, FF u_ring.cfg_hold_q[24]_reg/CLK).
-set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.median_q[2]_reg/CLK}]]
+# clk_core: within 0.40 ps of the picks (SS u_cordic.gain_y_sum_q[4]_reg/CLK, FF u_cordic.out_magnitude[14]_reg/CLK).
+set core_reference [list -clock clk_core -reference_pin [get_pins {u_cordic.out_magnitude[10]_reg/CLK}]]
+# clk_ring: within 0.19 ps of the picks (SS u_ring.status_copy_q[61]_reg/CLK, FF u_ring.status_copy_q[66]_reg/CLK).
+set ring_reference [list -clock clk_ring -reference_pin [get_pins {u_ring.status_copy_q[65]_reg/CLK}]]
 
 # RING TO CORE AND BACK
 # clk_ring and clk_core are asynchronous. Every path between their registers is a handshake request or acknowledge

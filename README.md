@@ -23,12 +23,16 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, never tagged | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; superseded by 1.5 | runs/24_release_1_3_1.rst |
 | 1.5 | power revision on the RTL with four mends | 4b7c9d8, `v1.5` | SIGNOFF PASS at 4b7c9d8, 41.80 mW, `make signoff-lp` ended 0 and `--release` passed; hold +8.4 ps, under the 10 ps hand-off margin | runs/25_release_1_5.rst |
 | 1.6 | power revision with the hold-off period mended after a framing fault | e7c809e, `v1.6` | SIGNOFF PASS at e7c809e, 41.91 mW, setup +31.3 ps, hold +10.1 ps; `make signoff-lp` ended 0 and `--release` passed | runs/26_release_1_6.rst |
+| 1.7 | power revision whose hold-off waits for every event before its pass, with slot reuse after a drop | this commit's release build | SIGNOFF PASS with `--record` at 13e1fe6, 41.85 mW, setup +29.4 ps, hold +9.4 ps, under the 10 ps hand-off margin | runs/27_release_1_7.rst |
 
 Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
 whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
 past 500 cycles, a configuration write during a core reset can miss the next event, and in-step links lose a cycle
 at the start gate. Releases 1.0 to 1.5 carry a fifth that release 1.6 mends ("Release 1.6"): after a cut or a drop
 at the start gate, the links take every later event a hold-off period apart, and each misses the 500-cycle latency.
+Releases 1.0 to 1.6 carry two more that release 1.7 mends ("Release 1.7"): after an event whose first words all cut
+the one before, or a pause inside such an event, in-step events miss the latency, and an event can wait at the
+start gate for an older event's slot while other slots are free.
 Which RTL each setting builds on, and which releases are built from their tags, is in doc/releases.rst (opening
 paragraph).
 
@@ -119,10 +123,12 @@ pins with its fault case.
 
 ## Open items
 
-- Releases 1.0 to 1.6 carry two faults that the RTL mends from commit d7b1729 (runs/27_release_1_7.rst). After an
-  event whose first words all cut the one before, or a pause inside such an event, in-step events missed the
-  500-cycle latency (900 and 926 cycles), and an event could wait at the start gate for an older event's slot while
-  other slots were free (529 cycles). The mended RTL is not yet laid out.
+- Release 1.7's hold at FF is +9.4 ps, under the 10 ps hand-off margin, on the path from `u_ingest.bank_wen_q[1]`
+  to register file 1's write enable, which rests on the register files' typical-only view. The ECO stage repaired
+  it to +12.3 ps, and its route of every net on its guides took 2.9 ps back (runs/27_release_1_7.rst). No further
+  ECO round was run.
+- The hold-off record's correctness rests on the start gate's pop and the fall of `first_allowed` both coming two
+  cycles after the port takes a first word. It has no cycle of margin, and no assertion covers it.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
   one attempt that meets the placement and global-route gates on the RTL before the mends (runs/22_compact_budget.rst,
   runs/23_compact_attempts.rst). It has not been routed in detail or signed off.
