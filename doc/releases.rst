@@ -619,7 +619,9 @@ next event (specification, "Event slots and ingest").
 Releases 1.0 to 1.6 carry both faults. In releases 1.0 to 1.3.1 the first is part of the skew fault that release 1.5
 mends. Its constraints, outline, pins and flow are those of 1.6. It was built from an empty build in a clean clone of
 d7b1729, in 2 h 17 min to the GDS and 14 min for the views, and signed off with ``--record`` after the clone was
-brought to 13e1fe6, whose later commits change only the bench and documents.
+brought to 13e1fe6, whose later commits change only the bench and documents. ``make signoff-lp`` in that build at
+the release commit 120c527 (tag ``v1.7``) ended with status 0 (``SIGNOFF PASS sawfly_met_lp: 30 passed``), and
+``signoff run --release`` passed after it.
 
 .. list-table::
    :header-rows: 1

@@ -129,3 +129,23 @@ Our own checks on the same database::
 The port check failed on its fault copy as it must. The views pass every check: LEF pins as 1.6, Liberty ports worst
 0.94 ps against 3.0 ps (``met_data[22]`` clock-to-output), hand-off SDC worst 0.41 ps against 2.0 ps.
 
+Release run
+-----------
+
+With the views and figures committed (commit 120c527, tag ``v1.7``), ``make signoff-lp FLOW_THREADS=8`` in the
+same build rebuilt the views, judged the database against the committed views and figures, and ran our own checks
+and the drop-in check. No flow stage ran again. It ended with status 0::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sawfly_met_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    XCHECK PASS: no control output unknown after its reset in final, ring read bytes 01 00 53 46 4d 31
+    DROPIN PASS: build/views/lp/lef/sawfly_met.lef has the outline and the 341 pins (374 shapes) of views/sawfly_met.lef
+
+After it, ``signoff run signoff/sawfly_met_lp.toml --release`` on the same build ended ``SIGNOFF PASS
+sawfly_met_lp: 30 passed``. The final DEF has sha256
+``4be854c2ebb3392a7ab729cd096ac589ce8e5c7920399e0f731a7aa91a21872f``. The flow ran from a clean clone of d7b1729,
+the last commit to change a flow input, so the release is not one unbroken ``make signoff-lp`` from a clone of the
+release commit. ``.ci/run`` on a clean clone of 120c527 with an empty ``HOME`` passed in 800 s beside the sign-off
+run.
+

@@ -23,7 +23,7 @@ north and south edges of the western third, the 12 x 12 um keep-out, and the que
 | 1.3.1 | power revision with its port buffers held at placement | candidate 82e0bbf, never tagged | SIGNOFF PASS at 82e0bbf in a working build, 41.69 mW; superseded by 1.5 | runs/24_release_1_3_1.rst |
 | 1.5 | power revision on the RTL with four mends | 4b7c9d8, `v1.5` | SIGNOFF PASS at 4b7c9d8, 41.80 mW, `make signoff-lp` ended 0 and `--release` passed; hold +8.4 ps, under the 10 ps hand-off margin | runs/25_release_1_5.rst |
 | 1.6 | power revision with the hold-off period mended after a framing fault | e7c809e, `v1.6` | SIGNOFF PASS at e7c809e, 41.91 mW, setup +31.3 ps, hold +10.1 ps; `make signoff-lp` ended 0 and `--release` passed | runs/26_release_1_6.rst |
-| 1.7 | power revision whose hold-off waits for every event before its pass, with slot reuse after a drop | this commit's release build | SIGNOFF PASS with `--record` at 13e1fe6, 41.85 mW, setup +29.4 ps, hold +9.4 ps, under the 10 ps hand-off margin | runs/27_release_1_7.rst |
+| 1.7 | power revision whose hold-off waits for every event before its pass, with slot reuse after a drop | 120c527, `v1.7` | SIGNOFF PASS at 120c527, 41.85 mW, setup +29.4 ps, hold +9.4 ps, under the 10 ps hand-off margin; `make signoff-lp` ended 0 and `--release` passed | runs/27_release_1_7.rst |
 
 Releases 1.0 to 1.3.1 carry four RTL faults that release 1.5 mends (doc/releases.rst, "Release 1.5"): a candidate
 whose charged flag disagrees with its slot is summed, an event skewed or paused at the ports pushes later MET words
@@ -108,7 +108,7 @@ the last 3 cores and the source group the rest. Before that, the sign-off comman
 groups beside the flow asked for up to 45 runnable threads on 15 cores. `CI_SERIAL=1` runs the groups one after the
 other. On the 15-core machine of run record 24, `.ci/run` with an empty `HOME` on a clean clone took 815 s at commit
 be0a887 (cores held by group) beside two flows, the revision's and the derivative's, and 819 s at commit f044b88 (the same threads without
-the held cores) on the idle machine. At commit e7c809e (release 1.6) it passed in 1,044 s beside `make signoff-lp` of the release build, which ran its views and sign-off meanwhile (the flow group 1,041 s). On the idle machine, at commit 7e9fac7 with the held cores, it passed in 865 s (the flow group 861 s, of which synthesis took 193 s and global placement 459 s). The flow group is the
+the held cores) on the idle machine. At commit e7c809e (release 1.6) it passed in 1,044 s beside `make signoff-lp` of the release build, which ran its views and sign-off meanwhile (the flow group 1,041 s). At commit 120c527 (release 1.7) it passed in 800 s beside `make signoff-lp` of that release's build (the flow group 798 s). On the idle machine, at commit 7e9fac7 with the held cores, it passed in 865 s (the flow group 861 s, of which synthesis took 193 s and global placement 459 s). The flow group is the
 longest: 812 s beside the two flows, of which synthesis took 185 s and global placement 449 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage included, with the hand-off views, the
