@@ -127,6 +127,8 @@ pins with its fault case.
   to register file 1's write enable, which rests on the register files' typical-only view. The ECO stage repaired
   it to +12.3 ps, and its route of every net on its guides took 2.9 ps back (runs/27_release_1_7.rst). No further
   ECO round was run.
+- Release 1.7's clock skew is 66.6 ps against 57.1 ps in 1.6, within sign-off's clocks check. The cause was not
+  traced.
 - The hold-off record's correctness rests on the start gate's pop and the fall of `first_allowed` both coming two
   cycles after the port takes a first word. It has no cycle of margin, and no assertion covers it.
 - The compact derivative (release 1.4, `make compact TARGET=...`) has its budget, floorplan scripts and checks, and
