@@ -74,7 +74,8 @@ the derivative alone and join the table with it.
        its own configuration snapshot, taken at the event's first pass, and its own event number, taken from the
        first words at the start gate.
      - ``+test=config_traffic`` (writes 70 ns apart during back-to-back traffic, each MET word checked with its own
-       configuration and number), ``signoff`` crossings check
+       configuration and number, then each register written alone and the next event checked with the new
+       configuration), ``signoff`` crossings check
    * - R4
      - Two writes leave the ring's toggle at 0. After ``rst_core_n`` alone the core holds the defaults and never
        reloads, while ring reads return the written values. Three writes give the other outcome.

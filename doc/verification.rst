@@ -116,7 +116,11 @@ Runs
      - R4, R5
    * - ``config_traffic``
      - Twelve events back to back while pairs of writes 70 ns apart and status reads repeat. Each MET word is checked
-       under the window rule above, and at least eight events must run with a written configuration.
+       under the window rule above, and at least eight events must run with a written configuration. Then
+       FALLBACK_MEDIAN, FALLBACK_RMS and RMS_FLOOR are each written alone, with no other write after it. After 300 ns
+       of a quiet ring, one event follows each write, the first case event from 12 on whose MET word differs
+       between the configurations before and after it (case events 12, 16 and 17). Each must use the new
+       configuration.
      - R3, R6
    * - ``edges``
      - Empty event, every slot full, pT 0 and 65535, regions with 0, 1, 2, 3 and 6 charged pileup candidates, equal
@@ -290,6 +294,15 @@ the two mutants of the start gate's slot check, which that RTL makes unreachable
   the mutant, so only the macro's clock-pin power changes. The bench sees the design at its ports only, because the
   same runs drive the synthesized and routed netlists, so it cannot count the macro's clock edges. The power check
   of sign-off on the workload is where such a gate shows.
+
+Mutants from outside the sign-off draw:
+
+* ``ring_node``, ``address_q >= ADDRESS_MEDIAN`` in ``config_written`` changed to ``>``, is caught by
+  ``config_traffic``. A write of FALLBACK_MEDIAN alone then starts no transfer to the core, and the event after it
+  runs with the old median: case event 12 gives ``21bf0046`` where the model gives ``21a40034``. ``core_reset`` and
+  ``ring_reset`` pass with it, because a write to another register or a reset follows every median write there and
+  brings the median with it. The same line with ``address_q <= ADDRESS_FLOOR`` changed to ``<`` is caught by
+  ``config_traffic``, ``core_reset`` and ``ring_reset``. We ran both against copies of the RTL at 8 lanes.
 
 Coverage points that no run reaches, with the reason:
 

@@ -1210,6 +1210,7 @@ module sawfly_met_tb;
     int i;
     int used [8];
     int moved = 0;
+    int next_event;
     load_cases("tests/cases/traffic.hex");
     start_up();
     offer_defaults();
@@ -1237,8 +1238,70 @@ module sawfly_met_tb;
     if (moved < 8) begin
       fail($sformatf("only %0d events ran with a written configuration", moved));
     end
+
+    // Each register written alone, with no other write after it, so that only this write can start the transfer
+    // that brings its value to the core.
+    next_event = 12;
+    single_write(2, next_event);
+    single_write(1, next_event);
+    single_write(0, next_event);
     check_config_readback("configuration traffic");
     check_status_exact("configuration traffic");
+  endtask
+
+  // Write one register of the ring alone, moving the ring to the traffic configuration that differs in that register
+  // only, then keep the ring quiet for longer than CONFIG_LAG_NS and offer the first case event from next_event on
+  // whose MET word differs between the two configurations. The window rule then leaves the new configuration as the
+  // only match for that event.
+  task automatic single_write(input int bit_index, inout int next_event);
+    int c_old;
+    int c_new;
+    int e = -1;
+    int i;
+    logic [7:0] address;
+    logic [15:0] value;
+    c_old = config_index(ring_median, ring_rms, ring_floor);
+    if (c_old < 0) begin
+      fail("ring configuration outside the traffic set before a single write");
+      return;
+    end
+    c_new = c_old ^ (1 << bit_index);
+    for (int k = next_event; k < case_events && e < 0; k++) begin
+      if (case_met(k, c_old) != case_met(k, c_new)) begin
+        e = k;
+      end
+    end
+    if (e < 0) begin
+      fail($sformatf("no case event from %0d on tells configuration %0d from %0d, so a single write cannot be seen",
+                     next_event, c_old, c_new));
+      return;
+    end
+    next_event = e + 1;
+    case (bit_index)
+      2: begin
+        address = ADDR_MEDIAN;
+        value = config_median[c_new];
+      end
+      1: begin
+        address = ADDR_RMS;
+        value = config_rms[c_new];
+      end
+      default: begin
+        address = ADDR_FLOOR;
+        value = config_floor[c_new];
+      end
+    endcase
+    ring_write(address, {16'h0, value});
+    #(CONFIG_LAG_NS + 100.0);
+    offer_defaults();
+    offer_event(e, MUST, i);
+    wait_drain(1500, $sformatf("after a single write to ring address %02h", address));
+    if (instance_position[i] >= 0 && timeline_config[instance_position[i]] != c_new) begin
+      fail($sformatf("event %02h after a single write to ring address %02h used configuration %0d, expected %0d",
+                     instance_number[i], address, timeline_config[instance_position[i]], c_new));
+    end
+    $display("single write to ring address %02h, configuration %0d to %0d, checked with case event %0d", address,
+             c_old, c_new, e);
   endtask
 
   task automatic test_core_reset();

@@ -142,6 +142,9 @@ pins with its fault case.
   hold and its synchronizers, about 20 ns of margin at the specified clocks (specification, "Reset of the core
   alone"). A slower clk_ring is outside the specification and untested.
 - The bench run `core_reset` simulates 50 us against its watchdog of 60 us.
+- The single writes at the end of `config_traffic` (doc/verification.rst) run in CI on the RTL of every setting, but
+  no sign-off gate-level simulation has run them on the synthesized or routed netlists; releases up to 1.7 were
+  signed off with the bench before them.
 - Utilization at the start of placement is 53.0%, against the 54% target, because the core was sized for 53.9%
   on the larger freeze netlist (doc/floorplan.rst, "Outline").
 - Mutants that cannot reach the ports survive sign-off's draw on the RTL of d7b1729: a slot flag cleared when
