@@ -657,8 +657,8 @@ the release commit 120c527 (tag ``v1.7``) ended with status 0 (``SIGNOFF PASS sa
      - sign-off ir
    * - Latency, in-step events
      - at most 500 cycles
-     - 491 at ``LANES`` = 8, also after an all-cut event, a pause inside it and a chain of cut events
-       (``framing``, ``slots``)
+     - 491 at ``LANES`` = 8, also after an all-cut event and a pause inside it (``framing``), and 497 for the
+       event after a chain of one-word cut events (``slots``)
      - sign-off bench
    * - Port buffers
      - within 15 um of the pin, held
